@@ -309,3 +309,27 @@ outputs are strobed, only between slice 3's pulse and the next top pulse: an inp
 within 500 ps after slice 3's rising edge and holds until slice 3's next rising edge, and an
 output is valid from 500 ps before the next top edge. Shift runs in whole rounds of five
 tester cycles, each starting with the top group, and ``scan_en`` changes in the same window.
+
+Test mode
+---------
+
+With ``test_mode`` high and ``scan_en`` low (capture) the core works as in func mode, except
+for the memory bypass: every read data register, in the slices' banks and in both mask
+copies, takes the data on its SRAM's write port in place of the SRAM output. The register
+loads in R+4 for a request taken in R. A mask operand that a bypass stage supplies (W from
+R+6-D to R+3) is unchanged. Any other mask operand of a granted mask request shows, on all 64
+bits, the value that ``mask_wb_data`` had in cycle R+6-D, whether ``mask_wb_valid`` was high
+or not, because the data stages load in every cycle. While BIST is busy in R+4 it shows the
+march's write value on every bit instead. For D = 4 that is ``mask_wb_data`` of R+2. The SRAMs
+are still written in capture, so their contents are undefined after a scan test.
+
+After a scan shift every register of both clock domains holds what was shifted in, CONFIG,
+ERROR, the counters and the BIST state included, and every output other than ``scan_out``
+is undefined until both resets have been applied. To return to functional operation the
+tester brings ``scan_en`` and then ``test_mode`` low and holds ``rst_n`` and ``axi_rst_n``
+low for at least their minimum lengths, 16 core cycles and 2 AXI cycles, with ``clk``
+running and ``clk_axi_en`` toggling. ``ready`` is low from A+1 of the falling ``rst_n`` and
+rises at A+4 of the rising edge, as after any core reset, and the cycle in which it rises is
+the first in which requests, mask requests and write-backs are taken. CONFIG reads its reset
+value from the first AXI transfer after the AXI reset. The vector and mask registers have no
+defined value until written.

@@ -2,7 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# twice the planned 22,000 instances of one slice
+# Size bound at twice the specification's estimate of 22,000 instances for one slice,
+# set before the first synthesis. The first synthesis at the largest bypass depth gave
+# about 9,400 cells, so the bound only catches growth.
 cells = 44000
 
 [limits]
@@ -30,3 +32,8 @@ uncertainty_ns = [0.008, 0.035]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze: the die that 48% utilization gives (129.546 x 62.640 um)
+[[goal]]
+figure = "die_area_um2"
+max = 8115

@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# twice the planned 10,000 instances of the top's own logic
+# Size bound at twice the specification's estimate of 10,000 instances for the top's own
+# logic, set before the first synthesis. The first synthesis gave about 5,200 cells.
 cells = 20000
 
 [limits]
@@ -102,3 +103,9 @@ max = 6
 [[goal]]
 figure = "bench_bypass_latency_cycles"
 max = 3
+
+# Outline at RTL freeze: four slices with their channels and the top region above them
+# (139.536 x 322.920 um)
+[[goal]]
+figure = "die_area_um2"
+max = 45060
