@@ -130,8 +130,8 @@ many rounds before (flush). It then checks the value held by every cell (load), 
 groups twice in the first test and once in the second (capture), records every cell, and
 shifts the chains out while checking that the recorded values leave in order, last cell
 first (unload). In every round each slice's clock pin must pulse once, in order, and in
-capture all of them together. A test fails if no cell changes in capture or a chain
-captures no known value.
+capture all of them together. A test fails if no cell changes in capture or any scan cell
+holds an unknown value after a capture, since such a cell loses its bit in every pattern.
 
 The chains are read from the final netlists as the flow stitched them; with
 ``CHECK_VIEWS=placed`` they are read from the placed levels, which the flow stitches at

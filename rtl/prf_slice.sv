@@ -58,6 +58,7 @@ module prf_slice
   logic                                   bist_write_value;
 
   logic [NUM_RD_PORTS-1:0][SLICE_W-1:0]   sram_data;
+  logic [NUM_RD_PORTS-1:0][SLICE_W-1:0]   port_data;
   logic [BANKS-1:0][SLICE_W-1:0]          bank_write_data;
   logic [NUM_RD_PORTS-1:0][SLICE_W-1:0]   read_data;
   logic [XBAR_INPUTS-1:0][SLICE_W-1:0]    sources;
@@ -98,7 +99,7 @@ module prf_slice
     .clk         (clk),
     .reset_n     (reset_n),
     .request     (bist_request),
-    .sram_data   (sram_data),
+    .sram_data   (port_data),
     .active      (bist_active),
     .read_en     (bist_read_en),
     .write_en    (bist_write_en),
@@ -135,6 +136,7 @@ module prf_slice
     .test_mode       (test_mode),
     .sram_data       (sram_data),
     .bank_write_data (bank_write_data),
+    .port_data       (port_data),
     .read_data       (read_data)
   );
 

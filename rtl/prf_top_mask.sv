@@ -60,6 +60,7 @@ module prf_top_mask
   logic                                   sram_write_en;
   logic [MASK_TAG_W-1:0]                  sram_write_addr;
   logic [MASK_W-1:0]                      sram_write_data;
+  logic [1:0][MASK_W-1:0]                 port_data;
 
   // Crossbar
   logic [1:0][MASK_W-1:0]                 read_data_q;
@@ -119,8 +120,8 @@ module prf_top_mask
     .clk         (clk),
     .rst_n       (rst_n),
     .start       (bist_start),
-    .read_data0  (sram_read_data[0]),
-    .read_data1  (sram_read_data[1]),
+    .read_data0  (port_data[0]),
+    .read_data1  (port_data[1]),
     .active      (bist_active),
     .read_en     (bist_read_en),
     .write_en    (bist_write_en),
@@ -154,11 +155,16 @@ module prf_top_mask
   end
 
   // Read data registers. In test mode they take the SRAM write data, so that scan test
-  // reaches the crossbar without the SRAMs.
-  always_ff @(posedge clk) begin
+  // reaches the crossbar without the SRAMs. The BIST engine compares the same data, since
+  // an SRAM output that reached a scan cell would capture an unknown value.
+  always_comb begin
     for (int c = 0; c < 2; c++) begin
-      read_data_q[c] <= test_mode ? sram_write_data : sram_read_data[c];
+      port_data[c] = test_mode ? sram_write_data : sram_read_data[c];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    read_data_q <= port_data;
   end
 
   // Selects in R+4: in that cycle tag stage m holds W = R+5-m, which is in data stage m

@@ -242,6 +242,14 @@ Area is the standard-cell area, or the die for the shape trials.
      - 0
      - 0 (sign-off deck 0)
      - SIGNOFF PASS at both levels
+   * - closure-001 capture X
+     - GDS of both levels, shift simulation
+     - 142.3 (slice, flow)
+     - 0
+     - 14.7 (slice, flow)
+     - 0
+     - 0
+     - 10,935 of 10,935 cells known after capture
 
 Records:
 
@@ -259,3 +267,4 @@ Records:
 - slice-006-signoff: Slice sign-off
 - top-007-signoff: Top sign-off
 - release-001-clean-signoff: Clean sign-off
+- closure-001-capture-x: Unknown value in scan capture

@@ -72,7 +72,6 @@ module shift_tb;
     logic expected;
     int changed;
     int known;
-    int unknown_chains;
     string name;
 
     name = $sformatf("%0d-pulse capture", capture_pulses);
@@ -124,14 +123,11 @@ module shift_tb;
     if (changed == 0) begin
       fail($sformatf("%s: no cell changed in capture", name));
     end
-    unknown_chains = 0;
-    for (int c = 0; c < CHAINS; c++) begin
-      int chain_known = 0;
-      for (int p = 1; p <= chain_length[c]; p++) begin
-        if (!$isunknown(captured[cell_at[c][p]])) chain_known++;
-      end
-      if (chain_known == 0) begin
-        fail($sformatf("%s: chain %0d captured no known value", name, c));
+    // A cell that captures X loses its bit in every pattern, so each one is a failure
+    for (int i = 0; i < CELLS; i++) begin
+      if ($isunknown(captured[i])) begin
+        fail($sformatf("%s: cell %0d (chain %0d position %0d) captured no known value",
+                       name, i, cell_chain[i], cell_position[i]));
       end
     end
 
