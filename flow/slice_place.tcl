@@ -16,6 +16,7 @@ global_placement -timing_driven -density $PLACE_DENSITY
 source $flow_dir/scan_stitch.tcl
 buffer_ports -inputs -buffer_cell $PORT_BUFFER
 estimate_parasitics -placement
+set_max_fanout $SCAN_ENABLE_MAX_FANOUT [current_design]
 repair_design
 global_connect
 detailed_placement
