@@ -250,6 +250,14 @@ Area is the standard-cell area, or the die for the shape trials.
      - 0
      - 0
      - 10,935 of 10,935 cells known after capture
+   * - closure-002 placed views
+     - own checks on the placed levels
+     - -72.2 (capture, placed)
+     - 
+     - 5.2 (capture, placed)
+     - 
+     - 
+     - all own checks but flat timing in capture passed
 
 Records:
 
@@ -268,3 +276,4 @@ Records:
 - top-007-signoff: Top sign-off
 - release-001-clean-signoff: Clean sign-off
 - closure-001-capture-x: Unknown value in scan capture
+- closure-002-placed-views: Own checks on the placed levels
