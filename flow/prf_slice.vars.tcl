@@ -6,10 +6,14 @@ set MACRO_LIBS(slow) [list $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib]
 set MACRO_LIBS(fast) $MACRO_LIBS(slow)
 set MACRO_LIBS(typical) $MACRO_LIBS(slow)
 
-# Floorplan
+# Floorplan. The die is fixed at the outline that 48% gave the netlist at
+# RTL freeze (Physical design derivations, Slice die), and the floorplan
+# stage stops when the netlist fills the core outside the band.
 set PLACE_SITE asap7sc7p5t
-set CORE_UTILIZATION 48
+set DIE_SIZE {129.546 62.640}
 set CORE_SPACE 2.16
+set CORE_UTILIZATION 48
+set CORE_UTILIZATION_BAND {47 49}
 
 # SRAM columns: sorted by instance name, the eight SRAMs fall into read
 # ports 0 to 3 (bank, copy), each the low half (north) over the high half

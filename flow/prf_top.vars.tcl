@@ -9,8 +9,11 @@ set MACRO_LIBS(fast) [list $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib 
 # timing does not matter, so the slow view stands in.
 set MACRO_LIBS(typical) $MACRO_LIBS(slow)
 
-# Floorplan: the top region over four slices, u_slice0 north
+# Floorplan: the top region over four slices, u_slice0 north. The die is fixed
+# at the outline that the slices, channels, strips and top region gave at RTL
+# freeze (Physical design derivations, Top die).
 set PLACE_SITE asap7sc7p5t
+set DIE_SIZE {139.536 322.920}
 set CORE_SPACE 2.16
 set TOP_REGION_HEIGHT 38.0
 set SLICE_CHANNEL 10.0

@@ -10,10 +10,10 @@ link_design $DESIGN
 read_flow_constraints
 set_dont_use $DONT_USE_CELLS
 
-# Scan flops go in first, so that the die is sized on the area they take
+# Scan flops go in first, so that the utilization counts the area they take
 source $flow_dir/scan_swap.tcl
 
-# Die from cell and macro area
+# Cell and macro area of the netlist, scan flops in
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -34,16 +34,32 @@ if {[llength $srams] != 2 * $SRAM_COLUMNS} {
 lassign [site_size $PLACE_SITE] site_width row_height
 lassign [master_size $SRAM_MASTER] sram_width sram_height
 
-# The height holds the two SRAMs of a column and the gap between them; the
-# width gives the utilization.
-set core_area [expr {($cell_area + $macro_area) / ($CORE_UTILIZATION / 100.0)}]
-set core_height [expr {ceil((2 * $sram_height + $SRAM_STACK_GAP) / $row_height) * $row_height}]
-set core_width [expr {$core_area / $core_height}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $CORE_SPACE}]
-set die_height [expr {$core_height + 2 * $CORE_SPACE}]
+# Fixed outline: the core is the die less the ring margin, in whole sites and
+# rows, and tall enough for the two SRAMs of a column and the gap between them
+lassign $DIE_SIZE die_width die_height
+set core_width [expr {$die_width - 2 * $CORE_SPACE}]
+set core_height [expr {$die_height - 2 * $CORE_SPACE}]
+foreach {length step what} [list $core_width $site_width sites $core_height $row_height rows] {
+  set count [expr {$length / $step}]
+  if {abs($count - round($count)) > 1e-6} {
+    error [format "core of %.3f x %.3f um is not a whole number of %s (%.4f)" $core_width $core_height $what $count]
+  }
+}
+if {$core_height < 2 * $sram_height + $SRAM_STACK_GAP} {
+  error [format "core height %.3f um holds no column of two %s and their gap" $core_height $SRAM_MASTER]
+}
+
+# The netlist must fill the fixed core to within the utilization band
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "die %.3f x %.3f um, core %.3f x %.3f um, cells %.1f um2, macros %.1f um2" \
   $die_width $die_height $core_width $core_height $cell_area $macro_area]
+puts [format "utilization %.2f%% of the core in cells and macros, band %s%% to %s%%" \
+  $utilization {*}$CORE_UTILIZATION_BAND]
+lassign $CORE_UTILIZATION_BAND lowest highest
+if {$utilization < $lowest || $utilization > $highest} {
+  error [format "utilization %.2f%% is outside %s%% to %s%%: the netlist no longer fits the fixed die of %.3f x %.3f um" \
+    $utilization $lowest $highest $die_width $die_height]
+}
 
 initialize_floorplan -site $PLACE_SITE \
   -die_area [list 0 0 $die_width $die_height] \

@@ -32,23 +32,57 @@ proc strip_width {edge} {
 set west_strip [strip_width west]
 set east_strip [strip_width east]
 
-# Slices on the track grid, u_slice0 north; the top region above them
+# Fixed outline: the core is the die less the ring margin, in whole sites and rows
+lassign $DIE_SIZE die_width die_height
 set core_lx $CORE_SPACE
 set core_ly $CORE_SPACE
+set core_ux [expr {$die_width - $CORE_SPACE}]
+set core_uy [expr {$die_height - $CORE_SPACE}]
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
+foreach {length step what} [list $core_width $site_width sites $core_height $row_height rows] {
+  set count [expr {$length / $step}]
+  if {abs($count - round($count)) > 1e-6} {
+    error [format "core of %.3f x %.3f um is not a whole number of %s (%.4f)" $core_width $core_height $what $count]
+  }
+}
+
+# Slices on the track grid, u_slice0 north; the top region above them. The
+# west strip, the slices and the east strip must fit across the core, and the
+# top region in the rows above the slices.
 set slice_x [expr {ceil(($core_lx + $west_strip) / $SLICE_X_GRID) * $SLICE_X_GRID}]
 set slice_pitch [expr {round(($slice_height + $SLICE_CHANNEL) / $SLICE_Y_GRID) * $SLICE_Y_GRID}]
 set south_slice_y [expr {ceil($core_ly / $SLICE_Y_GRID) * $SLICE_Y_GRID}]
 set top_region_ly [expr {$south_slice_y + ([llength $slices] - 1) * $slice_pitch + $slice_height}]
-set core_width [expr {ceil(($slice_x + $slice_width + $east_strip - $core_lx) / $site_width) * $site_width}]
-set core_height [expr {ceil(($top_region_ly + $TOP_REGION_HEIGHT - $core_ly) / $row_height) * $row_height}]
-set core_ux [expr {$core_lx + $core_width}]
-set core_uy [expr {$core_ly + $core_height}]
-set die_width [expr {$core_ux + $CORE_SPACE}]
-set die_height [expr {$core_uy + $CORE_SPACE}]
+set east_room [expr {$core_ux - $slice_x - $slice_width}]
+set top_room [expr {$core_uy - $top_region_ly}]
+if {$east_room < $east_strip - 1e-6} {
+  error [format "die width %.3f um leaves %.3f um east of the slices, under the %.3f um port strip" \
+    $die_width $east_room $east_strip]
+}
+if {$top_room < $TOP_REGION_HEIGHT - 1e-6} {
+  error [format "die height %.3f um leaves %.3f um above the slices, under the %.3f um top region" \
+    $die_height $top_room $TOP_REGION_HEIGHT]
+}
 puts [format "die %.3f x %.3f um, slice %.3f x %.3f um at a pitch of %.3f um (channel %.3f um)" \
   $die_width $die_height $slice_width $slice_height $slice_pitch [expr {$slice_pitch - $slice_height}]]
 puts [format "top region %.3f x %.3f um, port strips %.3f um west and %.3f um east" \
-  $core_width [expr {$core_uy - $top_region_ly}] $west_strip [expr {$core_ux - $slice_x - $slice_width}]]
+  $core_width $top_room $west_strip $east_room]
+
+# Utilization of the core by the netlist's cells, scan flops in, and its macros
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts [format "utilization %.2f%% of the core in cells and macros (cells %.1f um2, macros %.1f um2)" \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $cell_area $macro_area]
 
 initialize_floorplan -site $PLACE_SITE \
   -die_area [list 0 0 $die_width $die_height] \

@@ -36,6 +36,23 @@ $(SLICE_PNR)/1_floorplan.odb: $(SLICE_NETLIST) $(SLICE_FLOW) flow/slice_floorpla
     flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl
 	mkdir -p $(SLICE_PNR)
 	$(call layout,flow/slice_floorplan.tcl,$(SLICE_PNR),$(SLICE_NETLIST),$(SLICE_SDC),1_floorplan)
+	grep -E '^(die|utilization)' $(SLICE_PNR)/1_floorplan.log
+
+# The floorplan stage on a settings copy whose die is too narrow for the netlist
+# must stop on the utilization band, and on nothing else
+SLICE_CASE_PNR ?= build/prf_slice/cases
+SLICE_CASE_SETTINGS ?= tests/cases/slice_die_narrow.tcl
+
+.PHONY: floorplan-slice-case
+floorplan-slice-case: $(SLICE_NETLIST)
+	mkdir -p $(SLICE_CASE_PNR)
+	if SETTINGS=$(SLICE_CASE_SETTINGS) PLATFORM_DIR=$(KIT_DIR) RESULTS_DIR=$(SLICE_CASE_PNR) NETLIST=$(SLICE_NETLIST) \
+	    SDC=$(SLICE_SDC) $(PNR) -threads $(THREADS) -exit flow/slice_floorplan.tcl > $(SLICE_CASE_PNR)/1_floorplan.log 2>&1; then \
+	  echo "the floorplan stage took a die that the netlist does not fit"; exit 1; \
+	fi
+	grep -E '^(die|utilization)|outside' $(SLICE_CASE_PNR)/1_floorplan.log
+	grep -q 'utilization .* is outside 47% to 49%' $(SLICE_CASE_PNR)/1_floorplan.log
+	echo "floorplan stage stopped on the narrow die"
 
 # The placement stage stops on an unconstrained endpoint, a constraint that
 # matches nothing, an illegal macro or an unconnected supply. Its netlist is
@@ -120,7 +137,7 @@ $(TOP_PNR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_STAGE) flow/top_floorplan.tcl \
     flow/top_pdn.tcl flow/scan_swap.tcl $(SLICE_VIEWS)/prf_slice.lef
 	mkdir -p $(TOP_PNR)
 	$(call layout,flow/top_floorplan.tcl,$(TOP_PNR),$(TOP_NETLIST),$(TOP_SDC),1_floorplan)
-	grep -E '^(die|top region|broadcast|bumps)' $(TOP_PNR)/1_floorplan.log
+	grep -E '^(die|top region|utilization|broadcast|bumps)' $(TOP_PNR)/1_floorplan.log
 
 # Chain definition of the slice, traced from its netlist view. The top's stitch takes
 # the lengths of the slice's chains from it.
