@@ -89,15 +89,42 @@ if {[llength $missing] > 0} {
   lappend problems "[llength $missing] nets without parasitics, first [lrange $missing 0 4]"
 }
 
-# Worst slacks
+# Worst slacks. Hold at FF must keep a floor above zero (FLAT_HOLD_FLOOR_PS, 5 ps
+# unless set), the margin that the layout's repairs leave for the hierarchy.
+set hold_floor 5.0
+if {[info exists ::env(FLAT_HOLD_FLOOR_PS)] && $::env(FLAT_HOLD_FLOOR_PS) ne ""} {
+  set hold_floor $::env(FLAT_HOLD_FLOOR_PS)
+}
 foreach corner {slow fast} {
   foreach {side flag} {setup -max hold -min} {
     set slack [worst_slack $flag -corner $corner]
+    set floor [expr {$side eq "hold" && $corner eq "fast" ? $hold_floor : 0.0}]
     note [format "%s %s %s worst slack %.1f ps" $mode $side $corner $slack]
-    if {$slack < 0} {
-      lappend problems "$side at $corner: [format %.1f $slack] ps"
+    if {$slack < $floor} {
+      lappend problems [format "%s at %s: %.1f ps, under %.1f ps" $side $corner $slack $floor]
     }
   }
+}
+
+# Worst hold end at FF and the levels that it runs between
+proc level_of {name} {
+  if {[regexp {^(u_slice[0-9]+)/} $name -> slice]} {
+    return $slice
+  }
+  return [expr {[string first / $name] < 0 ? "port" : "top"}]
+}
+set worst_hold ""
+foreach path_end [find_timing_paths -path_delay min -corner fast] {
+  if {$worst_hold eq "" || [$path_end slack] < [$worst_hold slack]} {
+    set worst_hold $path_end
+  }
+}
+if {$worst_hold eq ""} {
+  lappend problems "no hold path at fast"
+} else {
+  set from [get_full_name [get_property $worst_hold startpoint]]
+  set to [get_full_name [$worst_hold pin]]
+  note "worst hold fast: [slack_ps $worst_hold] ps from $from ([level_of $from]) to $to ([level_of $to])"
 }
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
