@@ -139,16 +139,23 @@ set SLICE_CLOCK_DELAY_CELL BUFx2_ASAP7_75t_R
 set SLICE_CLOCK_DELAY_STEP 20
 set SLICE_CLOCK_DELAY_MAX 6
 set SETUP_MARGIN 10
-set HOLD_MARGIN 5
 
-# On the global routes the hold margin is just under zero: with any margin
-# of 0 or more the repair also pads ends that already meet hold, which cost
-# about 1,000 buffers on the operand ports for a few ps.
+# Hold is repaired to 17 ps after the tree and to 15 ps on the routed design.
+# Flat timing of the whole hierarchy must keep 5 ps at FF, and it reads the top's
+# port paths about 8.4 ps worse than the top's timing on the slices' views does,
+# because its mean clock arrival counts the slices' registers (Physical design
+# derivations, Hold margin across the hierarchy).
+set HOLD_MARGIN 17
+
+# On the global routes the hold margin is just under zero. The global routes
+# read the operand outputs' hold about 12 ps under its extracted value, so a
+# margin there pads them: at 15 ps it added 1,243 buffers, 1,191 of them on the
+# operand ports, and took the top to 9.5% of its cell area in hold buffers.
 set HOLD_MARGIN_ROUTE -0.001
 
 # Hold repair on the routed design: margin, the constraints' hold uncertainty that it
 # is added to, and how far (um) a new buffer goes from the pin that it drives
-set HOLD_MARGIN_ECO 2
+set HOLD_MARGIN_ECO 15
 set HOLD_UNCERTAINTY 8
 set ECO_BUFFER_OFFSET 2.16
 

@@ -56,11 +56,12 @@ foreach inst [$block getInsts] {
 
 # Ends under the margin count as misses while the repair runs, since the hold
 # uncertainty is raised by the margin, and the repair's own margin just under zero
-# leaves every other end as it is. The margin covers the difference between this
-# extraction and sign-off's.
+# leaves every other end as it is. The margin covers the flat hierarchy's floor
+# and its earlier reference for the port budgets, and this extraction's difference
+# from sign-off's.
 global_route -start_incremental
 set_clock_uncertainty -hold [expr {$HOLD_UNCERTAINTY + $HOLD_MARGIN_ECO}] [all_clocks]
-repair_timing -hold -hold_margin $HOLD_MARGIN_ROUTE
+repair_timing -hold -hold_margin -0.001
 set_clock_uncertainty -hold $HOLD_UNCERTAINTY [all_clocks]
 
 # New buffers go a few rows from the pin that they drive toward the middle of the
