@@ -11,19 +11,34 @@ view, so their figures are estimates.
 Slice die
 ---------
 
-The die is sized by the scripts, not typed in. The two SRAMs of a column are
+The outline is an input. The die is a pair of numbers in the settings
+(``DIE_SIZE``, 129.546 x 62.640 um), the core is the die less the 2.16 um
+margin on each side, and the die area stays under the limits' goal of
+8,115 um2 (8,114.8 um2). The numbers are those that 48% utilization gave the
+netlist at RTL freeze, worked out as follows. The two SRAMs of a column are
 stacked with only their halos between them (2 x 1.08 um), so the core height is
 two SRAM heights and that gap, rounded up to whole rows: 2 x 28 + 2.16 =
 58.16 um, which is 216 rows of 0.27 um (58.32 um). The width then follows from
-the 48% utilization over the cell and macro area of the netlist after the scan
-flop swap:
+48% of the cell and macro area of the netlist after the scan flop swap:
 
-============================== ==============
-Standard cells (scan flops in) 1,632.2 um2
-SRAM outlines (8 x 234.08)     1,872.6 um2
-Core at 48%                    125.23 x 58.32 um
-Die (2.16 um margin)           129.55 x 62.64 um
-============================== ==============
+=================================== ===================================
+Standard cells (scan flops in)      1,632.4 um2
+SRAM outlines (8 x 234.08)          1,872.6 um2
+Core area at 48%                    3,505.0 / 0.48 = 7,302.1 um2
+Core width                          7,302.1 / 58.32 = 125.21 um,
+                                    rounded up to 2,319 sites of 0.054 um
+Core                                125.226 x 58.320 um
+Die (2.16 um margin)                129.546 x 62.640 um
+=================================== ===================================
+
+The floorplan stage checks that the core is a whole number of sites and rows
+and holds a column of two SRAMs, and prints the share of the core that the
+netlist fills (47.99% here). It stops when that share is outside 47% to 49%
+(``CORE_UTILIZATION_BAND``), since a netlist that has grown or shrunk by more
+than about 2% no longer fits the outline that the top was built around. ``make
+floorplan-slice-case`` runs the stage on a settings copy with a die 112 sites
+narrower (``tests/cases/slice_die_narrow.tcl``), and passes only when it stops
+at 50.43% (the run record Fixed outline).
 
 The margin holds the M5 and M6 supply ring. The core is 2.15:1. An earlier
 floorplan kept a 14 um corridor between the north and the south SRAM of each
@@ -149,8 +164,8 @@ shift paths and the memory bypass of capture are timed and get hold repair
 too. Sign-off's modes hold both by case analysis. Setup is repaired at the
 slow corner with 20 ps of margin and hold at both corners with 15 ps, after
 the tree and again on the global routes. The margin covers the difference
-between the estimates and extracted wires, and the 4 to 6 ps by which hold
-inside a block reads worse in flat timing at the top.
+between the estimates and extracted wires and the 5 ps of hold that flat timing
+of the whole hierarchy must keep (see Hold margin across the hierarchy).
 
 Most hold cells sit on the paths from input ports, whose minimum input delay
 is 0 at the mean clock arrival, and on the SRAM inputs. The hold cells of the
@@ -219,11 +234,18 @@ prf_slice.sdc                  the functional constraints as sign-off reads them
 Top die
 -------
 
-The top's die is worked out from the slice's LEF and the settings, so it
-follows the slice when its shape changes. Figures in the top sections come
-from the run recorded in runs/ as Top scan chains on the new slice views, with
-the views of the finished slice of 129.546 x 62.64 um, unless a section names
-another run.
+The top's die is a pair of numbers in its settings too (``DIE_SIZE``, 139.536
+x 322.920 um, 45,059.0 um2 against the limits' goal of 45,060 um2). The
+numbers are those that the slice's LEF and the settings below gave at RTL
+freeze. The floorplan stage places the slices, strips and top region by the
+same rules as before inside the fixed core, and stops when the east strip or
+the top region would come out narrower than its setting, which a change of the
+slice's shape or of the strips would cause. It prints the utilization of the
+core, 78.63% with the four slices and the two mask SRAMs counted as macros
+(33,020.8 um2) and 852.1 um2 of cells (run record Fixed outline). Figures in
+the top sections come from the run recorded in runs/ as Top scan chains on the
+new slice views, with the views of the finished slice of 129.546 x 62.64 um,
+unless a section names another run.
 
 The slices are stacked on the grid where their pins meet the top's tracks,
 0.192 um in y (M4 and M6) and 0.048 um in x (M5). A pitch of 62.64 + 10 um is
@@ -434,28 +456,63 @@ netlists.
 Hold repair on the routed top
 -----------------------------
 
-Hold is repaired on estimated wires after the tree and on the global routes,
-in the functional mode, with ``scan_en`` and ``test_mode`` held. On the global
-routes the margin is just under zero, so ends that meet hold narrowly stay as
-they are, and some come out a little short once the wires are extracted. Two
-stages after detailed routing repair them (``flow/top_eco.tcl``): one in the
-functional mode, and one in shift, where ``scan_en`` and the scan inputs are
-timed from the ring counter's clock and the chains from the shift clocks,
+Hold is repaired on estimated wires after the tree, with 17 ps of margin, and
+on the global routes with a margin just under zero, in the functional mode with
+``scan_en`` and ``test_mode`` held. Two stages after detailed routing then
+repair every end under 15 ps on the extracted wires (``flow/top_eco.tcl``): one
+in the functional mode, and one in shift, where ``scan_en`` and the scan inputs
+are timed from the ring counter's clock and the chains from the shift clocks,
 which the earlier repairs never see. Each reads the extracted parasitics and
 then the constraints, so that the port budgets count from the clock arrivals
-of the routed wires. The hold uncertainty is raised by 2 ps while the repair
-runs with its margin just under zero, so the ends under 2 ps are repaired and
-no other end is padded. The 2 ps cover the difference between the flow's
-extraction and sign-off's (under 1 ps on the worst ends of the first pass). The
-stage then routes the changed nets again. Where the router cannot reach a pin past the
-wires that it kept, the nets of the cells within 1 um of the fault are taken
-up and routed again, for at most four rounds, and the stage stops if any fault
-is left.
+of the routed wires. The hold uncertainty is raised by the 15 ps while the
+repair runs with its own margin just under zero, so the ends under 15 ps are
+repaired and no other end is padded. The stage then routes the changed nets
+again. Where the router cannot reach a pin past the wires that it kept, the
+nets of the cells within 1 um of the fault are taken up and routed again, for
+at most four rounds, and the stage stops if any fault is left.
 
-Hold buffers are counted by the project's hold buffer check. They come to
-2.82% of the top's cell area in this run, almost all of them on the paths
-from the input ports into the request, write-back tag and mask data
-registers, whose minimum input delay of 0 counts from the mean clock arrival.
+The global routes read the operand outputs' hold about 12 ps under what the
+extracted wires give, so any margin there pads those ports. With 15 ps on the
+global routes the stage added 1,243 buffers, 1,191 of them on operand ports,
+and the top's hold buffers came to 9.5% of its cell area, over the 8% limit.
+
+Hold margin across the hierarchy
+--------------------------------
+
+The flat timing check must find at least 5 ps of hold at FF in every mode,
+with the constraints' 8 ps of hold uncertainty. The top's flow times the
+slices by their views, and at the slices' pins the views agree with flat
+timing. On the layouts that the run record Hold margin across the hierarchy
+starts from, in one-corner sessions at FF, the ends fed by registers on either
+side (the broadcast, BIST and reset pins) read within 0.3 ps of flat timing,
+and the worst of them, u_slice3/bist_fail, 1.2 ps better in the view.
+
+The port budgets are what differ. They count from the mean clock arrival at
+the registers, and in flat timing that mean takes in the slices' 9,560
+registers as well as the top's 1,380. The slices' registers get the clock
+earlier, so the mean comes 8.4 ps earlier at FF (183.7 ps against 192.1 ps on
+the slices' views). Every input on ``core_clk`` then arrives 8.4 ps earlier
+and every output is strobed 8.4 ps earlier: hold from the input ports into the
+top's registers and the slices' result pins reads about 8 ps worse in flat
+timing, and hold at the operand outputs about 8 ps better. The worst flat end
+was ``mask_wb_data[22]`` into ``u_mask.stage_data_q[22]`` at -4.4 ps, where
+the top's own timing gave +4.1 ps. In shift the budgets count from
+``test_clk`` and ``shift_clk_top``, whose registers are all the top's, so both
+read the same.
+
+The margin of the routed top's repair is therefore the 5 ps floor, the 8.4 ps
+of the mean's shift and about 1 ps for the flat check's two-corner session
+(0.3 ps under a session of one corner) and the change of clock arrivals that
+the repair itself causes, rounded up to 15 ps. The tree's stage works on
+placement estimates, which read about 2 ps more hold than the global routes,
+so it takes 17 ps. The slice keeps its 15 ps: flat timing reads its own ends
+within 0.5 ps of the slice's own run (14.7 ps at FF), and its result pins, fed
+from the top's ports, at 14.2 ps.
+
+In the run recorded as Hold margin across the hierarchy, flat hold at FF came
+to 8.6 ps in func and capture and 14.7 ps in shift. The top's hold buffers are
+3.57% of its cell area, almost all of them on the paths from the input ports
+into the request, write-back tag and mask data registers.
 
 Top stages
 ----------
