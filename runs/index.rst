@@ -258,6 +258,22 @@ Area is the standard-cell area, or the die for the shape trials.
      - 
      - 
      - all own checks but flat timing in capture passed
+   * - closure-003 fixed outline
+     - GDS of both levels, floorplan stop on a narrow die
+     - 142.3 (slice, flow)
+     - 0
+     - 14.7 (slice, flow)
+     - 0
+     - 0
+     - die 129.546 x 62.640 um, 47.99%; top 139.536 x 322.920 um
+   * - closure-004 hold margin
+     - GDS of both levels, flat timing, sign-off slack
+     - 77.1 (top, shift, sign-off)
+     - 0
+     - 8.6 (flat, func); 14.5 (top, sign-off)
+     - 0
+     - 0
+     - hold buffers 4.28% slice, 3.57% top
 
 Records:
 
@@ -277,3 +293,5 @@ Records:
 - release-001-clean-signoff: Clean sign-off
 - closure-001-capture-x: Unknown value in scan capture
 - closure-002-placed-views: Own checks on the placed levels
+- closure-003-fixed-outline: Fixed outline
+- closure-004-hold-margin: Hold margin across the hierarchy
