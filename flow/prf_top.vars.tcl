@@ -83,7 +83,8 @@ set SHIFT_GROUP_GATES {
 set CLOCK_PORT_GROUP ungated
 
 # Power grid: rails, M5 and M6 straps where the top has cells, M7 straps
-# over everything (the slices' M6 supply pins below them), M8 and M9 mesh
+# over everything (the slices' M6 supply pins below them), M8 and M9 mesh.
+# The phase of M7 follows the slices' supply stubs, so it is no setting.
 set PDN_M5_WIDTH 0.12
 set PDN_M5_SPACING 0.072
 set PDN_M5_PITCH 2.16
@@ -95,7 +96,6 @@ set PDN_M6_OFFSET 1.0
 set PDN_M7_WIDTH 0.544
 set PDN_M7_SPACING 0.096
 set PDN_M7_PITCH 4.32
-set PDN_M7_OFFSET 2.0
 set PDN_M8_WIDTH 1.6
 set PDN_M8_SPACING 1.0
 set PDN_M8_PITCH 5.2

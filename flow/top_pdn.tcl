@@ -11,10 +11,49 @@ set bump_rows [expr {int($die_height / $BUMP_PITCH)}]
 set first_bump_x [expr {($die_width - ($bump_columns - 1) * $BUMP_PITCH) / 2.0}]
 set first_bump_y [expr {($die_height - ($bump_rows - 1) * $BUMP_PITCH) / 2.0}]
 
+# M7 phase. Most pieces of the slices' M6 supply pins reach across several M7
+# pairs, but west of the SRAM rows they are short stubs between the slice's
+# ring and its core. One pair is centred on the stubs, with its edges midway
+# between M7 tracks, since a pair beside them leaves them joined only through
+# the slice's ring.
+set m7 [[[ord::get_db] getTech] findLayer M7]
+set m7_pitch [expr {round($PDN_M7_PITCH * $dbu)}]
+set m7_pair [expr {round((2 * $PDN_M7_WIDTH + $PDN_M7_SPACING) * $dbu)}]
+set core_lx [[$block getCoreArea] xMin]
+set stub_lx $core_lx
+set stub_ux [[$block getCoreArea] xMax]
+foreach name [instances_of $SLICE_MASTER] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach shape [$iterm getGeometries] {
+      set box [lindex $shape 1]
+      if {[$box dx] < $m7_pitch} {
+        set stub_lx [expr {max($stub_lx, [$box xMin])}]
+        set stub_ux [expr {min($stub_ux, [$box xMax])}]
+      }
+    }
+  }
+}
+if {$stub_ux - $stub_lx < $m7_pair} {
+  error [format "the slices' supply stubs share %.3f um in x, less than an M7 pair (%.3f um)" \
+    [expr {($stub_ux - $stub_lx) / double($dbu)}] [expr {$m7_pair / double($dbu)}]]
+}
+lassign [[$block findTrackGrid $m7] getGridPatternX 0] track_origin track_count track_step
+set pair_lx [expr {($stub_lx + $stub_ux - $m7_pair) / 2.0}]
+set pair_lx [expr {$track_origin + (round(($pair_lx - $track_origin) / $track_step - 0.5) + 0.5) * $track_step}]
+set m7_offset [expr {fmod($pair_lx + $PDN_M7_WIDTH * $dbu / 2.0 - $core_lx, $m7_pitch) / $dbu}]
+puts [format "M7 pair at %.3f to %.3f um over the slices' supply stubs at %.3f to %.3f um (offset %.3f um)" \
+  [expr {$pair_lx / $dbu}] [expr {($pair_lx + $m7_pair) / $dbu}] \
+  [expr {$stub_lx / double($dbu)}] [expr {$stub_ux / double($dbu)}] $m7_offset]
+
 # Rails and M5/M6 straps where the top has rows, M7 over everything. M8 and
 # M9 carry nothing else, so they are nearly filled with straps: each bump
 # feeds several M9 straps of its net, and the M8 straps spread the current
-# across the die.
+# across the die. VDD leads on M7, so that over the slices' stubs each strap
+# lies above its own net's ring (VDD is the outer one). With VSS leading, its
+# strap overlapped the end of the slice's VSS ring by 4 nm, too little for a via.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -23,7 +62,7 @@ add_pdn_stripe -grid core -layer M5 -width $PDN_M5_WIDTH -spacing $PDN_M5_SPACIN
 add_pdn_stripe -grid core -layer M6 -width $PDN_M6_WIDTH -spacing $PDN_M6_SPACING \
   -pitch $PDN_M6_PITCH -offset $PDN_M6_OFFSET
 add_pdn_stripe -grid core -layer M7 -width $PDN_M7_WIDTH -spacing $PDN_M7_SPACING \
-  -pitch $PDN_M7_PITCH -offset $PDN_M7_OFFSET
+  -pitch $PDN_M7_PITCH -offset $m7_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M8 -width $PDN_M8_WIDTH -spacing $PDN_M8_SPACING \
   -pitch $PDN_M8_PITCH -offset $PDN_M8_OFFSET
 add_pdn_stripe -grid core -layer M9 -width $PDN_M9_WIDTH -spacing $PDN_M9_SPACING \
