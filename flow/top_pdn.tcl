@@ -101,6 +101,42 @@ foreach obstruction $strip_obstructions {
   odb::dbObstruction_destroy $obstruction
 }
 
+# Every shape of the slices' supply pins has a via of its net from above
+set unjoined 0
+foreach net_name {VDD VSS} {
+  set centres {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        set via [expr {[$wire getBlockVia] ne "NULL" ? [$wire getBlockVia] : [$wire getTechVia]}]
+        lappend centres [[$via getBottomLayer] getName] {*}[$wire getViaXY]
+      }
+    }
+  }
+  foreach name [instances_of $SLICE_MASTER] {
+    foreach shape [[[$block findInst $name] findITerm $net_name] getGeometries] {
+      lassign $shape layer box
+      set layer [$layer getName]
+      set joined 0
+      foreach {bottom x y} $centres {
+        if {$bottom eq $layer && $x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+          set joined 1
+          break
+        }
+      }
+      if {!$joined} {
+        puts [format "no via on %s %s %s at (%.3f %.3f) - (%.3f %.3f)" $name $net_name $layer \
+          [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+          [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+        incr unjoined
+      }
+    }
+  }
+}
+if {$unjoined} {
+  error "$unjoined shapes of the slices' supply pins have no via from the top's grid"
+}
+
 # Supply ports
 set bump_layer [[[ord::get_db] getTech] findLayer $BUMP_LAYER]
 foreach net_name {VDD VSS} {
