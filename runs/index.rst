@@ -242,6 +242,14 @@ Area is the standard-cell area, or the die for the shape trials.
      - 0
      - 0 (sign-off deck 0)
      - SIGNOFF PASS at both levels
+   * - top-008 M7 on the slices' supply stubs
+     - GDS, sign-off grid, ir, slack, routing, DRC, LVS
+     - 128.3 (sign-off, shift)
+     - 0
+     - 2.7 (sign-off); -0.05 (flat, func)
+     - 0
+     - 0 (sign-off deck passes)
+     - 1,431 um2, hold buffers 2.70%, drop 0.72% (sign-off)
 
 Records:
 
@@ -259,3 +267,4 @@ Records:
 - slice-006-signoff: Slice sign-off
 - top-007-signoff: Top sign-off
 - release-001-clean-signoff: Clean sign-off
+- top-008-slice-supply-stubs: Top grid on the slices' supply stubs
