@@ -274,6 +274,14 @@ Area is the standard-cell area, or the die for the shape trials.
      - 0
      - 0
      - hold buffers 4.28% slice, 3.57% top
+   * - top-008 M7 on the slices' supply stubs
+     - GDS, sign-off grid, ir, slack, routing, DRC, LVS
+     - 128.3 (sign-off, shift)
+     - 0
+     - 2.7 (sign-off); -0.05 (flat, func)
+     - 0
+     - 0 (sign-off deck passes)
+     - 1,431 um2, hold buffers 2.70%, drop 0.72% (sign-off)
 
 Records:
 
@@ -295,3 +303,4 @@ Records:
 - closure-002-placed-views: Own checks on the placed levels
 - closure-003-fixed-outline: Fixed outline
 - closure-004-hold-margin: Hold margin across the hierarchy
+- top-008-slice-supply-stubs: Top grid on the slices' supply stubs
