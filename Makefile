@@ -22,6 +22,7 @@ include tools/tools.mk
 -include mk/tb.mk
 -include mk/model.mk
 -include mk/checks.mk
+-include mk/handoff.mk
 
 LEVELS := prf_slice prf_top
 SIGNOFF_OUT := $(BUILD)/signoff-runs
