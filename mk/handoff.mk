@@ -28,9 +28,10 @@ HANDOFF_VIEWS := $(HANDOFF)/prf_top.gds $(HANDOFF)/prf_top.lef \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/prf_top_$(mode).sdc) \
     $(HANDOFF)/prf_top.chains $(HANDOFF)/prf_slice.chains
 
-.PHONY: handoff handoff-views
+.PHONY: handoff handoff-views handoff-check handoff-cases
 
 handoff: handoff-views
+	$(MAKE) --no-print-directory handoff-check
 
 handoff-views: $(HANDOFF)/views.sha256
 
@@ -87,3 +88,117 @@ $(HANDOFF)/prf_slice.chains: $(SLICE_VIEWS)/prf_slice.chains
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
+# Read-back
+# Each view is read once by the tool that uses it. The Liberty models are timed in a
+# socket at the ports below, counted from the reference registers that the
+# constraints choose on the layout.
+COMPARED_PORTS := req_valid[0] req_tag[20] mask_req_tag[5] mask_wb_valid mask_wb_data[11] \
+    wb_data0[5] wb_data1[300] rst_n clk_axi_en axi_bready:hold axi_rready:hold axi_awaddr[2]:hold \
+    axi_awaddr[1]:setup opnd_data0[5] opnd_data5[400] mask_opnd_data1[7] replay[2] ready \
+    mask_replay[1] scan_out[3] axi_rdata[0] axi_rdata[17]
+COMPARED_PORT_NAMES = $(foreach spec,$(COMPARED_PORTS),$(firstword $(subst :, ,$(spec))))
+
+# Ports without arcs: scan_en and test_mode are held by the functional mode's case
+# analysis, and no register field reads axi_wdata[31:2] (the top's sign-off allows them).
+UNTIMED_PORTS := scan_en|test_mode|axi_wdata\[([2-9]|[12][0-9]|3[01])\]
+
+SIGNAL_LAYERS := M1 M2 M3 M4 M5 M6 M7
+
+check_lef = PLATFORM_DIR=$(KIT_DIR) MACRO_LEFS="$(SRAM_LEF_TOP) $(SLICE_VIEWS)/prf_slice.lef" LEF=$(strip $(1)) \
+    DEF=$(TOP_FINAL)/prf_top.def BUMP_LAYER=M9 SIGNAL_LAYERS="$(SIGNAL_LAYERS)" RESULT=$(strip $(2)).result \
+    $(strip $(3)) "$(strip $(4))" $(HANDOFF_TIMEOUT) $(strip $(2)).log $(strip $(2)).result '$(strip $(5))' \
+    $(PNR) -threads $(HANDOFF_THREADS) -exit scripts/handoff_check_lef.tcl
+
+check_gds = $(strip $(3)) "$(strip $(4))" $(HANDOFF_TIMEOUT) $(strip $(2)).log $(strip $(2)).result '$(strip $(5))' \
+    klayout -b -r scripts/handoff_check_gds.py -rd gds=$(strip $(1)) -rd block_gds=$(SLICE_FINAL)/prf_slice.gds \
+    -rd top=prf_top -rd block=prf_slice -rd blocks=4 -rd size="$$(sed -n 's/^  SIZE \(.*\) BY \(.*\) ;/\1 \2/p' $(HANDOFF)/prf_top.lef)" \
+    -rd empty="$(SRAM_TOP) $(SRAM_SLICE)" -rd result=$(strip $(2)).result
+
+# $(call check_timing,corner,constraints,result stem,runner,name,pattern,slice SPEF)
+check_timing = PLATFORM_DIR=$(KIT_DIR) CORNER=$(strip $(1)) SRAM_LEFS="$(HANDOFF_SRAM_LEFS)" SRAM_LIBS="$(HANDOFF_SRAM_LIBS)" \
+    SLICE_NETLIST=$(HANDOFF)/prf_slice.v TOP_NETLIST=$(HANDOFF)/prf_top.v TOP_SPEF=$(HANDOFF)/prf_top_$(strip $(1)).spef \
+    SLICE_SPEF=$(strip $(7)) CONSTRAINTS=$(strip $(2)) RESULT=$(strip $(3)).result \
+    $(strip $(4)) "$(strip $(5))" $(HANDOFF_TIMEOUT) $(strip $(3)).log $(strip $(3)).result '$(strip $(6))' \
+    $(PNR) -threads $(HANDOFF_THREADS) -exit scripts/handoff_check_timing.tcl
+
+# $(call reference,corner,sign-off facts or empty,result stem,runner,name,pattern)
+reference = PLATFORM_DIR=$(KIT_DIR) RESULTS_DIR=$(HANDOFF_WORK) SLICE_VIEWS=$(SLICE_VIEWS) DB=$(TOP_DB) \
+    SPEF=$(TOP_FINAL)/prf_top.spef SDC=$(TOP_SDC) CORNER=$(strip $(1)) SIGNOFF_FACTS=$(strip $(2)) CLOCKS="core_clk axi_clk" \
+    MAX_GAP_PS=5 RESULT=$(strip $(3)).result \
+    $(strip $(4)) "$(strip $(5))" $(HANDOFF_TIMEOUT) $(strip $(3)).log $(strip $(3)).result '$(strip $(6))' \
+    $(PNR) -threads $(HANDOFF_THREADS) -exit scripts/handoff_reference.tcl
+
+# $(call liberty,corner,references,result stem,direction)
+liberty = PLATFORM_DIR=$(KIT_DIR) CORNER=$(strip $(1)) PORTS='$(COMPARED_PORT_NAMES)' DIRECTION=$(strip $(4)) REFERENCES=$(strip $(2)) \
+    CONSTRAINTS=$(HANDOFF)/prf_top_func.sdc LIB=$(HANDOFF)/prf_top_$(strip $(1)).lib SOCKET=$(HANDOFF_WORK)/prf_top_socket.v \
+    PERIOD=1176 RESULT=$(strip $(3)).result \
+    $(HANDOFF_RUN) "Liberty at $(strip $(1)) in the socket, $(strip $(4)) ports" $(HANDOFF_TIMEOUT) $(strip $(3)).log $(strip $(3)).result '^verdict PASS' \
+    $(PNR) -threads $(HANDOFF_THREADS) -exit scripts/handoff_liberty.tcl
+
+liberty_results = $(foreach corner,$(LIBERTY_CORNERS),--corner \
+    $(corner)=$(CORNER_TAG_$(corner))=$(HANDOFF)/prf_top_$(corner).lib=$(strip $(1))_$(corner)_input.result,$(strip $(1))_$(corner)_output.result)
+
+# Built chain definitions against the committed ones
+check_chains = for level in prf_top prf_slice; do \
+      if cmp -s $(HANDOFF)/$$level.chains $(1)/$$level.chains; then echo "$$level.chains: the same as $(1)"; \
+      else echo "FAIL $$level.chains differs from $(1)"; status=1; fi; \
+    done
+
+handoff-check: $(HANDOFF_VIEWS)
+	mkdir -p $(HANDOFF_WORK)
+	python3 scripts/handoff_socket.py --netlist $(HANDOFF)/prf_top.v --module prf_top --socket prf_top_socket \
+	  --out $(HANDOFF_WORK)/prf_top_socket.v
+	status=0; \
+	$(call check_lef,$(HANDOFF)/prf_top.lef,$(HANDOFF_WORK)/check_lef,$(HANDOFF_RUN),LEF against the DEF,^verdict PASS) \
+	  || status=1; \
+	$(call check_gds,$(HANDOFF)/prf_top.gds,$(HANDOFF_WORK)/check_gds,$(HANDOFF_RUN),GDS,^verdict PASS) || status=1; \
+	for corner in $(SPEF_CORNERS); do \
+	  for mode in $(HANDOFF_MODES); do \
+	    $(call check_timing,$$corner,$(HANDOFF)/prf_top_$$mode.sdc,$(HANDOFF_WORK)/check_timing_$${mode}_$$corner,\
+	      $(HANDOFF_RUN),netlists and parasitics at $$corner with the $$mode constraints,^verdict PASS,\
+	      $(HANDOFF)/prf_slice_$$corner.spef) || status=1; \
+	  done; \
+	done; \
+	for corner in $(LIBERTY_CORNERS); do \
+	  $(call reference,$$corner,,$(HANDOFF_WORK)/reference_$$corner,$(HANDOFF_RUN),reference registers at $$corner,\
+	    ^verdict PASS) || status=1; \
+	  for direction in input output; do \
+	    $(call liberty,$$corner,$(HANDOFF_WORK)/reference_$$corner.result,$(HANDOFF_WORK)/liberty_$${corner}_$$direction,\
+	      $$direction) || status=1; \
+	  done; \
+	done; \
+	python3 scripts/handoff_compare.py --ports $(COMPARED_PORTS) --untimed '$(UNTIMED_PORTS)' \
+	  $(call liberty_results,$(HANDOFF_WORK)/liberty) --out $(HANDOFF_WORK)/arcs.result > /dev/null || status=1; \
+	grep -E '^build|^FAIL|^verdict' $(HANDOFF_WORK)/arcs.result; \
+	$(call check_chains,handoff); \
+	grep -hE '^(abstract|pins|obstructions|prf_|build|constraints|netlists|unannotated|setup|hold)' \
+	  $(HANDOFF_WORK)/check_*.result; \
+	exit $$status
+
+# Bad inputs: each read-back check must fail on its case for the reason given
+HANDOFF_CASES := $(HANDOFF)/cases
+expect_fail = $(HANDOFF_RUN) --expect-fail
+
+handoff-cases: $(HANDOFF_VIEWS)
+	mkdir -p $(HANDOFF_CASES)/chains
+	awk '/^  PIN req_valid\[0\]$$/ {skip = 1} !skip {print} /^  END req_valid\[0\]$$/ {skip = 0}' \
+	  $(HANDOFF)/prf_top.lef > $(HANDOFF_CASES)/no_pin.lef
+	$(call check_lef,$(HANDOFF_CASES)/no_pin.lef,$(HANDOFF_CASES)/lef,$(expect_fail),\
+	  LEF check on an abstract without req_valid[0],FAIL pin req_valid\[0\] is missing)
+	$(call check_gds,$(SLICE_FINAL)/prf_slice.gds,$(HANDOFF_CASES)/gds,$(expect_fail),\
+	  GDS check on the slice's GDS in place of the top's,FAIL top cells)
+	$(call check_timing,slow,$(TOP_SDC),$(HANDOFF_CASES)/sdc_sourced,$(expect_fail),\
+	  timing read-back on the committed constraints,does not stand alone,$(HANDOFF)/prf_slice_slow.spef)
+	awk -f tests/cases/spef_drop_nets.awk $(HANDOFF)/prf_slice_slow.spef > $(HANDOFF_CASES)/prf_slice_dropped.spef
+	$(call check_timing,slow,$(HANDOFF)/prf_top_func.sdc,$(HANDOFF_CASES)/spef_dropped,$(expect_fail),\
+	  timing read-back on a slice SPEF without some nets,FAIL [0-9]+ nets without parasitics,\
+	  $(HANDOFF_CASES)/prf_slice_dropped.spef)
+	$(expect_fail) "Liberty arcs with no port allowed to lack them" 60 $(HANDOFF_CASES)/arcs.log \
+	  $(HANDOFF_CASES)/arcs.result 'FAIL .* port scan_en has no arcs' \
+	  python3 scripts/handoff_compare.py --ports $(COMPARED_PORTS) $(call liberty_results,$(HANDOFF_WORK)/liberty) \
+	  --out $(HANDOFF_CASES)/arcs.result
+	cp $(HANDOFF)/prf_top.chains $(HANDOFF)/prf_slice.chains $(HANDOFF_CASES)/chains/
+	sed -i '4s/ 729$$/ 728/' $(HANDOFF_CASES)/chains/prf_top.chains
+	status=0; $(call check_chains,$(HANDOFF_CASES)/chains) > $(HANDOFF_CASES)/chains.log; cat $(HANDOFF_CASES)/chains.log; \
+	  grep -q '^FAIL prf_top.chains differs' $(HANDOFF_CASES)/chains.log
+	echo "handoff cases: every check failed on its bad input"
