@@ -28,7 +28,7 @@ HANDOFF_VIEWS := $(HANDOFF)/prf_top.gds $(HANDOFF)/prf_top.lef \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/prf_top_$(mode).sdc) \
     $(HANDOFF)/prf_top.chains $(HANDOFF)/prf_slice.chains
 
-.PHONY: handoff handoff-views handoff-check handoff-cases
+.PHONY: handoff handoff-views handoff-check handoff-compare handoff-cases
 
 handoff: handoff-views
 	$(MAKE) --no-print-directory handoff-check
@@ -175,6 +175,32 @@ handoff-check: $(HANDOFF_VIEWS)
 	  $(HANDOFF_WORK)/check_*.result; \
 	exit $$status
 
+# The Liberty models against the top's sign-off: its reference registers at each
+# corner, and its slack at the same ports
+SIGNOFF_REPORT ?= $(BUILD)/signoff/prf_top/report.json
+SIGNOFF_TIMING = $(dir $(SIGNOFF_REPORT))timing/func
+LIBERTY_TOLERANCE_PS := 5
+
+handoff-compare: $(HANDOFF_VIEWS)
+	[ -f $(SIGNOFF_REPORT) ] || { echo "no sign-off report $(SIGNOFF_REPORT)"; exit 1; }
+	mkdir -p $(HANDOFF_WORK)
+	python3 scripts/handoff_socket.py --netlist $(HANDOFF)/prf_top.v --module prf_top --socket prf_top_socket \
+	  --out $(HANDOFF_WORK)/prf_top_socket.v
+	status=0; \
+	for corner in $(LIBERTY_CORNERS); do \
+	  case $$corner in slow) tag=SS;; typical) tag=TT;; fast) tag=FF;; esac; \
+	  $(call reference,$$corner,$(SIGNOFF_TIMING)/$$tag/sta.tsv,$(HANDOFF_WORK)/signoff_reference_$$corner,\
+	    $(HANDOFF_RUN),sign-off's reference registers at $$corner,^verdict PASS) || status=1; \
+	  for direction in input output; do \
+	    $(call liberty,$$corner,$(HANDOFF_WORK)/signoff_reference_$$corner.result,\
+	      $(HANDOFF_WORK)/signoff_liberty_$${corner}_$$direction,$$direction) || status=1; \
+	  done; \
+	done; \
+	python3 scripts/handoff_compare.py --signoff $(SIGNOFF_REPORT) --ports $(COMPARED_PORTS) --untimed '$(UNTIMED_PORTS)' \
+	  $(call liberty_results,$(HANDOFF_WORK)/signoff_liberty) --tolerance-ps $(LIBERTY_TOLERANCE_PS) \
+	  --out $(HANDOFF_WORK)/compare.result || status=1; \
+	exit $$status
+
 # Bad inputs: each read-back check must fail on its case for the reason given
 HANDOFF_CASES := $(HANDOFF)/cases
 expect_fail = $(HANDOFF_RUN) --expect-fail
@@ -193,10 +219,18 @@ handoff-cases: $(HANDOFF_VIEWS)
 	$(call check_timing,slow,$(HANDOFF)/prf_top_func.sdc,$(HANDOFF_CASES)/spef_dropped,$(expect_fail),\
 	  timing read-back on a slice SPEF without some nets,FAIL [0-9]+ nets without parasitics,\
 	  $(HANDOFF_CASES)/prf_slice_dropped.spef)
+	$(call reference,slow,$(SIGNOFF_TIMING)/FF/sta.tsv,$(HANDOFF_CASES)/reference,$(expect_fail),\
+	  reference registers at SS against sign-off's FF session,FAIL core_clk at)
 	$(expect_fail) "Liberty arcs with no port allowed to lack them" 60 $(HANDOFF_CASES)/arcs.log \
 	  $(HANDOFF_CASES)/arcs.result 'FAIL .* port scan_en has no arcs' \
 	  python3 scripts/handoff_compare.py --ports $(COMPARED_PORTS) $(call liberty_results,$(HANDOFF_WORK)/liberty) \
 	  --out $(HANDOFF_CASES)/arcs.result
+	$(expect_fail) "Liberty comparison of the FF model with sign-off's SS figures" 60 $(HANDOFF_CASES)/compare.log \
+	  $(HANDOFF_CASES)/compare.result 'FAIL .* at SS: model' \
+	  python3 scripts/handoff_compare.py --signoff $(SIGNOFF_REPORT) --ports $(COMPARED_PORTS) \
+	  --untimed '$(UNTIMED_PORTS)' --tolerance-ps $(LIBERTY_TOLERANCE_PS) \
+	  --corner slow=SS=$(HANDOFF)/prf_top_fast.lib=$(HANDOFF_WORK)/liberty_fast_input.result,$(HANDOFF_WORK)/liberty_fast_output.result \
+	  --out $(HANDOFF_CASES)/compare.result
 	cp $(HANDOFF)/prf_top.chains $(HANDOFF)/prf_slice.chains $(HANDOFF_CASES)/chains/
 	sed -i '4s/ 729$$/ 728/' $(HANDOFF_CASES)/chains/prf_top.chains
 	status=0; $(call check_chains,$(HANDOFF_CASES)/chains) > $(HANDOFF_CASES)/chains.log; cat $(HANDOFF_CASES)/chains.log; \
