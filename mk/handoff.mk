@@ -28,7 +28,7 @@ HANDOFF_VIEWS := $(HANDOFF)/prf_top.gds $(HANDOFF)/prf_top.lef \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/prf_top_$(mode).sdc) \
     $(HANDOFF)/prf_top.chains $(HANDOFF)/prf_slice.chains
 
-.PHONY: handoff handoff-views handoff-check handoff-compare handoff-cases
+.PHONY: handoff handoff-views handoff-check handoff-compare handoff-cases clock-insertion
 
 handoff: handoff-views
 	$(MAKE) --no-print-directory handoff-check
@@ -201,12 +201,31 @@ handoff-compare: $(HANDOFF_VIEWS)
 	  --out $(HANDOFF_WORK)/compare.result || status=1; \
 	exit $$status
 
+# Clock insertion delay at SS and FF on the final layout, both levels flat
+INSERTION_CORNERS := slow fast
+insertion = PLATFORM_DIR=$(KIT_DIR) CORNER=$(strip $(1)) SRAM_LEFS="$(HANDOFF_SRAM_LEFS)" SRAM_LIBS="$(HANDOFF_SRAM_LIBS)" \
+    SLICE_NETLIST=$(SLICE_FINAL)/prf_slice.v TOP_NETLIST=$(TOP_FINAL)/prf_top.v TOP_SPEF=$(TOP_FINAL)/prf_top.spef \
+    SLICE_SPEF=$(SLICE_FINAL)/prf_slice.spef SDC=$(strip $(2)) CLOCK_PORT=clk AXI_CLOCK=axi_clk RING_PATTERN='u_clocks.ring_q*' \
+    SRAM_PATTERN='fakeregfile_*' SRAM_CLOCK_PINS='rclk wclk' CORE_CLOCK=core_clk RESULT=$(strip $(3)).result \
+    $(strip $(4)) "$(strip $(5))" $(HANDOFF_TIMEOUT) $(strip $(3)).log $(strip $(3)).result '$(strip $(6))' \
+    $(PNR) -threads $(HANDOFF_THREADS) -exit scripts/clock_insertion.tcl
+
+clock-insertion: $(TOP_FINAL)/prf_top.def $(SLICE_FINAL)/prf_slice.def
+	mkdir -p $(HANDOFF_WORK)
+	status=0; \
+	for corner in $(INSERTION_CORNERS); do \
+	  $(call insertion,$$corner,$(TOP_SDC),$(HANDOFF_WORK)/insertion_$$corner,$(HANDOFF_RUN),\
+	    clock insertion at $$corner,^verdict PASS) || status=1; \
+	  grep -v '^verdict' $(HANDOFF_WORK)/insertion_$$corner.result; \
+	done; \
+	exit $$status
+
 # Bad inputs: each read-back check must fail on its case for the reason given
 HANDOFF_CASES := $(HANDOFF)/cases
 expect_fail = $(HANDOFF_RUN) --expect-fail
 
 handoff-cases: $(HANDOFF_VIEWS)
-	mkdir -p $(HANDOFF_CASES)/chains
+	mkdir -p $(HANDOFF_CASES)/chains $(HANDOFF_CASES)/sdc
 	awk '/^  PIN req_valid\[0\]$$/ {skip = 1} !skip {print} /^  END req_valid\[0\]$$/ {skip = 0}' \
 	  $(HANDOFF)/prf_top.lef > $(HANDOFF_CASES)/no_pin.lef
 	$(call check_lef,$(HANDOFF_CASES)/no_pin.lef,$(HANDOFF_CASES)/lef,$(expect_fail),\
@@ -235,4 +254,9 @@ handoff-cases: $(HANDOFF_VIEWS)
 	sed -i '4s/ 729$$/ 728/' $(HANDOFF_CASES)/chains/prf_top.chains
 	status=0; $(call check_chains,$(HANDOFF_CASES)/chains) > $(HANDOFF_CASES)/chains.log; cat $(HANDOFF_CASES)/chains.log; \
 	  grep -q '^FAIL prf_top.chains differs' $(HANDOFF_CASES)/chains.log
+	cp constraints/prf_top/*.sdc $(HANDOFF_CASES)/sdc/
+	sed -i 's/-period 1176 \[get_ports clk\]/-period 1176 [get_ports clk_axi_en]/' $(HANDOFF_CASES)/sdc/clocks_core.sdc
+	! cmp -s constraints/prf_top/clocks_core.sdc $(HANDOFF_CASES)/sdc/clocks_core.sdc
+	$(call insertion,slow,$(HANDOFF_CASES)/sdc/func.sdc,$(HANDOFF_CASES)/insertion,$(expect_fail),\
+	  clock insertion with the core clock on clk_axi_en,FAIL [0-9]+ sinks of the group top registers have no arrival of core_clk)
 	echo "handoff cases: every check failed on its bad input"
