@@ -196,8 +196,8 @@ handoff-compare: $(HANDOFF_VIEWS)
 	      $(HANDOFF_WORK)/signoff_liberty_$${corner}_$$direction,$$direction) || status=1; \
 	  done; \
 	done; \
-	python3 scripts/handoff_compare.py --signoff $(SIGNOFF_REPORT) --ports $(COMPARED_PORTS) --untimed '$(UNTIMED_PORTS)' \
-	  $(call liberty_results,$(HANDOFF_WORK)/signoff_liberty) --tolerance-ps $(LIBERTY_TOLERANCE_PS) \
+	python3 scripts/handoff_compare.py --signoff $(SIGNOFF_REPORT) --layout $(TOP_FINAL)/prf_top.def \
+	  --ports $(COMPARED_PORTS) --untimed '$(UNTIMED_PORTS)' $(call liberty_results,$(HANDOFF_WORK)/signoff_liberty) --tolerance-ps $(LIBERTY_TOLERANCE_PS) \
 	  --out $(HANDOFF_WORK)/compare.result || status=1; \
 	exit $$status
 
@@ -250,6 +250,11 @@ handoff-cases: $(HANDOFF_VIEWS)
 	  --untimed '$(UNTIMED_PORTS)' --tolerance-ps $(LIBERTY_TOLERANCE_PS) \
 	  --corner slow=SS=$(HANDOFF)/prf_top_fast.lib=$(HANDOFF_WORK)/liberty_fast_input.result,$(HANDOFF_WORK)/liberty_fast_output.result \
 	  --out $(HANDOFF_CASES)/compare.result
+	$(expect_fail) "Liberty comparison against a sign-off report of another layout" 60 $(HANDOFF_CASES)/layout.log \
+	  $(HANDOFF_CASES)/layout.result 'FAIL the sign-off report judged another' \
+	  python3 scripts/handoff_compare.py --signoff $(SIGNOFF_REPORT) --layout $(SLICE_FINAL)/prf_slice.def \
+	  --ports $(COMPARED_PORTS) --untimed '$(UNTIMED_PORTS)' $(call liberty_results,$(HANDOFF_WORK)/signoff_liberty) \
+	  --tolerance-ps $(LIBERTY_TOLERANCE_PS) --out $(HANDOFF_CASES)/layout.result
 	cp $(HANDOFF)/prf_top.chains $(HANDOFF)/prf_slice.chains $(HANDOFF_CASES)/chains/
 	sed -i '4s/ 729$$/ 728/' $(HANDOFF_CASES)/chains/prf_top.chains
 	status=0; $(call check_chains,$(HANDOFF_CASES)/chains) > $(HANDOFF_CASES)/chains.log; cat $(HANDOFF_CASES)/chains.log; \

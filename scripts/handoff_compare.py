@@ -3,6 +3,7 @@
 that every port of each model has its arcs against the clock."""
 
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -58,6 +59,7 @@ def untimed_ports(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--signoff", help="the top's sign-off report.json; without it only the arcs are checked")
+    parser.add_argument("--layout", help="the DEF that the sign-off report must have judged, by its path there")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--corner", action="append", required=True,
                         help="CORNER=TAG=LIBERTY=RESULT[,RESULT], as slow=SS=prf_top_slow.lib=inputs.result,outputs.result")
@@ -75,6 +77,12 @@ def main():
         lines.append(f"sign-off {args.signoff}: {report['verdict']}")
         if report["verdict"] != "PASS":
             problems.append(f"the sign-off report says {report['verdict']}")
+        if args.layout:
+            judged = report.get("inputs", {}).get(args.layout)
+            digest = hashlib.sha256(open(args.layout, "rb").read()).hexdigest()
+            lines.append(f"{args.layout}: {'the layout that sign-off judged' if judged == digest else 'another layout'}")
+            if judged != digest:
+                problems.append(f"the sign-off report judged another {args.layout}")
         timing = os.path.join(os.path.dirname(args.signoff), "timing", args.mode)
 
     worst = 0.0
