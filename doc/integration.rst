@@ -1,9 +1,120 @@
 Svir-PRF integration notes
 ==========================
 
-These notes say what the chip around Svir-PRF must provide and what it must observe. The
-rules at the pins are in the interface specification, and the budgets are derived in the
-timing constraints.
+Svir-PRF (``prf_top``) is a hard macro of 139.536 x 322.920 um that holds four hardened
+``prf_slice`` partitions, the top's own logic and 34 SRAMs, and runs at 850 MHz on one
+clock. These notes go beside its hand-off views. They say what the chip around it must
+provide and observe, and how each view was made. The rules at the pins are in the
+interface specification, and the budgets are derived in the timing constraints. Figures
+name the run record under ``runs/`` that made them.
+
+Views
+-----
+
+``make handoff`` writes the views into build/handoff from the final databases of both
+levels, then reads each one back once (``make handoff-check``, run record Hand-off views).
+views.sha256 lists their checksums.
+
+=================================  ================================================================
+File                               Contents, and how it is made
+=================================  ================================================================
+``prf_top.gds``                    Layout. The flow's GDS of the top, the final DEF merged with the
+                                   kit's cell layouts and with the slice's own GDS in each of its
+                                   four places.
+``prf_top.lef``                    Abstract, written from the final database by the router: size,
+                                   every pin with its layer and shape, the bumps' VDD and VSS pins
+                                   on M9, M1 to M7 blocked over the whole die, M8 and M9 blocked by
+                                   the supply straps outside the pins.
+``prf_top_slow.lib``,              Timing models at SS, TT and FF in the functional mode, written
+``prf_top_typical.lib``,           by the router's timer from the final layout with its parasitics,
+``prf_top_fast.lib``               one corner a session, from the constraints without their
+                                   driving cells. The slices enter by their own views.
+``prf_top.v``, ``prf_slice.v``     Final netlists of both levels without fill and well taps.
+                                   ``prf_top`` holds ``prf_slice`` four times.
+``prf_top_slow.spef``,             Parasitics of each level, extracted from its final database at
+``prf_top_fast.spef``,             each corner. The kit's extraction rules hold one model, so the
+``prf_slice_slow.spef``,           two corners' files of a level are the same.
+``prf_slice_fast.spef``
+``prf_top_func.sdc``,              Constraints of each mode as the timer holds them on the final
+``prf_top_capture.sdc``,           layout. They source nothing. Every port budget is a plain delay
+``prf_top_shift.sdc``              on a named clock, counted from the clock pin of one register of
+                                   the top that sits at the mean clock arrival (``-reference_pin``).
+``prf_top.chains``,                Scan chain definitions of both levels, equal to the committed
+``prf_slice.chains``               ones under ``handoff/``.
+=================================  ================================================================
+
+The SRAMs (``fakeregfile_128x64`` in the top, ``fakeregfile_64x64`` in the slices) are the
+kit's abstracts. They have no layout, so they are empty cells in the GDS, and the chip
+must replace them with real macros of the same outline and pins before tape-out. Their
+Liberty view is typical only, so every figure on a path through them is an estimate.
+
+The SDC and SPEF are for timing ``prf_top`` flat with its netlists. Link both netlists
+and read each slice's SPEF under its instance (``read_spef -path u_sliceK``) and the top's
+SPEF at the top. The chip times the block by its Liberty models instead.
+
+Liberty models
+--------------
+
+Each model has one cell, ``prf_top``, with 4,551 pins and VDD and VSS as supply pins.
+Every input has setup and hold checks against the rising edge of ``clk``, and every
+output has a clock-to-output arc from it, with three exceptions:
+
+===================================  ==========================================================
+Ports without arcs                   Reason
+===================================  ==========================================================
+``scan_en``, ``test_mode``           held at 0 by the functional mode's case analysis
+``axi_wdata[31:2]``                  no register field reads them
+===================================  ==========================================================
+
+The arcs hold the block's delays without on-chip variation, and the checks already hold
+it. Read the models with the block's derates on cell delays, 0.95 early and 1.05 late, as
+the chip sets them on every cell. The AXI ports count from ``clk`` too, since the block
+makes its AXI clock from ``clk`` inside. Their registers take only the edges that follow a
+cycle with ``clk_axi_en`` high, so the chip times AXI paths over two core cycles for
+setup and on the launching edge for hold (a multicycle of 2, hold 1), or on its own
+425 MHz AXI clock. ``axi_rst_n`` also reaches ``axi_awready``, ``axi_wready``,
+``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` without a register, as the
+interface specification requires, so those ports have arcs from it. The ``area`` of the
+cell is the sum of its cells and macros, 16,697 um2, and the die is 45,059 um2.
+
+Placed in a socket with the block's budgets, the models give the top's sign-off slacks
+at 22 ports in all three corners to within 5 ps, but for one port (run record Hand-off
+views).
+
+Pins and budgets
+----------------
+
+The block is tall and narrow: the top region to the north and the four slices below it.
+Each result and operand port sits at the die edge level with the slice pin it joins, so
+the pins of a bus bit are spread over the whole height of the block. The pins are on M4
+and M6 at the west and east edges and on M5 at the north edge.
+
+=====================================================  =======================  =======  ==============
+Ports                                                  Edge                     Dir      Budget
+=====================================================  =======================  =======  ==============
+``req_*``, ``mask_req_*``, ``rst_n``, ``clk_axi_en``   north                    in       640 ps
+``wb_valid``, ``wb_tag``, ``mask_wb_valid``,           north                    in       530 ps
+``mask_wb_tag``
+``wb_data0``, ``wb_data1``                             west, bits 128k to       in       530 ps
+                                                       128k+127 beside slice k
+``mask_wb_data``                                       west of the top region   in       530 ps
+``opnd_data0`` to ``opnd_data5``                       east, bits 128k to       out      590 ps
+                                                       128k+127 beside slice k
+``mask_opnd_data0``, ``mask_opnd_data1``               east of the top region   out      590 ps
+``replay``, ``mask_replay``, ``ready``                 north                    out      590 ps
+``axi_*``, ``axi_rst_n``                               north                    both     940 ps on
+                                                                                         ``axi_clk``
+``scan_en``, ``scan_in``, ``scan_out``                 north                    both     500 ps on
+                                                                                         ``test_clk``
+``test_mode``                                          north                    in       static
+``clk``                                                north                    in
+=====================================================  =======================  =======  ==============
+
+Budgets are the delay outside the block against ``clk``, counted from the mean clock
+arrival at the block's registers, unless noted. Inputs are assumed driven by a
+BUFx4_ASAP7_75t_L and outputs loaded with 5 fF. In func and capture the scan ports have
+294 ps on ``clk``, and in shift every port other than the scan ports has a quarter of its
+group's 10 ns period.
 
 Scheduler
 ---------
@@ -43,6 +154,33 @@ that AXI clock, and low in the others, so it is high in every other cycle. The b
 ``axi_clk`` with 940 ps outside the block, and ``clk_axi_en`` with 640 ps on ``clk``. The
 testbench asserts that ``clk_axi_en`` alternates.
 
+The chip balances its clock tree to the insertion delay from the ``clk`` pin to the
+block's sinks. ``make clock-insertion`` measures it on the final layout with both levels
+flat and each slice by its own parasitics, in the functional mode with the block's
+derates. The minimum is the earliest sink's early arrival and the maximum the latest
+sink's late arrival, counted from the input of the BUFx4 that the constraints put on
+``clk``. That driver and its wire to the first clock buffer take 3.8 to 5.2 ps at SS and
+2.4 to 3.1 ps at FF. Figures in ps, from the run record Hand-off views:
+
+==================================  =======  ======  ======  ======  ======
+Sinks                               Count    SS min  SS max  FF min  FF max
+==================================  =======  ======  ======  ======  ======
+top registers                       1,323    320.2   383.0   192.6   229.2
+AXI gate's registers                52       320.3   372.4   192.7   222.6
+ring counter (ungated)              5        324.2   369.6   192.8   219.0
+top SRAMs (mask, both clock pins)   4        354.3   412.0   211.3   243.4
+slice 0 registers                   2,390    291.4   372.7   176.5   227.1
+slice 1 registers                   2,390    325.2   412.0   192.2   245.1
+slice 2 registers                   2,390    318.7   404.7   184.8   236.4
+slice 3 registers                   2,390    324.4   411.7   190.9   243.9
+slice SRAMs (both clock pins)       64       312.7   421.1   191.7   252.6
+all sinks                           11,008   291.4   421.1   176.5   252.6
+==================================  =======  ======  ======  ======  ======
+
+The SRAMs' clock pins load the tree by their typical view at every corner, so their rows
+are estimates. In shift the same tree carries the tester's clock, and each group's
+registers see it only behind their stagger gate.
+
 Resets
 ------
 
@@ -56,90 +194,124 @@ Reset          Minimum low               Effect
                (4 core cycles)           vector and mask traffic continue
 =============  ========================  ========================================================
 
-Both are synchronous and active low. ``rst_n`` is timed on ``clk`` at 640 ps and
-``axi_rst_n`` on ``axi_clk`` at 940 ps. They may be applied alone or together, in any order.
-The first request after a core reset goes in the first cycle with ``ready`` high, and the
-first AXI transfer as soon as the slave raises its ready output.
+Both are synchronous and active low, and ``clk`` must run and ``clk_axi_en`` alternate
+while they are low. ``rst_n`` is timed on ``clk`` at 640 ps and ``axi_rst_n`` on ``axi_clk``
+at 940 ps. They may be applied alone or together, in any order. After a core reset
+``ready`` is high from edge A+4 of the rising ``rst_n`` (edges as the interface
+specification defines them in Resets), and the first request goes in the first cycle with
+``ready`` high. The first AXI transfer goes as soon as the slave raises its ready
+outputs.
 
 Test
 ----
 
 Scan uses ``test_mode`` high in capture and shift, and ``scan_en`` high in shift only.
-``test_mode`` low with ``scan_en`` high must never be driven. In capture ``clk`` runs at
-speed and ``clk_axi_en`` keeps alternating, and every group takes each capture pulse.
+``test_mode`` low with ``scan_en`` high must never be driven.
 
-The tester's shift clock is a test protocol rule. In shift the tester drives ``clk`` at
-500 MHz (2.0 ns), and the block's ring counter passes one tester pulse in five to each of
-its five groups in turn: the top, then slice 0 to slice 3. Each group thus shifts at 100 MHz
-with its rising edges 2 ns from the next group's. Shift must run in whole rounds of five
-tester cycles, and every round starts with the top group. The ring starts a round with the
-top in the first cycle after ``scan_en`` rises, so ``scan_en`` rises and falls only at round
-boundaries. All scan ports are timed on ``test_clk``: scan inputs change, and scan outputs
-are strobed, only between slice 3's pulse and the next top pulse, and each has 500 ps of
-that 2 ns window (a quarter of the tester's period) outside the block. Every other port is
-held in shift. A load or unload of N flops takes N rounds, 5N tester cycles.
+In shift the tester drives ``clk`` at 500 MHz (2.0 ns), and the block's ring counter
+passes one tester pulse in five to each of its five groups in turn: the top, then slice 0
+to slice 3. Each group thus shifts at 100 MHz with its rising edges 2 ns from the next
+group's. Shift runs in whole rounds of five tester cycles, and every round starts with the
+top group. The ring starts a round with the top in the first cycle after ``scan_en`` rises,
+so ``scan_en`` rises and falls only at round boundaries. A load or unload of N flops takes
+N rounds, 5N tester cycles.
+
+=========================================  ==========================================================
+Signal                                     Window in shift
+=========================================  ==========================================================
+``scan_in``, ``scan_en``                   change only between slice 3's pulse and the next top
+                                           pulse; settled within 500 ps after slice 3's rising edge
+                                           and held until slice 3's next rising edge
+``scan_out``                               strobed in the same window; valid from 500 ps before the
+                                           next top edge
+``wb_data*`` and ``opnd_data*``            driven and strobed on the falling edge of the tester's
+                                           clock, with 500 ps outside the block
+every other port                           held
+=========================================  ==========================================================
+
+In capture ``clk`` runs at speed (850 MHz) and ``clk_axi_en`` keeps alternating, and every
+group takes each capture pulse. The slices' read data registers and both mask copies take
+the data on their SRAM's write port in place of the SRAM output (the memory bypass).
+
+After a shift every register holds what was shifted in, and every output other than
+``scan_out`` is undefined until both resets have been applied. To return to functional
+operation the tester brings ``scan_en`` and then ``test_mode`` low and holds ``rst_n`` low
+for at least 16 core cycles and ``axi_rst_n`` for at least 2 AXI cycles, with ``clk``
+running and ``clk_axi_en`` toggling. ``ready`` then rises as after any core reset. CONFIG
+reads its reset value from the first AXI transfer after the AXI reset, and the vector and
+mask registers have no defined value until written.
 
 Scan chains
 -----------
 
-The block has 15 scan chains, ``scan_in[c]`` to ``scan_out[c]``. Their structure is fixed;
-the lengths and the cell order come from the chain definition that the chain check writes
-after stitching, which is the hand-off view of the chains:
+The block has 15 scan chains, ``scan_in[c]`` to ``scan_out[c]``. Their order of cells is
+in the chain definitions (``prf_top.chains`` and ``prf_slice.chains``).
 
-=========  ============================================================  ==================
+=========  ============================================================  ======
 Chain      Contents, in shift order                                      Length
-=========  ============================================================  ==================
-0 to 2     slice 0, full chains 0 to 2                                   from the chain
-3 to 5     slice 1, full chains 0 to 2                                   definition after
-6 to 8     slice 2, full chains 0 to 2                                   stitching (about
-9 to 11    slice 3, full chains 0 to 2                                   730 each at the
-12         slice 3 partial chain, slice 2 partial chain, top flops       present flop
-13         slice 1 partial chain, slice 0 partial chain, top flops       counts)
-14         top flops
-=========  ============================================================  ==================
+=========  ============================================================  ======
+0 to 2     slice 0, full chains 0 to 2                                   729
+3 to 5     slice 1, full chains 0 to 2                                   729
+6 to 8     slice 2, full chains 0 to 2                                   729
+9 to 11    slice 3, full chains 0 to 2                                   729
+12         slice 3 partial chain, slice 2 partial chain, top flops       729
+13         slice 1 partial chain, slice 0 partial chain, top flops       729
+14         top flops                                                     729
+=========  ============================================================  ======
 
-Every chain holds at most 800 flops, and all are within 5% of the longest. Where a chain
-crosses shift groups it runs from a later group to an earlier one. The ring counter is not
-on any chain, and no chain ends on the first stage of a synchronizer.
+Where a chain crosses shift groups it runs from a later group to an earlier one. The ring
+counter is not on any chain, and no chain ends on the first stage of a synchronizer.
 
-Pins and budgets
+Supply and bumps
 ----------------
 
-The block is tall and narrow: the top region to the north and the four slices below it.
-Each result and operand port sits at the die edge level with the slice pin it joins, so the
-pins of a bus bit are spread over the whole height of the block.
+The block takes its supply from 12 bumps on M9, six VDD and six VSS, on a 50 um grid
+centred on the die. M8 and M9 carry supply only, and signals stay on M1 to M7. Each
+bump's pad (16 um) lies over three or four M9 straps of its net, and each strap under the
+pad is a supply pin of the LEF, 39 in all. The map below has north at the top and gives
+the pad centres in um from the die's lower left corner.
 
-=====================================================  =======================  =======  ==============
-Ports                                                  Edge                     Dir      Budget
-=====================================================  =======================  =======  ==============
-``req_*``, ``mask_req_*``, ``rst_n``, ``clk_axi_en``   north                    in       640 ps
-``wb_valid``, ``wb_tag``, ``mask_wb_valid``,           north                    in       530 ps
-``mask_wb_tag``
-``wb_data0``, ``wb_data1``                             west, bits 128k to       in       530 ps
-                                                       128k+127 beside slice k
-``mask_wb_data``                                       west of the top region   in       530 ps
-``opnd_data0`` to ``opnd_data5``                       east, bits 128k to       out      590 ps
-                                                       128k+127 beside slice k
-``mask_opnd_data0``, ``mask_opnd_data1``               east of the top region   out      590 ps
-``replay``, ``mask_replay``, ``ready``                 north                    out      590 ps
-``axi_*``, ``axi_rst_n``                               north                    both     940 ps on
-                                                                                         ``axi_clk``
-``scan_en``, ``scan_in``, ``scan_out``                 north                    both     500 ps on
-                                                                                         ``test_clk``
-``test_mode``                                          north                    in       static
-``clk``                                                north                    in
-=====================================================  =======================  =======  ==============
+============  ================  ================
+Pad centre y  x = 44.77         x = 94.77
+============  ================  ================
+286.46        VSS               VDD
+236.46        VDD               VSS
+186.46        VSS               VDD
+136.46        VDD               VSS
+86.46         VSS               VDD
+36.46         VDD               VSS
+============  ================  ================
 
-Budgets are the delay outside the block against ``clk`` unless noted. Inputs are assumed
-driven by a BUFx4_ASAP7_75t_L and outputs loaded with 5 fF. In func and capture the scan
-ports have 294 ps on ``clk``, and in shift every port other than the scan ports has a quarter
-of its group's 10 ns period.
+The static drop from bump to cell is held to 3% at 1.25 times the functional peak, which
+is 2.4% at the peak workload's power: 1.8% in the top, from bump to slice pin, and 0.6% in
+each slice. Sign-off measured 1.13% in the top and 0.27% in the slice (run records Top
+sign-off and Slice drop with the specified SRAM power). Any drop ahead of the bumps is the
+chip's.
 
-Supply
-------
+Power
+-----
 
-The block takes its supply from bumps at a 50 um pitch on M9, VDD and VSS alternating, and
-uses M8 and M9 for supply only. Signals stay on M1 to M7. The static drop from bump to cell is
-held to 3% at 1.25 times the functional peak, which is 2.4% at the peak workload's power:
-1.8% in the top, from bump to slice pin, and 0.6% in each slice. Any drop ahead of the bumps
-is the chip's.
+=========================  ========  =====================================================  ==================
+Condition                  Power     Basis                                                  Run record
+=========================  ========  =====================================================  ==================
+workload, TT, 850 MHz      91.7 mW   sign-off's power on the workload test, each slice at   Top sign-off
+                                     its own run's 20.1 mW
+scan shift, SS, 100 MHz    32.7 mW   top 6.36 mW and 4 x 6.58 mW, every flop toggling at    Hand-off views
+per group                            0.5 a pulse (``make check-ir-shift``)
+=========================  ========  =====================================================  ==================
+
+In shift the drop is 0.86% (VDD) and 0.98% (VSS) in the top and 0.20% and 0.23% in the
+slice, in the same run.
+
+Estimates
+---------
+
+These figures rest on the SRAMs' typical-only views or on the estimate of their power,
+and are estimates:
+
+- every timing figure on a path into or out of an SRAM, in the views and in sign-off, and
+  the insertion delay at the SRAMs' clock pins;
+- the workload power and the static drop, which count each SRAM at the specification's
+  1.2 mW (64x64) and 1.8 mW (128x64);
+- the shift power and its drop, in which the SRAMs draw what their typical view gives at
+  the shift activity.
