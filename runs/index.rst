@@ -242,6 +242,14 @@ Area is the standard-cell area, or the die for the shape trials.
      - 0
      - 0 (sign-off deck 0)
      - SIGNOFF PASS at both levels
+   * - handoff-001 hand-off views
+     - views written and read back; Liberty within 5 ps of sign-off at 119 of 120 figures, 5.9 at one
+     -
+     -
+     -
+     -
+     -
+     - insertion 291.4 to 421.1 ps at SS, 176.5 to 252.6 ps at FF
 
 Records:
 
@@ -259,3 +267,4 @@ Records:
 - slice-006-signoff: Slice sign-off
 - top-007-signoff: Top sign-off
 - release-001-clean-signoff: Clean sign-off
+- handoff-001-views: Hand-off views
