@@ -282,6 +282,14 @@ Area is the standard-cell area, or the die for the shape trials.
      - 0
      - 0 (sign-off deck passes)
      - 1,431 um2, hold buffers 2.70%, drop 0.72% (sign-off)
+   * - handoff-001 hand-off views
+     - views written and read back; Liberty within 5 ps of sign-off at 119 of 120 figures, 5.9 at one
+     -
+     -
+     -
+     -
+     -
+     - insertion 291.4 to 421.1 ps at SS, 176.5 to 252.6 ps at FF
 
 Records:
 
@@ -304,3 +312,4 @@ Records:
 - closure-003-fixed-outline: Fixed outline
 - closure-004-hold-margin: Hold margin across the hierarchy
 - top-008-slice-supply-stubs: Top grid on the slices' supply stubs
+- handoff-001-views: Hand-off views
