@@ -32,7 +32,8 @@ SIGNOFF_OUT := $(BUILD)/signoff-runs
 help:
 	@echo "make ci          what CI runs: lock, design and bench checks, slice flow to global placement, equivalence, early sign-off"
 	@echo "make bench       sign-off's design and bench checks at both levels"
-	@echo "make signoff     every level from a clean checkout to GDS, then the whole sign-off"
+	@echo "make signoff     every level from a clean checkout to GDS, the release sign-off, hand-off views and own checks"
+	@echo "make handoff     the top's hand-off views in build/handoff, each read back once"
 	@echo "make model       protocol models (outside CI)"
 
 lock:
@@ -99,17 +100,23 @@ equiv-slice-placed: $(SLICE_PNR)/2_place.odb
 .PHONY: signoff signoff-slice signoff-top layout
 layout: finish-slice views-slice finish-top gds-top
 
+# The release bars apply, so an open item fails. SIGNOFF_FLAGS=--record writes the
+# figures of a run to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff-slice: finish-slice views-slice chains-slice $(SRAM_POWER_VIEWS)
-	signoff run signoff/prf_slice.toml -j $(THREADS) | tee $(BUILD)/signoff-slice.txt
+	signoff run signoff/prf_slice.toml --release -j $(THREADS) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff-slice.txt
 
 signoff-top: finish-top gds-top $(SRAM_POWER_VIEWS)
-	signoff run signoff/prf_top.toml -j $(THREADS) | tee $(BUILD)/signoff-top.txt
+	signoff run signoff/prf_top.toml --release -j $(THREADS) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff-top.txt
 
-# Every part runs whatever an earlier one gave; the target fails if any of them failed
+# Every part runs whatever an earlier one gave; the target fails if any of them failed.
+# The hand-off views follow the top's run, since their comparison reads its report.
 signoff:
 	status=0; \
 	$(MAKE) signoff-slice || status=1; \
 	$(MAKE) signoff-top || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) handoff-compare || status=1; \
 	$(MAKE) own-checks || status=1; \
 	grep -h '^SIGNOFF' $(BUILD)/signoff-slice.txt $(BUILD)/signoff-top.txt || status=1; \
 	exit $$status
