@@ -93,8 +93,8 @@ $(HANDOFF)/prf_slice.chains: $(SLICE_VIEWS)/prf_slice.chains
 # socket at the ports below, counted from the reference registers that the
 # constraints choose on the layout.
 COMPARED_PORTS := req_valid[0] req_tag[20] mask_req_tag[5] mask_wb_valid mask_wb_data[11] \
-    wb_data0[5] wb_data1[300] rst_n clk_axi_en axi_bready:hold axi_rready:hold axi_awaddr[2]:hold \
-    axi_awaddr[1]:setup opnd_data0[5] opnd_data5[400] mask_opnd_data1[7] replay[2] ready \
+    wb_data0[5] wb_data1[300] rst_n clk_axi_en axi_bready:hold axi_rready:hold axi_awaddr[3]:hold \
+    axi_wdata[1]:hold opnd_data0[5] opnd_data5[400] mask_opnd_data1[7] replay[2] ready \
     mask_replay[1] scan_out[3] axi_rdata[0] axi_rdata[17]
 COMPARED_PORT_NAMES = $(foreach spec,$(COMPARED_PORTS),$(firstword $(subst :, ,$(spec))))
 
