@@ -30,7 +30,7 @@ Target                   What is checked                                        
 ``check-slvt``           SLVT cells, each level                                  at most 25% of cells
 ``check-shift-edges``    rising edges of the five shift clocks, SS and FF        at least 1.5 ns apart
 ``check-ir-shift``       static drop in shift, each rail                         1.8% top, 0.6% slice
-``check-flat-timing``    setup and hold of the flat design, every mode, SS, FF   no negative slack, all annotated
+``check-flat-timing``    setup and hold of the flat design, every mode, SS, FF   setup >= 0, hold >= 5 ps at FF
 =======================  ======================================================  ================================
 
 X check
@@ -189,7 +189,9 @@ the top's SPEF, and times each mode (func, capture, shift) at SS and FF in a ses
 own in the router's timer, with propagated clocks once the trees exist. The constraints are
 read after the parasitics, as sign-off reads them, because the port budgets count from the
 clock arrivals at the registers. It fails on
-negative setup or hold slack at either corner and on any loaded, switching net without
+negative setup or hold slack at either corner, on hold slack under 5 ps at FF
+(``FLAT_HOLD_FLOOR_PS``), which covers the difference between the slices' views and the
+flat design, and on any loaded, switching net without
 parasitics. Nets without loads and tie cells' nets are counted apart. It also reports the
 broadcast from ``g_port[3]`` into ``u_slice3`` and, in shift, the scan inputs fed across
 each crossing of shift groups that the chains make (``FLAT_CROSSINGS``: slice 3 to slice
