@@ -100,14 +100,15 @@ equiv-slice-placed: $(SLICE_PNR)/2_place.odb
 .PHONY: signoff signoff-slice signoff-top layout
 layout: finish-slice views-slice finish-top gds-top
 
-# The release bars apply, so an open item fails. SIGNOFF_FLAGS=--record writes the
-# figures of a run to runs/signoff.csv.
+# The release bars apply, so an open item fails. A run that writes its figures to
+# runs/signoff.csv can't be a release run: SIGNOFF_FLAGS=--record SIGNOFF_BARS= makes one.
+SIGNOFF_BARS ?= --release
 SIGNOFF_FLAGS ?=
 signoff-slice: finish-slice views-slice chains-slice $(SRAM_POWER_VIEWS)
-	signoff run signoff/prf_slice.toml --release -j $(THREADS) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff-slice.txt
+	signoff run signoff/prf_slice.toml $(SIGNOFF_BARS) -j $(THREADS) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff-slice.txt
 
 signoff-top: finish-top gds-top $(SRAM_POWER_VIEWS)
-	signoff run signoff/prf_top.toml --release -j $(THREADS) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff-top.txt
+	signoff run signoff/prf_top.toml $(SIGNOFF_BARS) -j $(THREADS) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff-top.txt
 
 # Every part runs whatever an earlier one gave; the target fails if any of them failed.
 # The hand-off views follow the top's run, since their comparison reads its report.

@@ -159,22 +159,23 @@ block's sinks. ``make clock-insertion`` measures it on the final layout with bot
 flat and each slice by its own parasitics, in the functional mode with the block's
 derates. The minimum is the earliest sink's early arrival and the maximum the latest
 sink's late arrival, counted from the input of the BUFx4 that the constraints put on
-``clk``. That driver and its wire to the first clock buffer take 3.8 to 5.2 ps at SS and
-2.4 to 3.1 ps at FF. Figures in ps, from the run record Hand-off views:
+``clk``. That driver and its wire to the first clock buffer take 3.2 to 4.5 ps at SS and
+2.1 to 2.7 ps at FF. Figures in ps, from ``make clock-insertion`` on the layouts of
+release 1.0 (run record Release 1.0):
 
 ==================================  =======  ======  ======  ======  ======
 Sinks                               Count    SS min  SS max  FF min  FF max
 ==================================  =======  ======  ======  ======  ======
-top registers                       1,323    320.2   383.0   192.6   229.2
-AXI gate's registers                52       320.3   372.4   192.7   222.6
-ring counter (ungated)              5        324.2   369.6   192.8   219.0
-top SRAMs (mask, both clock pins)   4        354.3   412.0   211.3   243.4
-slice 0 registers                   2,390    291.4   372.7   176.5   227.1
-slice 1 registers                   2,390    325.2   412.0   192.2   245.1
-slice 2 registers                   2,390    318.7   404.7   184.8   236.4
-slice 3 registers                   2,390    324.4   411.7   190.9   243.9
-slice SRAMs (both clock pins)       64       312.7   421.1   191.7   252.6
-all sinks                           11,008   291.4   421.1   176.5   252.6
+top registers                       1,323    294.4   354.0   179.7   216.1
+AXI gate's registers                52       294.5   344.4   180.2   208.9
+ring counter (ungated)              5        319.0   363.6   192.1   218.0
+top SRAMs (mask, both clock pins)   4        326.3   382.0   197.1   228.9
+slice 0 registers                   2,390    287.7   364.6   174.8   223.3
+slice 1 registers                   2,390    270.8   345.8   167.3   215.3
+slice 2 registers                   2,390    304.0   383.5   178.5   227.6
+slice 3 registers                   2,390    269.6   344.4   166.7   214.6
+slice SRAMs (both clock pins)       64       285.9   394.9   177.7   236.4
+all sinks                           11,008   269.6   394.9   166.7   236.4
 ==================================  =======  ======  ======  ======  ======
 
 The SRAMs' clock pins load the tree by their typical view at every corner, so their rows
