@@ -3,8 +3,8 @@ Svir-PRF design review
 
 The plan was reviewed before any design work, from the requirements and the plan alone, by
 working concrete cases through it. Only faults that a case could show were kept. The rows
-below are those faults, and then three cases found later, which changed the interface and
-were checked the same way. Each row gives the failing case, its severity, the fix or the
+below are those faults, then three cases found later, which changed the interface and
+were checked the same way, and then the findings of the closure of the signed-off layouts. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it.
 
 .. list-table::
@@ -127,3 +127,35 @@ reason for none, and the test or run that covers it.
      - testbench ``test=bist`` (mask traffic during BIST, ``mask_replay`` checked) and
        ``test=mask`` (FORCE_REPLAY); ``make model``, pipeline model with BIST, which fails
        when the march comes one edge early
+   * - Closure: in a two-pulse scan capture the top's copy of slice 2's BIST fail flag
+       captured an unknown value, because both BIST engines compared the raw SRAM outputs,
+       whose contents are unknown to a scan test.
+     - moderate
+     - Both engines compare the data of the memory bypass, which is the SRAM output in func
+       mode and the SRAM write data in test mode. The shift simulation now fails on any
+       scan cell left unknown after a capture.
+     - ``make check-shift`` (every one of the 10,935 cells known after each capture); run
+       record Unknown value in scan capture
+   * - Closure: twelve VSS stubs of each slice's M6 straps, west of its SRAM columns, had no
+       via from the top's grid, since the top's M7 pairs were placed by a fixed offset.
+       The drop analysis took them as joined.
+     - minor
+     - The top's M7 pairs take their phase from the slices' supply stubs, and the top's
+       floorplan stops on any slice supply shape without a via from the grid.
+     - ``make check-ir-shift`` (no unjoined metal); the top's floorplan stage; run record Top
+       grid on the slices' supply stubs
+   * - Closure: flat timing of the whole hierarchy read hold at FF about 8 ps worse at the
+       top's input ports than the top's own run, because the port budgets count from the
+       mean clock arrival at the registers, which the slices' earlier registers move.
+     - serious
+     - The top's hold repair works to 17 ps after the tree and 15 ps on the routed design,
+       and the flat check holds every mode to 5 ps at FF. The slices' views agree with
+       flat timing within 1.2 ps at their pins and were left as written.
+     - ``make check-flat-timing``; run record Hold margin across the hierarchy
+   * - Closure: the outline was a result of each floorplan, so a larger netlist would have
+       grown the die unseen.
+     - minor
+     - Both dies are fixed numbers in the floorplan settings, and the slice's floorplan stops
+       when the netlist fills its core outside 47% to 49%.
+     - sign-off's outline goal at both levels; ``make floorplan-slice-case``; run record
+       Fixed outline

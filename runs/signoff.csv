@@ -5,33 +5,33 @@ prf_slice,bench_read_latency_cycles,6
 prf_slice,bench_workload_end_ns,3743.6
 prf_slice,bench_workload_start_ns,215.6
 prf_slice,bench_writebacks_per_cycle,2
-prf_slice,cell_area_um2,1841.72
+prf_slice,cell_area_um2,1848.95
 prf_slice,core_area_um2,7303.18
 prf_slice,die_area_um2,8114.76
 prf_slice,excepted_endpoints,0
 prf_slice,exceptions,5
-prf_slice,hold_slack_ns,0.014227
+prf_slice,hold_slack_ns,0.014705
 prf_slice,period_ns,1.176
-prf_slice,power_mw,20.0925
-prf_slice,setup_slack_ns,0.317088
-prf_slice,synth_cells,9404
+prf_slice,power_mw,20.1812
+prf_slice,setup_slack_ns,0.18763
+prf_slice,synth_cells,9403
 prf_slice,timed_endpoints,20924
-prf_slice,wire_length_um,160733
+prf_slice,wire_length_um,160664
 prf_top,bench_bypass_latency_cycles,3
 prf_top,bench_operands_per_cycle,6
 prf_top,bench_read_latency_cycles,6
 prf_top,bench_workload_end_ns,3743.6
 prf_top,bench_workload_start_ns,215.6
 prf_top,bench_writebacks_per_cycle,2
-prf_top,cell_area_um2,1441.61
+prf_top,cell_area_um2,1450.99
 prf_top,core_area_um2,43079.8
 prf_top,die_area_um2,45059
 prf_top,excepted_endpoints,0
 prf_top,exceptions,5
-prf_top,hold_slack_ns,0.002133
+prf_top,hold_slack_ns,0.015484
 prf_top,period_ns,1.176
-prf_top,power_mw,91.6712
-prf_top,setup_slack_ns,0.128212
-prf_top,synth_cells,5204
+prf_top,power_mw,92.0679
+prf_top,setup_slack_ns,0.078975
+prf_top,synth_cells,5269
 prf_top,timed_endpoints,23878
-prf_top,wire_length_um,124715
+prf_top,wire_length_um,123767
