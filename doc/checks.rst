@@ -222,8 +222,8 @@ Case under ``tests/cases``          Check                   Failure it must show
 Results
 -------
 
-The figures below come from ``make own-checks`` on the final views of both levels, the
-same layouts as the runs Slice sign-off and Top sign-off. Every check passed.
+The figures below come from ``make own-checks`` on the final views of both levels at
+commit 8c114ad, the layouts of the run record Release 1.0. Every check passed.
 
 ====================  ========  ============================================================
 Check                 Result    Figures
@@ -232,19 +232,18 @@ X, RTL and netlists   pass      both AXI phases, 134 and 136 cycle checks each
 chains, slice         pass      chains of 729, 729, 729 and 203 flops, no synchronizers
 chains, top           pass      15 chains of 729, spread 0.0%, 5 ring flops unscanned
 shift simulation      pass      15 chains, 10,935 cells, load, two-pulse and one-pulse
-                                capture, unload
+                                capture with every cell known, unload
 BIST, netlists        pass      clean run without fail, all 34 stuck bits found
-hold buffers          pass      slice 4.27%, top 2.82% of cell area
-SLVT                  pass      slice 0.10%, top 0.04% of cells
+hold buffers          pass      slice 4.28%, top 3.48% of cell area
+SLVT                  pass      slice 0.09%, top 0.02% of cells
 shift edges           pass      at least 1.89 ns apart
-IR drop in shift      pass      slice 0.20% VDD, 0.23% VSS, top 0.86% and 0.98%
-flat timing           pass      func and capture: setup 222.8 ps at SS, hold 0.6 ps at FF;
-                                shift: setup 126.8 ps at SS, hold 2.7 ps at FF
+IR drop in shift      pass      slice 0.20% VDD, 0.23% VSS, top 0.86% and 0.99%
+flat timing           pass      func: setup 195.2 ps at SS, hold 10.5 ps at FF; capture:
+                                setup 48.2 ps, hold 10.5 ps; shift: setup 76.6 ps, hold
+                                14.7 ps
 ====================  ========  ============================================================
 
-In the two-pulse capture one of the 10,935 cells captured no known value; the check asks
-only that some cell of every chain does, and that cell was not traced. The drop in shift
-counts each flop at an activity of 0.5 a pulse at 100 MHz and the SRAMs at their typical
-view, so it is an estimate. The top's session warned that four supply pins of the slices
-have metal that no wire or via joins to a source (at most 1.2% of u_slice0's VSS pin), and
-took them as joined; sign-off's grid and LVS checks passed on the same layout.
+The drop in shift counts each flop at an activity of 0.5 a pulse at 100 MHz and the SRAMs
+at their typical view, so it is an estimate. The top's grid joins every supply shape of
+the slices (run record Top grid on the slices' supply stubs), and the analysis reports no
+unjoined metal.

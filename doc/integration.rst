@@ -78,8 +78,8 @@ interface specification requires, so those ports have arcs from it. The ``area``
 cell is the sum of its cells and macros, 16,697 um2, and the die is 45,059 um2.
 
 Placed in a socket with the block's budgets, the models give the top's sign-off slacks
-at 22 ports in all three corners to within 5 ps, but for one port (run record Hand-off
-views).
+at 22 ports in all three corners to within 5 ps (largest difference 4.8 ps, ``make
+handoff-compare`` in the run record Release 1.0).
 
 Pins and budgets
 ----------------
@@ -285,8 +285,8 @@ Pad centre y  x = 44.77         x = 94.77
 
 The static drop from bump to cell is held to 3% at 1.25 times the functional peak, which
 is 2.4% at the peak workload's power: 1.8% in the top, from bump to slice pin, and 0.6% in
-each slice. Sign-off measured 1.13% in the top and 0.27% in the slice (run records Top
-sign-off and Slice drop with the specified SRAM power). Any drop ahead of the bumps is the
+each slice. Sign-off measured 1.05% in the top and 0.27% in the slice (run record
+Release 1.0). Any drop ahead of the bumps is the
 chip's.
 
 Power
@@ -295,13 +295,13 @@ Power
 =========================  ========  =====================================================  ==================
 Condition                  Power     Basis                                                  Run record
 =========================  ========  =====================================================  ==================
-workload, TT, 850 MHz      91.7 mW   sign-off's power on the workload test, each slice at   Top sign-off
-                                     its own run's 20.1 mW
-scan shift, SS, 100 MHz    32.7 mW   top 6.36 mW and 4 x 6.58 mW, every flop toggling at    Hand-off views
+workload, TT, 850 MHz      92.1 mW   sign-off's power on the workload test, each slice at   Release 1.0
+                                     its own run's 20.2 mW
+scan shift, SS, 100 MHz    32.8 mW   top 6.37 mW and 4 x 6.61 mW, every flop toggling at    Release 1.0
 per group                            0.5 a pulse (``make check-ir-shift``)
 =========================  ========  =====================================================  ==================
 
-In shift the drop is 0.86% (VDD) and 0.98% (VSS) in the top and 0.20% and 0.23% in the
+In shift the drop is 0.86% (VDD) and 0.99% (VSS) in the top and 0.20% and 0.23% in the
 slice, in the same run.
 
 Estimates

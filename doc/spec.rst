@@ -612,15 +612,16 @@ Case                          Stimulus                                          
 What was not run: the models cover the protocol and pipeline rules only. Their results say
 nothing about the RTL, which the testbench and the equivalence and sign-off checks cover.
 
-**Mutants that survive.** Both levels pass sign-off's mutant bars, and twelve mutants of the
-draw survive: five at the top and seven in the slice. Each changes only what no port shows
-under the specification: SRAM reads while the core is in reset, the BIST fail and mismatch
-paths (which need a defective SRAM, and the SRAM models have none), the march's descending
-elements cut short (it still ends on zeros with no failure), the slice engine's done flag,
-which the top reads only after its settle cycles, and bit 26 of a conflict counter, which
-takes 67 million counted cycles to reach.
+**Mutants that survive.** Both levels pass sign-off's mutant bars. In the draw of release
+1.0 the slice catches 29 of 30 mutants and 14 of 20 control mutants (the control bar
+exactly, with one proved equivalent), and the top 27 of 30 (two set aside by sign-off)
+and 18 of 20 control mutants (the other two proved equivalent). They change the BIST fail and mismatch
+paths and the march's descending elements, which only a defective SRAM shows, SRAM reads
+while the core is in reset, and a high bit of a conflict counter, which takes 67 million
+counted cycles to reach. A defective SRAM planted from the testbench and a counter loaded
+near its top would show most of them at the registers; the testbench has no such runs yet.
 
-**Left open by the specification.** What the mask operands show in test mode (the memory
-bypass is specified for the slices' banks only), and what the registers and ports show
-after a scan shift. The testbench checks neither; the scan shift simulation checks the
-chains themselves.
+**Test mode and the return from scan shift.** The interface specification gives what the
+mask operands show in test mode and how the block returns to functional operation after a
+scan shift (Test mode). The testbench does not check either yet; the scan shift simulation
+checks the chains themselves.
