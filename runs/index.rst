@@ -290,6 +290,14 @@ Area is the standard-cell area, or the die for the shape trials.
      -
      -
      - insertion 291.4 to 421.1 ps at SS, 176.5 to 252.6 ps at FF
+   * - release-002 release 1.0
+     - GDS, hand-off views, release sign-off of both levels, own checks
+     - 79.0 (top, shift)
+     - 0
+     - 14.7 (slice)
+     - 0
+     - 0 (sign-off deck 0)
+     - SIGNOFF PASS at both levels with the release bars
 
 Records:
 
@@ -313,3 +321,4 @@ Records:
 - closure-004-hold-margin: Hold margin across the hierarchy
 - top-008-slice-supply-stubs: Top grid on the slices' supply stubs
 - handoff-001-views: Hand-off views
+- release-002-v1-0: Release 1.0
