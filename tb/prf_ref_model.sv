@@ -46,9 +46,18 @@ package prf_ref_pkg;
   typedef enum int {
     ADD_COUNT,
     CLEAR_COUNT,
+    LOAD_COUNT,
     SET_ERROR,
     CLEAR_ERROR
   } effect_e;
+
+  // Source of a mask operand in test mode
+  typedef enum int {
+    MASK_TM_UNKNOWN,
+    MASK_TM_READ_REGISTER,
+    MASK_TM_BYPASS,
+    MASK_TM_BIST
+  } mask_tm_e;
 
   typedef struct {
     longint                  cycle;
@@ -95,6 +104,17 @@ package prf_ref_pkg;
     bit [1:0][6:0] bank_write_tag [16];
     bit [1:0][VW-1:0] bank_write_data [16];
 
+    // The mask write-back data pins in each cycle, and the mask write of each data cycle
+    longint        mask_pin_cycle [16];
+    bit [MW-1:0]   mask_pin_data [16];
+    bit            mask_write_valid [16];
+    bit            mask_write_unsure [16];
+    bit [6:0]      mask_write_tag [16];
+
+    // After a scan shift CONFIG and the core registers hold shifted values until reset
+    bit            config_unknown;
+    bit            regs_unknown;
+
     // Core reset: nothing is taken until ready has been seen low and then high
     bit            in_reset;
     bit            ready_seen_low;
@@ -112,6 +132,8 @@ package prf_ref_pkg;
     longint        busy_until;
     longint        end_after;
     bit            done_before;
+    bit [31:0]     bist_result;
+    bit [31:0]     result_before;
 
     // Core registers
     core_regs_t    regs;
@@ -125,7 +147,8 @@ package prf_ref_pkg;
     int unsigned   n_mask_opnd_checks;
     int unsigned   n_opnd_unknown;
     int unsigned   n_test_mode_opnd_checks;
-    int unsigned   n_test_mode_mask_skipped;
+    int unsigned   n_test_mode_mask_checks [4];
+    int unsigned   n_test_mode_mask_errors [4];
     int unsigned   n_replays;
     int unsigned   n_wb_written;
     int unsigned   n_errors;
@@ -149,7 +172,14 @@ package prf_ref_pkg;
         bank_write_unsure[k] = '0;
         bank_write_tag[k] = '0;
         bank_write_data[k] = '0;
+        mask_pin_cycle[k] = -1;
+        mask_pin_data[k] = '0;
+        mask_write_valid[k] = 1'b0;
+        mask_write_unsure[k] = 1'b0;
+        mask_write_tag[k] = '0;
       end
+      config_unknown = 1'b0;
+      regs_unknown = 1'b0;
       test_mode = 1'b0;
       test_mode_old = 1'b0;
       test_mode_from = 0;
@@ -167,6 +197,8 @@ package prf_ref_pkg;
       busy_until = NEVER;
       end_after = NEVER;
       done_before = 1'b0;
+      bist_result = 32'h2;
+      result_before = 32'h2;
       regs = '0;
       n_replay_checks = 0;
       n_mask_replay_checks = 0;
@@ -174,7 +206,10 @@ package prf_ref_pkg;
       n_mask_opnd_checks = 0;
       n_opnd_unknown = 0;
       n_test_mode_opnd_checks = 0;
-      n_test_mode_mask_skipped = 0;
+      foreach (n_test_mode_mask_checks[k]) begin
+        n_test_mode_mask_checks[k] = 0;
+        n_test_mode_mask_errors[k] = 0;
+      end
       n_replays = 0;
       n_wb_written = 0;
       n_errors = 0;
@@ -299,6 +334,41 @@ package prf_ref_pkg;
       return 0;
     endfunction
 
+    // Mask operand of a mask request of cycle r in test mode, by the interface's rule: a
+    // bypass stage supplies it when its tag was written with W from R+6-D to R+3, and
+    // otherwise it shows the mask write-back data pins of R+6-D, or the march's solid write
+    // value while BIST is busy in R+4.
+    function mask_tm_e test_mode_mask_operand(longint r, bit [6:0] tag, output bit [MW-1:0] value);
+      int e;
+      longint w;
+      value = '0;
+      for (w = r + 6 - DEPTH; w <= r + 3; w++) begin
+        e = int'(w & 15);
+        if (mask_pin_cycle[e] == w && (mask_write_valid[e] || mask_write_unsure[e]) && mask_write_tag[e] == tag)
+          return MASK_TM_BYPASS;
+      end
+      if (busy_at(r + 4))
+        return MASK_TM_BIST;
+      w = r + 6 - DEPTH;
+      e = int'(w & 15);
+      if (mask_pin_cycle[e] == w) begin
+        value = mask_pin_data[e];
+        return MASK_TM_READ_REGISTER;
+      end
+      return MASK_TM_UNKNOWN;
+    endfunction
+
+    // The cycle from r-2 to r+8 whose mask write-back data pins held this value, for messages
+    function string mask_pin_cycle_of(longint r, bit [MW-1:0] value);
+      for (longint c = r - 2; c <= r + 8; c++) begin
+        int e;
+        e = int'(c & 15);
+        if (mask_pin_cycle[e] == c && mask_pin_data[e] == value)
+          return $sformatf("the mask write-back data of cycle R%s%0d", c >= r ? "+" : "", c - r);
+      end
+      return "no mask write-back data of R-2 to R+8";
+    endfunction
+
     function bit busy_at(longint c);
       return c >= busy_from && c < busy_until;
     endfunction
@@ -338,6 +408,7 @@ package prf_ref_pkg;
         mknown[t] = 1'b0;
       end
       regs = '0;
+      regs_unknown = 1'b0;
       effects.delete();
       busy_from = NEVER;
       busy_until = NEVER;
@@ -345,8 +416,30 @@ package prf_ref_pkg;
       done_before = 1'b0;
     endfunction
 
+    // A counter loaded from outside: it holds the value from the end of cycle c on
+    function void load_count(longint c, int index, int unsigned value);
+      add_effect(c, LOAD_COUNT, index, value);
+    endfunction
+
+    // Scan shift from cycle c on: what is in flight is lost, every vector and mask register
+    // is undefined, and so are CONFIG and the core registers until their resets
+    function void scan_shift(longint c);
+      core_reset();
+      regs_unknown = 1'b1;
+      config_unknown = 1'b1;
+    endfunction
+
+    // A register of a faulty SRAM row no longer reads what was written to it
+    function void forget(bit [6:0] tag, bit mask);
+      if (mask)
+        mknown[tag] = 1'b0;
+      else
+        vknown[tag] = 1'b0;
+    endfunction
+
     // axi_rst_n seen low at AXI edge x: CONFIG returns to its reset value
     function void axi_reset(longint x);
+      config_unknown = 1'b0;
       config_axi_old = config_axi_at(x);
       config_axi = 2'b01;
       config_axi_from = x;
@@ -355,10 +448,12 @@ package prf_ref_pkg;
       config_core_from = x + 1;
     endfunction
 
-    // The testbench learned that BIST ended after cycle lo and by cycle hi
-    function void bist_ended(longint lo, longint hi);
+    // The testbench learned that BIST ended after cycle lo and by cycle hi, with BIST_STATUS
+    // then reading result
+    function void bist_ended(longint lo, longint hi, bit [31:0] result = 32'h2);
       busy_until = hi;
       end_after = lo;
+      bist_result = result;
       foreach (vreg[t]) begin
         vreg[t] = '0;
         vknown[t] = 1'b1;
@@ -391,6 +486,10 @@ package prf_ref_pkg;
       bank_write_cycle[w] = n;
       bank_write_valid[w] = '0;
       bank_write_unsure[w] = '0;
+      mask_pin_cycle[w] = n;
+      mask_pin_data[w] = s.mask_wb_data;
+      mask_write_valid[w] = 1'b0;
+      mask_write_unsure[w] = 1'b0;
       if (ring[p].live && ring[p].cycle == n - 1) begin
         for (int b = 0; b < NWB; b++) begin
           if (ring[p].wb_unsure[b] || ring[p].wb_write[b]) begin
@@ -408,12 +507,15 @@ package prf_ref_pkg;
             n_wb_written++;
           end
         end
+        mask_write_tag[w] = ring[p].mwb_tag;
         if (ring[p].mwb_unsure) begin
           mknown[ring[p].mwb_tag] = 1'b0;
+          mask_write_unsure[w] = 1'b1;
         end
         else if (ring[p].mwb_write) begin
           mreg[ring[p].mwb_tag] = s.mask_wb_data;
           mknown[ring[p].mwb_tag] = 1'b1;
+          mask_write_valid[w] = 1'b1;
         end
       end
 
@@ -488,6 +590,9 @@ package prf_ref_pkg;
           regs.count[effects[k].index] = sum[32] ? 32'hFFFF_FFFF : sum[31:0];
         end
       end
+      for (int k = 0; k < effects.size(); k++)
+        if (effects[k].cycle == n && effects[k].kind == LOAD_COUNT)
+          regs.count[effects[k].index] = effects[k].value;
       for (int k = 0; k < effects.size(); k++)
         if (effects[k].cycle == n && effects[k].kind == CLEAR_COUNT)
           regs.count[effects[k].index] = '0;
@@ -596,9 +701,35 @@ package prf_ref_pkg;
         for (int i = 0; i < NMASK; i++) begin
           if (!ring[d].mvalid[i] || ring[d].mreplay[i])
             continue;
-          // No memory bypass is defined for the mask registers, so test mode leaves them unchecked
           if (test_mode_at(n - 2)) begin
-            n_test_mode_mask_skipped++;
+            bit [MW-1:0] pins;
+            bit ok;
+            mask_tm_e source;
+            source = test_mode_mask_operand(n - 6, ring[d].mtag[i], pins);
+            case (source)
+              MASK_TM_READ_REGISTER: ok = (o.mask_opnd[i] === pins);
+              MASK_TM_BIST: ok = (o.mask_opnd[i] === '0) || (o.mask_opnd[i] === '1);
+              MASK_TM_BYPASS: begin
+                if (!ring[d].mknown[i]) begin
+                  n_opnd_unknown++;
+                  continue;
+                end
+                ok = (o.mask_opnd[i] === ring[d].mvalue[i]);
+                pins = ring[d].mvalue[i];
+              end
+              default: begin
+                n_opnd_unknown++;
+                continue;
+              end
+            endcase
+            n_test_mode_mask_checks[source]++;
+            if (!ok) begin
+              n_test_mode_mask_errors[source]++;
+              error($sformatf("cycle %0d: mask_opnd_data%0d for mask tag %0d requested in cycle R = %0d in test mode (%s), expected %h, got %h, which is %s",
+                              n, i, ring[d].mtag[i], n - 6, source.name(),
+                              source == MASK_TM_BIST ? 64'h0 : pins, o.mask_opnd[i],
+                              mask_pin_cycle_of(n - 6, o.mask_opnd[i])));
+            end
             continue;
           end
           if (!ring[d].mknown[i]) begin
@@ -647,6 +778,7 @@ package prf_ref_pkg;
         A_BIST_CTRL: begin
           if (strb[0] && data[0] && !(busy_from != NEVER && busy_until == NEVER)) begin
             done_before = busy_from != NEVER;
+            result_before = bist_result;
             busy_from = h + 2;
             busy_until = NEVER;
             end_after = NEVER;
@@ -661,7 +793,8 @@ package prf_ref_pkg;
     function bit bist_status_at(longint c, output bit [31:0] value);
       value = '0;
       if (busy_from == NEVER || c < busy_from) begin
-        value[1] = done_before;
+        if (done_before)
+          value = result_before;
         return 1'b1;
       end
       if (busy_until == NEVER) begin
@@ -672,7 +805,7 @@ package prf_ref_pkg;
         value[0] = 1'b1;
         return 1'b1;
       end
-      value[1] = 1'b1;
+      value = bist_result;
       return c >= busy_until;
     endfunction
 
@@ -690,6 +823,10 @@ package prf_ref_pkg;
         resp = RESP_SLVERR;
         return 1'b1;
       end
+      if ((addr == A_CONFIG && config_unknown) ||
+          (regs_unknown && addr inside {A_STATUS, A_ERROR, A_CNT_REPLAY, A_CNT_CONFLICT, A_CNT_WB_CONFLICT,
+                                        A_CNT_WB_DROP, A_BIST_STATUS}))
+        return 1'b0;
       case (addr)
         A_ID: value = ID_VALUE;
         A_CONFIG: value = {30'b0, config_axi_at(g - 1)};

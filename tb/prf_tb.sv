@@ -131,6 +131,8 @@ module prf_tb;
   bit             rst_n_next = 1'b0;
   bit             axi_rst_n_next = 1'b0;
   bit             test_mode_next = 1'b0;
+  bit             scan_en_next = 1'b0;
+  bit [TOP_SCAN_CHAINS-1:0] scan_in_next = '0;
   bit             cur_ready = 1'b0;
   bit             prev_ready = 1'b0;
   bit             axi_edge = 1'b0;
@@ -151,6 +153,11 @@ module prf_tb;
   longint         port_closed_from = 0;
   longint         port_open_from = NEVER;
   longint         core_reset_at = NEVER;
+
+  // After a scan shift ready is judged again from A+1 of the next falling rst_n, and the AXI
+  // outputs once axi_rst_n has been seen low at an AXI edge
+  longint         ready_check_from = 0;
+  bit             axi_undefined = 1'b0;
 
   // AXI inputs and outputs in the previous AXI cycle
   bit             prev_write_offered = 1'b0;
@@ -194,6 +201,7 @@ module prf_tb;
   int             wb_percent = 60;
   int             wb_conflict_percent = 0;
   int             mask_percent = 50;
+  bit             traffic_mask_requests = 1'b1;
   int             reissue_percent = 40;
   int             age_max = 14;
   int             pool_size = 8;
@@ -353,8 +361,11 @@ module prf_tb;
       end
     end
 
-    for (int i = 0; i < NMASK; i++)
-      put_mreq(i, int'(rng.below(128)));
+    for (int i = 0; i < NMASK; i++) begin
+      pick = int'(rng.below(128));
+      if (traffic_mask_requests)
+        put_mreq(i, pick);
+    end
     if (traffic_wb) begin
       pick = int'(rng.below(128));
       put_mwb(pick, rng.next64());
@@ -395,8 +406,11 @@ module prf_tb;
     end
 
     for (int i = 0; i < NMASK; i++) begin
-      if (rng.chance(mask_percent))
-        put_mreq(i, mask_pool[rng.below(4)]);
+      if (rng.chance(mask_percent)) begin
+        pick = int'(rng.below(4));
+        if (traffic_mask_requests)
+          put_mreq(i, mask_pool[pick]);
+      end
     end
     if (traffic_wb) begin
       if (rng.chance(mask_percent)) begin
@@ -519,6 +533,8 @@ module prf_tb;
     // Core reset sequence
     if (rst_n && !rst_n_next) begin
       ready_low_from = edge_a() + 1;
+      if (ready_check_from == NEVER)
+        ready_check_from = ready_low_from;
       ready_high_from = NEVER;
       port_closed_from = edge_a();
       port_open_from = NEVER;
@@ -562,11 +578,21 @@ module prf_tb;
       axi_rready = axi.rready;
     end
 
-    // Capture mode
+    // Capture mode and shift
     if (test_mode !== test_mode_next) begin
       test_mode = test_mode_next;
       model.set_test_mode(cycle, test_mode_next);
     end
+    if (scan_en_next && !scan_en) begin
+      model.scan_shift(cycle);
+      ready_check_from = NEVER;
+      axi_undefined = 1'b1;
+      axi_reset_acted = 1'b0;
+      reissue_tag.delete();
+      reissue_age.delete();
+    end
+    scan_en = scan_en_next;
+    scan_in = scan_in_next;
 
     // Vector and mask inputs
     prev_ready = cur_ready;
@@ -647,7 +673,7 @@ module prf_tb;
     collect_replays();
 
     // ready: low from A+1 after rst_n falls, high from A+4 after it rises
-    if (core_reset_acted) begin
+    if (core_reset_acted && cycle >= ready_check_from) begin
       expect_ready = cycle >= ready_high_from || cycle < ready_low_from;
       if (ready !== expect_ready)
         fail($sformatf("ready is %b, expected %b (low from cycle %0d, high from cycle %0d)",
@@ -686,7 +712,9 @@ module prf_tb;
       prev_port_open = port_open;
       prev_bvalid = axi_bvalid === 1'b1;
       prev_rvalid = axi_rvalid === 1'b1;
-      axi.sample(cycle, axi_rst_n, axi_awready, axi_wready, axi_bvalid, axi_bresp,
+      if (!axi_rst_n)
+        axi_undefined = 1'b0;
+      axi.sample(cycle, axi_rst_n && !axi_undefined, axi_awready, axi_wready, axi_bvalid, axi_bresp,
                  axi_arready, axi_rvalid, axi_rdata, axi_rresp);
       axi_rst_low_edges = axi_rst_n ? 0 : axi_rst_low_edges + 1;
       if (axi_rst_low_edges >= 2)
@@ -878,9 +906,13 @@ module prf_tb;
     $display("CHECKS cycles %0d replay %0d mask_replay %0d operands %0d mask_operands %0d unknown_skipped %0d axi_transfers %0d registers %0d other %0d",
              cycle, model.n_replay_checks, model.n_mask_replay_checks, model.n_opnd_checks,
              model.n_mask_opnd_checks, model.n_opnd_unknown, axi.n_transfers, reg_checks, tb_checks);
-    if (model.n_test_mode_opnd_checks != 0 || model.n_test_mode_mask_skipped != 0)
-      $display("CHECKS test_mode operands from the memory bypass %0d, mask operands left unchecked %0d",
-               model.n_test_mode_opnd_checks, model.n_test_mode_mask_skipped);
+    if (model.n_test_mode_opnd_checks != 0)
+      $display("CHECKS test_mode operands from the memory bypass %0d", model.n_test_mode_opnd_checks);
+    if (model.n_test_mode_mask_checks.sum() != 0)
+      $display("CHECKS test_mode mask operands: read data register %0d (%0d wrong), bypass stage %0d (%0d wrong), BIST busy %0d (%0d wrong)",
+               model.n_test_mode_mask_checks[MASK_TM_READ_REGISTER], model.n_test_mode_mask_errors[MASK_TM_READ_REGISTER],
+               model.n_test_mode_mask_checks[MASK_TM_BYPASS], model.n_test_mode_mask_errors[MASK_TM_BYPASS],
+               model.n_test_mode_mask_checks[MASK_TM_BIST], model.n_test_mode_mask_errors[MASK_TM_BIST]);
     if (total_errors() != 0)
       $display("BENCH FAIL %s: %0d errors", test_name, total_errors());
     else
@@ -1529,8 +1561,9 @@ module prf_tb;
     finish_test(20, 20, 120);
   endtask
 
-  // Poll BIST_STATUS until BUSY falls, then tell the model where the end lies
-  task automatic wait_bist();
+  // Poll BIST_STATUS until BUSY falls, check it against the expected result, then tell the
+  // model where the end lies
+  task automatic wait_bist(bit [31:0] expected = 32'h2, int gap = 0);
     bit [31:0] status;
     longint last_busy;
     int polls;
@@ -1547,10 +1580,12 @@ module prf_tb;
       if (status[0])
         last_busy = axi.result[id].accept_cycle;
       polls++;
+      if (status[0])
+        run(gap);
     end
     check(!status[0], "BIST did not finish");
-    check(status == 32'h2, $sformatf("BIST_STATUS %h after BIST, expected 00000002", status));
-    model.bist_ended(last_busy, axi.result[id].accept_cycle);
+    check(status == expected, $sformatf("BIST_STATUS %h after BIST, expected %h", status, expected));
+    model.bist_ended(last_busy, axi.result[id].accept_cycle, expected);
     $display("BIST finished after %0d polls, cycle %0d", polls, cycle);
   endtask
 
@@ -1759,6 +1794,113 @@ module prf_tb;
     finish_test(200, 900, 3);
   endtask
 
+  // Scan shift in mid-traffic for whole rounds of five cycles, one capture cycle, then the
+  // return to functional operation with both resets at exactly their minimum lengths. The
+  // scan inputs change once a round, after slice 3's pulse. In the RTL the chains are not
+  // stitched, so the shift only staggers the clocks and holds the SRAM enables low, and
+  // the registers keep whatever the staggered pulses leave in them.
+  task automatic scan_shift_and_return(int rounds, bit phase);
+    int config_read;
+    int reads [4];
+    bit [6:0] tag;
+    bit [6:0] mask_tag;
+    bit [11:0] addrs [4];
+    longint reset_start;
+    int unsigned operands_before;
+    int unsigned mask_operands_before;
+
+    traffic = TRAFFIC_WORKLOAD;
+    run(20);
+    while (!axi.idle())
+      step();
+
+    // Shift, with every other input held and its valids low
+    traffic = TRAFFIC_NONE;
+    for (int k = 0; k < 5 * rounds; k++) begin
+      scan_en_next = 1'b1;
+      if (k % 5 == 0)
+        scan_in_next = TOP_SCAN_CHAINS'(rng.next64());
+      step();
+    end
+    scan_en_next = 1'b0;
+    step();
+    test_mode_next = 1'b0;
+    traffic_mask_requests = 1'b1;
+    step();
+
+    // First accesses, staged for the first cycle of ready
+    tag = 7'(rng.below(128));
+    mask_tag = 7'(rng.below(128));
+    on_ready_stim = '0;
+    on_ready_stim.wb_valid = 2'b11;
+    on_ready_stim.wb_tag[0] = tag;
+    on_ready_stim.wb_tag[1] = tag ^ 7'h01;
+    on_ready_stim.req_valid = 6'b100011;
+    on_ready_stim.req_tag[0] = tag;
+    on_ready_stim.req_tag[1] = tag ^ 7'h01;
+    on_ready_stim.req_tag[5] = tag;
+    on_ready_stim.mask_wb_valid = 1'b1;
+    on_ready_stim.mask_wb_tag = mask_tag;
+    on_ready_stim.mask_req_valid = 2'b11;
+    on_ready_stim.mask_req_tag = {mask_tag, mask_tag};
+    on_ready_wb_data[0] = rng.vec();
+    on_ready_wb_data[1] = rng.vec();
+    on_ready_mwb_data = rng.next64();
+
+    // Both resets from an AXI edge of the given phase: axi_rst_n at two AXI edges, rst_n
+    // for 16 cycles
+    align_axi(phase);
+    reset_start = cycle + 1;
+    rst_n_next = 1'b0;
+    axi_rst_n_next = 1'b0;
+    while (axi_rst_low_edges < 2)
+      step();
+    axi_rst_n_next = 1'b1;
+    config_read = axi.push_read(A_CONFIG, cycle);
+    addrs = '{A_STATUS, A_ERROR, A_CNT_CONFLICT, A_BIST_STATUS};
+    foreach (addrs[k])
+      reads[k] = axi.push_read(addrs[k], cycle);
+    while (rst_low_run < CORE_RESET_CYCLES)
+      step();
+    rst_n_next = 1'b1;
+    on_ready_armed = 1'b1;
+    operands_before = model.n_opnd_checks;
+    mask_operands_before = model.n_mask_opnd_checks;
+    step();
+    check(cycle - reset_start == CORE_RESET_CYCLES, $sformatf("rst_n low for %0d cycles", cycle - reset_start));
+    wait_ready();
+    run(10);
+    check(!on_ready_armed && on_ready_cycle == ready_high_from,
+          $sformatf("first access after the scan shift in cycle %0d, ready expected from %0d", on_ready_cycle, ready_high_from));
+    check(model.n_opnd_checks == operands_before + 3 && model.n_mask_opnd_checks == mask_operands_before + 2,
+          $sformatf("%0d operands and %0d mask operands of the first accesses checked, expected 3 and 2",
+                    model.n_opnd_checks - operands_before, model.n_mask_opnd_checks - mask_operands_before));
+
+    // The first AXI transfer reads CONFIG at its reset value, then the core registers at theirs
+    axi_wait(config_read);
+    check(axi.result[config_read].resp == RESP_OKAY && axi.result[config_read].data == 32'h1,
+          $sformatf("first CONFIG read after the scan shift gave %h resp %b", axi.result[config_read].data,
+                    axi.result[config_read].resp));
+    check(axi.result[config_read].accept_cycle + 1 >= port_open_from,
+          "CONFIG read accepted before the port opened");
+    foreach (addrs[k]) begin
+      axi_wait(reads[k]);
+      check(axi.result[reads[k]].resp == RESP_OKAY && axi.result[reads[k]].data == (k == 0 ? 32'h1 : 32'h0),
+            $sformatf("read %03h after the scan shift gave %h resp %b", addrs[k], axi.result[reads[k]].data,
+                      axi.result[reads[k]].resp));
+    end
+    check_counters("after the return from the scan shift");
+
+    // Functional traffic, checked by the model from its first written register on
+    traffic = TRAFFIC_RANDOM;
+    run(150);
+    init_registers();
+    read_all_registers();
+    traffic = TRAFFIC_WORKLOAD;
+    run(100);
+    idle(10);
+  endtask
+
   // Capture mode: the read data registers take their bank's write data in R+4, so a
   // request served from its read port returns the write-back of W = R+6-D to its bank
   task automatic test_capture();
@@ -1774,6 +1916,8 @@ module prf_tb;
     run(100);
     idle(8);
 
+    // Mask operands in capture mode are judged in the run capture_mask
+    traffic_mask_requests = 1'b0;
     test_mode_next = 1'b1;
     run(4);
 
@@ -1805,10 +1949,34 @@ module prf_tb;
 
     // Write-backs taken in test mode are in the SRAMs afterwards
     test_mode_next = 1'b0;
+    traffic_mask_requests = 1'b1;
     run(4);
     read_all_registers();
     traffic = TRAFFIC_RANDOM;
     run(200);
+
+    // Scan shift with BIST running and FORCE_REPLAY set, both AXI phases
+    idle(8);
+    clear_counters();
+    set_force_replay(1'b1);
+    write_expect(A_BIST_CTRL, 32'h1, 4'h1, "BIST_CTRL.START before the scan shift");
+    traffic_mask_requests = 1'b0;
+    test_mode_next = 1'b1;
+    run(20);
+    read_expect(A_BIST_STATUS, 32'h1, "BIST_STATUS before the scan shift");
+    scan_shift_and_return(3, 1'b0);
+
+    // Scan shift with counters, ERROR and CONFIG away from their reset values
+    traffic_mask_requests = 1'b0;
+    test_mode_next = 1'b1;
+    traffic = TRAFFIC_RANDOM;
+    wb_conflict_percent = 20;
+    run(100);
+    wb_conflict_percent = 0;
+    idle(10);
+    check(model.regs.count[C_CONFLICT] != 0 && model.regs.error[0], "no conflicts counted before the scan shift");
+    write_expect(A_CONFIG, 32'h0, 4'h1, "CONFIG.CNT_EN off before the scan shift");
+    scan_shift_and_return(7, 1'b1);
     finish_test(4000, 500, 13);
   endtask
 
