@@ -69,7 +69,8 @@
       "+test=bist +seed=1",
       "+test=mask +seed=1",
       "+test=protocol +seed=1",
-      "+test=capture +seed=1"
+      "+test=capture +seed=1",
+      "+test=capture_mask +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -15,7 +15,8 @@ TB_RUNS := test=workload,seed=1 \
            test=bist,seed=1 \
            test=mask,seed=1 \
            test=protocol,seed=1 \
-           test=capture,seed=1
+           test=capture,seed=1 \
+           test=capture_mask,seed=1
 
 TB_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 TB_MACROS := macros/fakeregfile_64x64.v macros/fakeregfile_128x64.v

@@ -1980,6 +1980,95 @@ module prf_tb;
     finish_test(4000, 500, 13);
   endtask
 
+  // Mask operands in capture mode, case by case by hand and everywhere by the model, against
+  // the interface's rule: the data of W from R+6-D to R+3 comes from a bypass stage, any other
+  // operand is the mask write-back data of R+6-D, and the march's solid value while BIST is
+  // busy in R+4
+  task automatic test_capture_mask();
+    string names [4];
+    bit [6:0] tag;
+    bit [6:0] other_tag;
+    bit [MW-1:0] written;
+    bit [MW-1:0] pins;
+    bit [MW-1:0] expected;
+    int port;
+    int kind;
+    int tag_cycle;
+    int id;
+    int waited;
+
+    names = '{"no write-back", "another tag with W = R+6-D", "own tag with W from R+6-D to R+3",
+              "own tag with W = R+5-D"};
+    power_up();
+    init_registers();
+    test_mode_next = 1'b1;
+    run(4);
+
+    // Cycle j of a case is R+j, and a write-back tagged in R+t has its data in W = R+t+1
+    for (int k = 0; k < 32; k++) begin
+      kind = k % 4;
+      tag = 7'(rng.below(128));
+      other_tag = tag ^ 7'(1 + rng.below(127));
+      port = (k / 4) % 2;
+      written = rng.next64();
+      case (kind)
+        0: tag_cycle = -1;
+        1: tag_cycle = 5 - BYPASS_DEPTH;
+        2: tag_cycle = 5 - BYPASS_DEPTH + int'(rng.below(BYPASS_DEPTH - 2));
+        default: tag_cycle = 4 - BYPASS_DEPTH;
+      endcase
+      pins = '0;
+      for (int j = 0; j <= 6; j++) begin
+        if (j == 0)
+          put_mreq(port, tag);
+        if (j == tag_cycle)
+          put_mwb(kind == 1 ? other_tag : tag, written);
+        step();
+        if (j == 6 - BYPASS_DEPTH)
+          pins = mask_wb_data;
+      end
+      expected = kind == 2 ? written : pins;
+      check(obs.mask_opnd[port] === expected,
+            $sformatf("test mode, %s: mask_opnd_data%0d for tag %0d is %h, expected %h (written %h, data pins of R+%0d %h)",
+                      names[kind], port, tag, obs.mask_opnd[port], expected, written, 6 - BYPASS_DEPTH, pins));
+    end
+
+    // START in capture mode, with both mask ports reading in every cycle up to H+1. The
+    // requests of H-2 to H are granted and reach their read data registers while BUSY is high.
+    idle(8);
+    id = axi.push_write(A_BIST_CTRL, 32'h1, 4'h1, 0, 0, cycle);
+    waited = 0;
+    while (axi.result[id].accept_cycle == 0 && waited < 40) begin
+      put_mreq(0, int'(rng.below(128)));
+      put_mreq(1, int'(rng.below(128)));
+      step();
+      waited++;
+    end
+    for (int j = 0; j < 2; j++) begin
+      put_mreq(0, int'(rng.below(128)));
+      put_mreq(1, int'(rng.below(128)));
+      step();
+    end
+    run(8);
+    check(model.n_test_mode_mask_checks[MASK_TM_BIST] == 6,
+          $sformatf("%0d mask operands judged with BIST busy in R+4, expected 6", model.n_test_mode_mask_checks[MASK_TM_BIST]));
+    wait_bist();
+
+    // Random traffic in capture mode
+    traffic = TRAFFIC_RANDOM;
+    mask_percent = 80;
+    run(150);
+    idle(10);
+    check(model.n_test_mode_mask_checks[MASK_TM_READ_REGISTER] > 100 && model.n_test_mode_mask_checks[MASK_TM_BYPASS] > 20,
+          "too few mask operands judged in capture mode");
+
+    // What capture mode wrote is in the SRAMs
+    test_mode_next = 1'b0;
+    run(4);
+    read_all_registers();
+    finish_test(300, 250, 40);
+  endtask
+
   // One line of a file, read a character at a time because simulators differ on $fgets into a string
   task automatic read_line(int fd, output string line);
     int c;
@@ -2163,6 +2252,7 @@ module prf_tb;
       "mask": test_mask();
       "protocol": test_protocol();
       "capture": test_capture();
+      "capture_mask": test_capture_mask();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
