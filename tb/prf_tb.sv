@@ -1980,6 +1980,179 @@ module prf_tb;
     finish_test(4000, 500, 13);
   endtask
 
+  // Faults and counter loads, planted by the fault bench
+
+  function automatic void plant(bit mask, fault_kind_e kind, int sram, int row, int aggressor, int bit_index, bit value);
+    fault_t f;
+    f = '{kind, sram, row, aggressor, bit_index, value};
+    if (mask)
+      mask_fault = f;
+    else
+      slice_fault = f;
+  endfunction
+
+  function automatic void remove_faults();
+    slice_fault.kind = FAULT_NONE;
+    mask_fault.kind = FAULT_NONE;
+  endfunction
+
+  // BIST over AXI4-Lite: BUSY alone right after START, then the expected result. The rows
+  // that hold a fault no longer read as the model has them.
+  task automatic run_bist(bit [31:0] expected, string what);
+    write_expect(A_BIST_CTRL, 32'h1, 4'h1, {what, ": BIST_CTRL.START"});
+    read_expect(A_BIST_STATUS, 32'h1, {what, ": BIST_STATUS right after START"});
+    wait_bist(expected, 100);
+    read_expect(A_BIST_STATUS, expected, {what, ": BIST_STATUS after BIST"});
+    read_expect(A_STATUS, {28'b0, expected[2], 2'b10, 1'b1}, {what, ": STATUS after BIST"});
+    if (slice_fault.kind != FAULT_NONE)
+      model.forget({6'(slice_fault.row), 1'(slice_fault.sram / 4)}, 1'b0);
+    if (mask_fault.kind != FAULT_NONE)
+      model.forget(7'(mask_fault.row), 1'b1);
+  endtask
+
+  task automatic core_reset_shortest();
+    rst_n_next = 1'b0;
+    step();
+    while (rst_low_run < CORE_RESET_CYCLES)
+      step();
+    rst_n_next = 1'b1;
+    wait_ready();
+    run(2);
+  endtask
+
+  task automatic load_counter(int index, bit [31:0] value);
+    counter_load_index = index;
+    counter_load_value = value;
+    counter_load_request = 1'b1;
+    model.load_count(cycle + 1, index, value);
+    run(3);
+    check(!counter_load_request, "the fault bench did not load the counter");
+  endtask
+
+  // Requests of three tags in bank 0 in n cycles: n conflict cycles and n replays
+  task automatic bank_conflicts(int n);
+    repeat (n) begin
+      put_req(0, 0, 3);
+      put_req(1, 2, 2);
+      put_req(2, 4, 1);
+      step();
+    end
+    idle(8);
+  endtask
+
+  task automatic test_faults();
+    power_up();
+    if (!fault_bench_present) begin
+      fail("test=faults needs the fault bench, prf_tb_faults, as its top");
+      finish_test(0, 0, 0);
+      return;
+    end
+    init_registers();
+    traffic = TRAFFIC_RANDOM;
+    run(100);
+    idle(10);
+
+    // Stuck-at 1 in slice 0 (bank 1, copy 0, high half, row 37, bit 21): slice 0 failed
+    plant(1'b0, FAULT_STUCK, 5, 37, 0, 21, 1'b1);
+    run_bist(32'h0000_0016, "stuck-at 1 in slice 0");
+    read_expect(A_BIST_STATUS, 32'h0000_0016, "BIST_STATUS holds until the next START");
+
+    // A new START clears DONE, FAIL and the unit bits, and without the fault BIST passes
+    remove_faults();
+    run_bist(32'h0000_0002, "clean run after the slice fault");
+    read_all_registers();
+
+    // Stuck-at 0 in mask copy 1 (row 100, bit 40): the mask bit, cleared by a core reset
+    plant(1'b1, FAULT_STUCK, 1, 100, 0, 40, 1'b0);
+    run_bist(32'h0000_0106, "stuck-at 0 in mask copy 1");
+    remove_faults();
+    core_reset_shortest();
+    read_expect(A_BIST_STATUS, 32'h0, "BIST_STATUS after a core reset");
+    read_expect(A_STATUS, 32'h1, "STATUS after a core reset");
+    init_registers();
+
+    // Both at once: slice 0 (bank 0, copy 1, low half, row 0, bit 63) and mask copy 0
+    plant(1'b0, FAULT_STUCK, 2, 0, 0, 63, 1'b0);
+    plant(1'b1, FAULT_STUCK, 0, 127, 0, 0, 1'b1);
+    run_bist(32'h0000_0116, "stuck bits in slice 0 and mask copy 0");
+    remove_faults();
+    run_bist(32'h0000_0002, "clean run after both faults");
+
+    // A rising write of a higher row sets the same bit of a lower row. March C- writes 1
+    // only in up (r0, w1) and down (r0, w1). Going up, the victim is visited first and
+    // already holds 1 when the aggressor sets it. Going down, the aggressor comes first, and
+    // the victim's r0 in down (r0, w1) reads 1, so only that descending element finds it.
+    plant(1'b0, FAULT_COUPLING, 3, 2, 60, 5, 1'b1);
+    run_bist(32'h0000_0016, "coupling fault in slice 0");
+    remove_faults();
+    plant(1'b1, FAULT_COUPLING, 0, 7, 120, 33, 1'b1);
+    run_bist(32'h0000_0106, "coupling fault in mask copy 0");
+    remove_faults();
+    run_bist(32'h0000_0002, "clean run after the coupling faults");
+    read_all_registers();
+
+    // Counters loaded near their top: the carry into the high bits, then saturation
+    clear_counters();
+    load_counter(C_CONFLICT, 32'h03FF_FFFE);
+    bank_conflicts(3);
+    read_expect(A_CNT_CONFLICT, 32'h0400_0001, "CNT_CONFLICT carried into bit 26");
+    load_counter(C_CONFLICT, 32'hFFFF_FFFD);
+    bank_conflicts(2);
+    read_expect(A_CNT_CONFLICT, 32'hFFFF_FFFF, "CNT_CONFLICT at its top");
+    bank_conflicts(3);
+    read_expect(A_CNT_CONFLICT, 32'hFFFF_FFFF, "CNT_CONFLICT saturated");
+    read_expect(A_CNT_REPLAY, 32'd8, "CNT_REPLAY after eight conflict cycles");
+
+    load_counter(C_REPLAY, 32'h7FFF_FFFC);
+    for (int i = 0; i < NREQ; i++)
+      put_req(i, 2 * i, i);
+    step();
+    idle(8);
+    read_expect(A_CNT_REPLAY, 32'h8000_0000, "CNT_REPLAY carried into bit 31 by four replays");
+    load_counter(C_REPLAY, 32'hFFFF_FFFD);
+    for (int i = 0; i < NREQ; i++)
+      put_req(i, 2 * i, i);
+    step();
+    idle(8);
+    read_expect(A_CNT_REPLAY, 32'hFFFF_FFFF, "CNT_REPLAY saturated by four replays from FFFFFFFD");
+
+    load_counter(C_WB_CONFLICT, 32'h0FFF_FFFF);
+    put_wb(0, 10, rng.vec());
+    put_wb(1, 12, rng.vec());
+    step();
+    idle(8);
+    read_expect(A_CNT_WB_CONFLICT, 32'h1000_0000, "CNT_WB_CONFLICT carried into bit 28");
+    load_counter(C_WB_CONFLICT, 32'hFFFF_FFFF);
+    put_wb(0, 10, rng.vec());
+    put_wb(1, 12, rng.vec());
+    step();
+    idle(8);
+    read_expect(A_CNT_WB_CONFLICT, 32'hFFFF_FFFF, "CNT_WB_CONFLICT held at its top");
+
+    // Drops are counted while BIST is busy, up to three in a cycle
+    write_expect(A_BIST_CTRL, 32'h1, 4'h1, "BIST_CTRL.START for the drop counter");
+    load_counter(C_WB_DROP, 32'h01FF_FFFE);
+    put_wb(0, 20, rng.vec());
+    put_wb(1, 21, rng.vec());
+    put_mwb(5, rng.next64());
+    step();
+    idle(8);
+    read_expect(A_CNT_WB_DROP, 32'h0200_0001, "CNT_WB_DROP carried into bit 25 by three drops");
+    load_counter(C_WB_DROP, 32'hFFFF_FFFE);
+    put_wb(0, 20, rng.vec());
+    put_wb(1, 21, rng.vec());
+    put_mwb(5, rng.next64());
+    step();
+    idle(8);
+    read_expect(A_CNT_WB_DROP, 32'hFFFF_FFFF, "CNT_WB_DROP saturated by three drops from FFFFFFFE");
+    wait_bist();
+    check_counters("after the counter loads");
+
+    traffic = TRAFFIC_RANDOM;
+    run(100);
+    finish_test(500, 250, 60);
+  endtask
+
   // Mask operands in capture mode, case by case by hand and everywhere by the model, against
   // the interface's rule: the data of W from R+6-D to R+3 comes from a bypass stage, any other
   // operand is the mask write-back data of R+6-D, and the march's solid value while BIST is
@@ -2253,6 +2426,7 @@ module prf_tb;
       "protocol": test_protocol();
       "capture": test_capture();
       "capture_mask": test_capture_mask();
+      "faults": test_faults();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;

@@ -46,6 +46,35 @@ package prf_tb_pkg;
     WB_EITHER
   } wb_mode_e;
 
+  // Faults that the fault bench plants inside the design. That bench is a wrapper around
+  // this one, kept out of sign-off's bench because it reaches inside the design. A slice
+  // fault is in an SRAM of slice 0 (4b + 2c + h for bank b, copy c, half h), a mask fault
+  // in mask copy c. A coupling fault sets the victim bit when the same bit of the aggressor
+  // row is written from 0 to 1.
+  typedef enum int {
+    FAULT_NONE,
+    FAULT_STUCK,
+    FAULT_COUPLING
+  } fault_kind_e;
+
+  typedef struct {
+    fault_kind_e kind;
+    int          sram;
+    int          row;
+    int          aggressor;
+    int          bit_index;
+    bit          value;
+  } fault_t;
+
+  bit            fault_bench_present = 1'b0;
+  fault_t        slice_fault = '{FAULT_NONE, 0, 0, 0, 0, 1'b0};
+  fault_t        mask_fault = '{FAULT_NONE, 0, 0, 0, 0, 1'b0};
+
+  // Counter load by the fault bench: forced in the cycle after the request, released in the next
+  bit            counter_load_request = 1'b0;
+  int            counter_load_index = 0;
+  bit [31:0]     counter_load_value = '0;
+
   // Register map
   localparam bit [11:0] A_ID = 12'h000;
   localparam bit [11:0] A_CONFIG = 12'h004;
