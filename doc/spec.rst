@@ -612,16 +612,162 @@ Case                          Stimulus                                          
 What was not run: the models cover the protocol and pipeline rules only. Their results say
 nothing about the RTL, which the testbench and the equivalence and sign-off checks cover.
 
-**Mutants that survive.** Both levels pass sign-off's mutant bars. In the draw of release
-1.0 the slice catches 29 of 30 mutants and 14 of 20 control mutants (the control bar
-exactly, with one proved equivalent), and the top 27 of 30 (two set aside by sign-off)
-and 18 of 20 control mutants (the other two proved equivalent). They change the BIST fail and mismatch
-paths and the march's descending elements, which only a defective SRAM shows, SRAM reads
-while the core is in reset, and a high bit of a conflict counter, which takes 67 million
-counted cycles to reach. A defective SRAM planted from the testbench and a counter loaded
-near its top would show most of them at the registers; the testbench has no such runs yet.
+**Testbench runs.** The testbench (``prf_tb``) is run from the project's root with
+``+test=NAME +seed=N``. Sign-off and ``make tb-run`` run the same twelve runs:
 
-**Test mode and the return from scan shift.** The interface specification gives what the
-mask operands show in test mode and how the block returns to functional operation after a
-scan shift (Test mode). The testbench does not check either yet; the scan shift simulation
-checks the chains themselves.
+=====================  ==========================================================================
+Run                    What it checks
+=====================  ==========================================================================
+``workload``           six operands and two write-backs in every cycle, read and bypass latency,
+                       AXI reads in the background
+``random`` (seeds 1,   requests over small pools of tags with bank conflicts, equal tags and ages,
+2)                     write-back conflicts, FORCE_REPLAY toggled, AXI reads and writes
+``directed``           reads of one tag around its write-backs at every offset, ties of the grant
+                       rule, write-back conflicts in both banks
+``reset`` (seeds 1,    core and AXI resets at both AXI phases and their minimum lengths, in
+2)                     mid-traffic and in every cycle of a transfer
+``axi``                register map, access rules, write effects against events at their edges,
+                       channel orders and backpressure
+``bist``               BIST started in mid-traffic, START while busy, traffic on the edges of START
+``mask``               mask operand timing, the mask bypass, FORCE_REPLAY, random mask traffic
+``protocol``           the model cases above and the other cases of ``tests/cases``
+``capture``            memory bypass of the slices' banks, then two scan shifts and the return to
+                       functional operation
+``capture_mask``       mask operands in capture mode (fails on the RTL, see below)
+=====================  ==========================================================================
+
+**Return from a scan shift.** The run ``capture`` shifts for 3 and then 7 whole rounds in
+mid-traffic, changing the scan inputs once a round after slice 3's pulse, and ends each
+shift with one capture cycle. The tester then brings ``scan_en`` and ``test_mode`` low and
+holds both resets for exactly 16 core cycles and 2 AXI cycles, once at each AXI phase. Before
+the first shift BIST is busy and FORCE_REPLAY is set, and before the second the counters,
+ERROR.WB_CONFLICT and CONFIG (0) are away from their reset values. ``ready`` is checked from
+A+1 of the falling ``rst_n``. A write-back on each bus, three requests, both mask requests and
+a mask write-back go in the first cycle of ``ready``, and the first AXI transfer must read
+CONFIG as 0x1, followed by STATUS, ERROR, CNT_CONFLICT and BIST_STATUS at their reset values.
+The reference model drops everything in flight at the shift and holds every register, CONFIG
+and the core registers undefined until they are written or reset. The RTL has no stitched
+chains, so in simulation the shift only staggers the clock pulses and holds the SRAM enables
+low. The chains themselves are checked by the project's own shift simulation. These checks
+were seen to fail on scratch copies: without the reset of FORCE_REPLAY (CONFIG read 0x3),
+without the reset of the BIST state (STATUS read 0x3 after the return), and with the model's
+shift left out (``replay`` of 111111 checked during the shift).
+
+**Mask operands in capture mode.** The run ``capture_mask`` checks the rule of the
+interface specification (Test mode) case by case and, through the reference model, under
+random traffic. It fails on the RTL in two cases and is listed in ``tb/pending``:
+
+===========================================  ==========================  ==========================
+Mask request of cycle R                      Rule                        RTL
+===========================================  ==========================  ==========================
+own tag written only with W = R+5-D (R+1)    mask write-back data of     data of that write-back,
+                                             R+6-D                       from bypass stage D
+BIST busy in R+4 (requests of H-2 to H of    the march's solid write     mask write-back data of
+a START)                                     value                       R+6-D
+===========================================  ==========================  ==========================
+
+The first is where the rule's bypass window (R+6-D to R+3) and the pipeline's (stage D holds
+W = R+5-D, see Bypass window) differ. The second arises because the mask engine drives the
+write port only once its march runs, eight cycles after BUSY rises, when every granted request
+has passed R+4. In one run (seed 1) the model judged 184 operands from the read data
+registers (46 wrong, all of the first case), 90 from bypass stages (none wrong) and 6 with
+BIST busy (all wrong). With the pins of R+5-D expected in place of R+6-D, in a scratch copy,
+or with the mask's memory bypass removed from the RTL, the cases that pass on the RTL fail
+as well.
+
+**Fault run.** Sign-off's bench may not reach inside the design, and its runs are repeated
+on the netlists, which have no SRAM arrays or counter registers by these names. The fault
+bench ``prf_tb_faults`` therefore stands apart from it. It instantiates the testbench, writes
+its faults into the array of one SRAM model 50 ps after every falling edge, and forces a
+counter over one rising edge. It is built with ``prf_tb_faults`` as the top over the bench's
+files and ``tb/prf_tb_faults.sv`` and run with ``+test=faults`` (13,721 cycles). Neither
+sign-off nor ``make tb-run`` runs it. Each failing BIST must read exactly:
+
+====================================================================  ===========  ========
+Fault                                                                 BIST_STATUS  STATUS
+====================================================================  ===========  ========
+stuck-at 1, slice 0 bank 1 copy 0 high half, row 37 bit 21            0x016        0xD
+stuck-at 0, mask copy 1, row 100 bit 40                               0x106        0xD
+stuck-at 0 in slice 0 (bank 0 copy 1 low half, row 0 bit 63) and      0x116        0xD
+stuck-at 1 in mask copy 0 (row 127 bit 0)
+rising write of row 60 sets row 2, bit 5, slice 0 bank 0 copy 1 high  0x016        0xD
+half
+rising write of row 120 sets row 7, bit 33, mask copy 0               0x106        0xD
+====================================================================  ===========  ========
+
+The results hold until the next START, which clears them (BIST_STATUS reads 0x001 right
+after it), or until a core reset, and a clean run (0x002) follows each fault. The coupling
+fault is found by the descending element down (r0, w1) alone. March C- writes 1 only in up
+(r0, w1) and down (r0, w1). Going up, the victim row is visited first and already holds 1 when
+the aggressor's rising write sets it. Going down, the aggressor is written first and the
+victim's r0 reads 1. The counters are loaded near their top and then count: CNT_CONFLICT from
+0x03FF_FFFE to 0x0400_0001 and from 0xFFFF_FFFD to 0xFFFF_FFFF, where it stays, CNT_REPLAY by
+four replays from 0x7FFF_FFFC to 0x8000_0000 and from 0xFFFF_FFFD to 0xFFFF_FFFF,
+CNT_WB_CONFLICT from 0x0FFF_FFFF to 0x1000_0000 and held at 0xFFFF_FFFF, and CNT_WB_DROP by
+three drops from 0x01FF_FFFE to 0x0200_0001 and from 0xFFFF_FFFE to 0xFFFF_FFFF. The run fails
+on the RTL in one respect: while BUSY is still high, BIST_STATUS reads the failing slice's
+unit bit (0x011) from the end of the slice engines' march until the mask engine finishes, and
+this specification collects the failing units when all five engines are done (15 such reads
+in the run). Each check was seen to fail in scratch copies:
+
+==========================================================  ============================================
+Change                                                      Failed check
+==========================================================  ============================================
+clean result expected with the stuck bit in slice 0         BIST_STATUS 0x016 where 0x002 was expected
+slice 0's bit expected for the mask fault                   BIST_STATUS 0x106 where 0x116 was expected
+descending elements of the slice engine cut to one row      coupling fault in slice 0 passes (0x002)
+(``last_row`` held at 1, or ``descending`` held at 0)
+descending elements of the mask engine cut to one row       coupling fault in mask copy 0 passes
+slice engine's compare enable, or slice 0's fail arrival     stuck bit in slice 0 passes
+register, held at 0
+slice engine reading only in its last element               stuck-at 0 in slice 0 passes (0x106)
+counter bit 26 held at 0                                    CNT_CONFLICT 0x0000_0001, not 0x0400_0001
+counter wrapping instead of saturating                      CNT_CONFLICT 0x0000_0002, not 0xFFFF_FFFF
+==========================================================  ============================================
+
+**Mutants that survive.** Sign-off's mutant check (``--only mutants``) gave the same figures
+before and after the runs above were added. The run ``capture_mask`` was left out of the
+second measurement, because a run that fails without a mutant would count every mutant as
+caught:
+
+===========  =======  =====================  =====================
+Level        Draw     Before                 After
+===========  =======  =====================  =====================
+prf_top      all      27 of 30 (90%)         27 of 30 (90%)
+prf_top      control  18 of 20 (90%)         18 of 20 (90%)
+prf_slice    all      29 of 30 (96.7%)       29 of 30 (96.7%)
+prf_slice    control  14 of 20 (70%)         14 of 20 (70%)
+===========  =======  =====================  =====================
+
+Twelve mutants survive, five at the top and seven in the slice, and no port shows any of them
+under the specification within a short run with the SRAM models, which have no defects:
+
+=======  ====================================================  ==================================
+Mutant   Change                                                Why no port shows it
+=======  ====================================================  ==================================
+top 2    read enable of port 2 of slice 2 high in reset        SRAM reads while the core is in
+                                                               reset, which no output uses
+top 3    slice 0's fail arrival register held at 0             needs a defective SRAM
+top 15   bit 26 of CNT_CONFLICT held at 0                      takes 67 million counted cycles
+top 98,  slice 0's descending elements cut to row 63           the march still ends on zeros with
+102      (``row == 0`` inverted, ``descending`` held at 0)     no failure, and BUSY waits for the
+                                                               longer mask engine
+slice    slice engine's ``done`` inverted, or set at START     the top collects a slice's fail in
+23, 99                                                         every cycle after its settle cycles
+                                                               and the mask engine finishes last
+slice    ``done`` high out of reset                            START clears it before the top
+96                                                             reads it
+slice    ``write_phase`` inverted when the march finishes      the next START clears it, and it
+110                                                            is unused while idle
+slice    compare enable held at 0; descending elements cut     need a defective SRAM
+92, 97,  to row 63; reads only in the last element
+98
+=======  ====================================================  ==================================
+
+The fault run catches top 3, 15, 98 and 102 and slice 92, 97 and 98 (their changes made by
+hand in scratch copies of the RTL, as in the table above). Slice 23 and 99 change only how
+early the unit bit shows while BUSY is high, and top 2, slice 96 and slice 110 leave the fault
+run unchanged.
+
+**Not checked by the testbench.** ``scan_out``, because the RTL's chains are stitched only
+in the netlist, and the faults and counter loads of the fault run in sign-off's checks.
