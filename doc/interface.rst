@@ -131,7 +131,8 @@ results are in the core domain and are cleared by the core reset. A counter is 3
 saturates at 0xFFFF_FFFF, counts only while CNT_EN is 1, and is cleared by any write to it
 with a ``wstrb`` bit set, whatever the data. A write of ERROR clears the bits written as 1.
 STATUS.READY reads 1 whenever the port is open, because the port is closed while ``ready``
-is low. BIST_STATUS.DONE, FAIL and the unit bits hold until the next START.
+is low. BIST_STATUS.DONE, FAIL and the unit bits hold until the next START; while BUSY is
+high a slice's unit bit can already read 1 (see BIST).
 
 Requests and replay
 -------------------
@@ -270,12 +271,21 @@ With H the handshake of a START written while BIST is idle:
   before are written before the march starts.
 - The march starts after the drain. BUSY falls, and DONE and FAIL are set, once all five
   engines have finished, about 1,300 core cycles after H.
+- The unit bit of a slice whose march found a mismatch reads 1 from cycle H+655 on, when the
+  top collects the results of the slices' marches (640 cycles each), while BUSY is still high
+  for the longer mask march. Before H+655 the unit bits read 0. The mask bit is set with DONE
+  and FAIL. A unit bit that reads 1 while BUSY is high is final; the whole result is known
+  once BUSY has fallen.
 - With F the edge at which BUSY falls, requests whose cycle R+1 begins at F or later are served,
   and write-backs whose tag cycle begins at F or later are taken.
 - After BIST every vector and mask register reads 0 until written, including those written
   just before START.
 
-A START while BUSY is high is ignored and answered with OKAY.
+A START while BUSY is high is ignored and answered with OKAY. BIST is a func-mode operation:
+with ``test_mode`` high the engines compare the memory bypass data (Test mode), not the SRAM
+outputs, so a march that runs in test mode reports failures that mean nothing about the
+SRAMs. ``test_mode`` must be low from the start of the march, eight cycles after BUSY rises,
+until BUSY falls.
 
 Resets
 ------
@@ -316,12 +326,16 @@ Test mode
 With ``test_mode`` high and ``scan_en`` low (capture) the core works as in func mode, except
 for the memory bypass: every read data register, in the slices' banks and in both mask
 copies, takes the data on its SRAM's write port in place of the SRAM output. The register
-loads in R+4 for a request taken in R. A mask operand that a bypass stage supplies (W from
-R+6-D to R+3) is unchanged. Any other mask operand of a granted mask request shows, on all 64
-bits, the value that ``mask_wb_data`` had in cycle R+6-D, whether ``mask_wb_valid`` was high
-or not, because the data stages load in every cycle. While BIST is busy in R+4 it shows the
-march's write value on every bit instead. For D = 4 that is ``mask_wb_data`` of R+2. The SRAMs
-are still written in capture, so their contents are undefined after a scan test.
+loads in R+4 for a request taken in R. A mask operand that a bypass stage supplies is
+unchanged: the bypass window is the same as in func mode, W from R+5-D to R+3, so a write of
+its tag with W = R+5-D comes from bypass stage D. Any other mask operand of a granted mask
+request shows, on all 64 bits, the value that ``mask_wb_data`` had in cycle R+6-D, whether
+``mask_wb_valid`` was high or not, because the data stages load in every cycle. For D = 4
+that is ``mask_wb_data`` of R+2. The same holds for a mask request granted just before a
+START, whose R+4 falls while BIST is pending: the mask engine drives the write port only once
+its march runs, eight cycles after BUSY rises, and by then every granted mask request has
+passed R+4. The SRAMs are still written in capture, so their contents are undefined after a
+scan test.
 
 After a scan shift every register of both clock domains holds what was shifted in, CONFIG,
 ERROR, the counters and the BIST state included, and every output other than ``scan_out``

@@ -7,6 +7,9 @@ package prf_ref_pkg;
   localparam int DEPTH = prf_pkg::BYPASS_DEPTH;
 
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+  // A slice's unit bit of BIST_STATUS reads 1 from H+655 (interface specification, BIST),
+  // that is 653 cycles after BUSY rises in H+2
+  localparam longint UNIT_BITS_AFTER = 653;
 
   // What the model keeps of one core cycle
   typedef struct {
@@ -56,7 +59,7 @@ package prf_ref_pkg;
     MASK_TM_UNKNOWN,
     MASK_TM_READ_REGISTER,
     MASK_TM_BYPASS,
-    MASK_TM_BIST
+    MASK_TM_BIST_PENDING
   } mask_tm_e;
 
   typedef struct {
@@ -134,6 +137,13 @@ package prf_ref_pkg;
     bit            done_before;
     bit [31:0]     bist_result;
     bit [31:0]     result_before;
+    // Slices whose march the testbench expects to fail (a planted fault); their unit bits read
+    // 1 from UNIT_BITS_AFTER cycles after BUSY rises, while BUSY is still high
+    bit [3:0]      failing_slices;
+    // BIST_STATUS reads judged while BUSY was high and some slice was to fail: before its
+    // unit bit shows, and after
+    int            n_unit_reads_before;
+    int            n_unit_reads_after;
 
     // Core registers
     core_regs_t    regs;
@@ -199,6 +209,7 @@ package prf_ref_pkg;
       done_before = 1'b0;
       bist_result = 32'h2;
       result_before = 32'h2;
+      failing_slices = '0;
       regs = '0;
       n_replay_checks = 0;
       n_mask_replay_checks = 0;
@@ -335,25 +346,24 @@ package prf_ref_pkg;
     endfunction
 
     // Mask operand of a mask request of cycle r in test mode, by the interface's rule: a
-    // bypass stage supplies it when its tag was written with W from R+6-D to R+3, and
-    // otherwise it shows the mask write-back data pins of R+6-D, or the march's solid write
-    // value while BIST is busy in R+4.
+    // bypass stage supplies it when its tag was written with W from R+5-D to R+3, as in func
+    // mode, and otherwise it shows the mask write-back data pins of R+6-D. A request whose
+    // R+4 falls while BIST is pending is counted apart; the rule is the same for it, since
+    // the mask engine drives the write port only once its march runs.
     function mask_tm_e test_mode_mask_operand(longint r, bit [6:0] tag, output bit [MW-1:0] value);
       int e;
       longint w;
       value = '0;
-      for (w = r + 6 - DEPTH; w <= r + 3; w++) begin
+      for (w = r + 5 - DEPTH; w <= r + 3; w++) begin
         e = int'(w & 15);
         if (mask_pin_cycle[e] == w && (mask_write_valid[e] || mask_write_unsure[e]) && mask_write_tag[e] == tag)
           return MASK_TM_BYPASS;
       end
-      if (busy_at(r + 4))
-        return MASK_TM_BIST;
       w = r + 6 - DEPTH;
       e = int'(w & 15);
       if (mask_pin_cycle[e] == w) begin
         value = mask_pin_data[e];
-        return MASK_TM_READ_REGISTER;
+        return busy_at(r + 4) ? MASK_TM_BIST_PENDING : MASK_TM_READ_REGISTER;
       end
       return MASK_TM_UNKNOWN;
     endfunction
@@ -707,8 +717,7 @@ package prf_ref_pkg;
             mask_tm_e source;
             source = test_mode_mask_operand(n - 6, ring[d].mtag[i], pins);
             case (source)
-              MASK_TM_READ_REGISTER: ok = (o.mask_opnd[i] === pins);
-              MASK_TM_BIST: ok = (o.mask_opnd[i] === '0) || (o.mask_opnd[i] === '1);
+              MASK_TM_READ_REGISTER, MASK_TM_BIST_PENDING: ok = (o.mask_opnd[i] === pins);
               MASK_TM_BYPASS: begin
                 if (!ring[d].mknown[i]) begin
                   n_opnd_unknown++;
@@ -727,7 +736,7 @@ package prf_ref_pkg;
               n_test_mode_mask_errors[source]++;
               error($sformatf("cycle %0d: mask_opnd_data%0d for mask tag %0d requested in cycle R = %0d in test mode (%s), expected %h, got %h, which is %s",
                               n, i, ring[d].mtag[i], n - 6, source.name(),
-                              source == MASK_TM_BIST ? 64'h0 : pins, o.mask_opnd[i],
+                              pins, o.mask_opnd[i],
                               mask_pin_cycle_of(n - 6, o.mask_opnd[i])));
             end
             continue;
@@ -799,10 +808,14 @@ package prf_ref_pkg;
       end
       if (busy_until == NEVER) begin
         value[0] = 1'b1;
+        if (c >= busy_from + UNIT_BITS_AFTER)
+          value[7:4] = failing_slices;
         return c < busy_from + 1280;
       end
       if (c <= end_after) begin
         value[0] = 1'b1;
+        if (c >= busy_from + UNIT_BITS_AFTER)
+          value[7:4] = failing_slices;
         return 1'b1;
       end
       value = bist_result;
@@ -840,7 +853,16 @@ package prf_ref_pkg;
         A_CNT_CONFLICT: value = held.count[C_CONFLICT];
         A_CNT_WB_CONFLICT: value = held.count[C_WB_CONFLICT];
         A_CNT_WB_DROP: value = held.count[C_WB_DROP];
-        A_BIST_STATUS: return bist_status_at(g - 1, value);
+        A_BIST_STATUS: begin
+          known = bist_status_at(g - 1, value);
+          if (known && value[0] && failing_slices != '0) begin
+            if (g - 1 < busy_from + UNIT_BITS_AFTER)
+              n_unit_reads_before++;
+            else
+              n_unit_reads_after++;
+          end
+          return known;
+        end
         default: value = '0;
       endcase
       return 1'b1;

@@ -909,10 +909,10 @@ module prf_tb;
     if (model.n_test_mode_opnd_checks != 0)
       $display("CHECKS test_mode operands from the memory bypass %0d", model.n_test_mode_opnd_checks);
     if (model.n_test_mode_mask_checks.sum() != 0)
-      $display("CHECKS test_mode mask operands: read data register %0d (%0d wrong), bypass stage %0d (%0d wrong), BIST busy %0d (%0d wrong)",
+      $display("CHECKS test_mode mask operands: read data register %0d (%0d wrong), bypass stage %0d (%0d wrong), BIST pending %0d (%0d wrong)",
                model.n_test_mode_mask_checks[MASK_TM_READ_REGISTER], model.n_test_mode_mask_errors[MASK_TM_READ_REGISTER],
                model.n_test_mode_mask_checks[MASK_TM_BYPASS], model.n_test_mode_mask_errors[MASK_TM_BYPASS],
-               model.n_test_mode_mask_checks[MASK_TM_BIST], model.n_test_mode_mask_errors[MASK_TM_BIST]);
+               model.n_test_mode_mask_checks[MASK_TM_BIST_PENDING], model.n_test_mode_mask_errors[MASK_TM_BIST_PENDING]);
     if (total_errors() != 0)
       $display("BENCH FAIL %s: %0d errors", test_name, total_errors());
     else
@@ -1998,10 +1998,11 @@ module prf_tb;
 
   // BIST over AXI4-Lite: BUSY alone right after START, then the expected result. The rows
   // that hold a fault no longer read as the model has them.
-  task automatic run_bist(bit [31:0] expected, string what);
+  task automatic run_bist(bit [31:0] expected, string what, int gap = 100);
+    model.failing_slices = expected[7:4];
     write_expect(A_BIST_CTRL, 32'h1, 4'h1, {what, ": BIST_CTRL.START"});
     read_expect(A_BIST_STATUS, 32'h1, {what, ": BIST_STATUS right after START"});
-    wait_bist(expected, 100);
+    wait_bist(expected, gap);
     read_expect(A_BIST_STATUS, expected, {what, ": BIST_STATUS after BIST"});
     read_expect(A_STATUS, {28'b0, expected[2], 2'b10, 1'b1}, {what, ": STATUS after BIST"});
     if (slice_fault.kind != FAULT_NONE)
@@ -2053,8 +2054,10 @@ module prf_tb;
     idle(10);
 
     // Stuck-at 1 in slice 0 (bank 1, copy 0, high half, row 37, bit 21): slice 0 failed
+    // BIST_STATUS is polled back to back, so that the model judges the slice's unit bit
+    // within an AXI read (6 cycles) of H+655, where it starts to read 1
     plant(1'b0, FAULT_STUCK, 5, 37, 0, 21, 1'b1);
-    run_bist(32'h0000_0016, "stuck-at 1 in slice 0");
+    run_bist(32'h0000_0016, "stuck-at 1 in slice 0", 0);
     read_expect(A_BIST_STATUS, 32'h0000_0016, "BIST_STATUS holds until the next START");
 
     // A new START clears DONE, FAIL and the unit bits, and without the fault BIST passes
@@ -2148,15 +2151,21 @@ module prf_tb;
     wait_bist();
     check_counters("after the counter loads");
 
+    // The slice faults' unit bits were polled while BUSY was high, before and after H+655
+    $display("CHECKS unit bits of failing slices polled with BUSY high: before H+655 %0d, from H+655 %0d",
+             model.n_unit_reads_before, model.n_unit_reads_after);
+    check(model.n_unit_reads_before >= 3 && model.n_unit_reads_after >= 3,
+          "too few BIST_STATUS reads with BUSY high around the slices' unit bits");
+
     traffic = TRAFFIC_RANDOM;
     run(100);
     finish_test(500, 250, 60);
   endtask
 
   // Mask operands in capture mode, case by case by hand and everywhere by the model, against
-  // the interface's rule: the data of W from R+6-D to R+3 comes from a bypass stage, any other
-  // operand is the mask write-back data of R+6-D, and the march's solid value while BIST is
-  // busy in R+4
+  // the interface's rule: the data of W from R+5-D to R+3 comes from a bypass stage, any other
+  // operand is the mask write-back data of R+6-D, also for requests whose R+4 falls while
+  // BIST is pending
   task automatic test_capture_mask();
     string names [4];
     bit [6:0] tag;
@@ -2171,7 +2180,7 @@ module prf_tb;
     int waited;
 
     names = '{"no write-back", "another tag with W = R+6-D", "own tag with W from R+6-D to R+3",
-              "own tag with W = R+5-D"};
+              "own tag with W = R+5-D, from bypass stage D"};
     power_up();
     init_registers();
     test_mode_next = 1'b1;
@@ -2200,14 +2209,15 @@ module prf_tb;
         if (j == 6 - BYPASS_DEPTH)
           pins = mask_wb_data;
       end
-      expected = kind == 2 ? written : pins;
+      expected = kind >= 2 ? written : pins;
       check(obs.mask_opnd[port] === expected,
             $sformatf("test mode, %s: mask_opnd_data%0d for tag %0d is %h, expected %h (written %h, data pins of R+%0d %h)",
                       names[kind], port, tag, obs.mask_opnd[port], expected, written, 6 - BYPASS_DEPTH, pins));
     end
 
     // START in capture mode, with both mask ports reading in every cycle up to H+1. The
-    // requests of H-2 to H are granted and reach their read data registers while BUSY is high.
+    // requests of H-2 to H are granted and reach their read data registers while BIST is
+    // pending, before the mask engine drives the write port.
     idle(8);
     id = axi.push_write(A_BIST_CTRL, 32'h1, 4'h1, 0, 0, cycle);
     waited = 0;
@@ -2222,10 +2232,19 @@ module prf_tb;
       put_mreq(1, int'(rng.below(128)));
       step();
     end
-    run(8);
-    check(model.n_test_mode_mask_checks[MASK_TM_BIST] == 6,
-          $sformatf("%0d mask operands judged with BIST busy in R+4, expected 6", model.n_test_mode_mask_checks[MASK_TM_BIST]));
+    // BIST's results have a meaning only in func mode, since in test mode the engines compare
+    // the memory bypass data: test_mode falls in H+6, after the last granted request's R+4
+    // and before the march starts
+    while (cycle < longint'(axi.result[id].accept_cycle) + 7)
+      step();
+    test_mode_next = 1'b0;
+    run(5);
+    check(model.n_test_mode_mask_checks[MASK_TM_BIST_PENDING] == 6,
+          $sformatf("%0d mask operands judged with BIST pending in R+4, expected 6",
+                    model.n_test_mode_mask_checks[MASK_TM_BIST_PENDING]));
     wait_bist();
+    test_mode_next = 1'b1;
+    run(4);
 
     // Random traffic in capture mode
     traffic = TRAFFIC_RANDOM;
