@@ -138,4 +138,4 @@ ci-flow: place-slice
 	$(MAKE) early-slice
 	$(MAKE) check-floorplan
 
-ci: ci-bench-top ci-bench-slice ci-flow early-top
+ci: ci-bench-top ci-bench-slice ci-flow early-top tb-faults

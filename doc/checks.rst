@@ -31,7 +31,22 @@ Target                   What is checked                                        
 ``check-shift-edges``    rising edges of the five shift clocks, SS and FF        at least 1.5 ns apart
 ``check-ir-shift``       static drop in shift, each rail                         1.8% top, 0.6% slice
 ``check-flat-timing``    setup and hold of the flat design, every mode, SS, FF   setup >= 0, hold >= 5 ps at FF
+``check-faults``         the fault bench on the RTL, then on each mutant of      passes on the RTL, every
+                         ``tests/mutants``                                       mutant caught
 =======================  ======================================================  ================================
+
+Fault bench
+-----------
+
+``check-faults`` runs ``make tb-faults-mutants`` (``mk/tb.mk``). The fault bench
+``tb/prf_tb_faults.sv`` wraps the testbench, plants stuck bits and a coupling fault in the
+SRAM models of slice 0 and of the mask copies and loads the counters near their top; the
+run ``+test=faults`` checks BIST_STATUS, STATUS and the counters over AXI4-Lite against the
+specification (specification, Fault run). It reaches inside the design, so sign-off's bench
+can't run it. It must pass on the RTL, and then end on BENCH FAIL on every mutant kept as a
+patch in ``tests/mutants``: the survivors of sign-off's mutant draw that a defective SRAM or
+a loaded counter shows (run record Surviving mutants and the fault bench). It runs on the
+RTL only, in Verilator.
 
 X check
 -------
@@ -217,6 +232,8 @@ Case under ``tests/cases``          Check                   Failure it must show
 ``shift_edges_close.sdc``           shift edges             slice 0 under 1 ns after the top
 ``ir_shift_storm.tcl``              IR drop in shift        slice drop over 0.6%
 ``spef_drop_nets.awk``              flat timing             nets without parasitics
+``mutant_slice_bist_done_reset``    fault bench mutants     the patch's mutant survives: the fault run
+                                                            passes
 ==================================  ======================  ================================================
 
 Results

@@ -118,10 +118,14 @@ netlist_list = printf '%s\n' rtl/prf_pkg.sv $(CELL_MODELS) $(VT_MODELS) $(2) $(C
     $(call check_include,scripts/sim) $(4) $(5) > $(1)
 
 .PHONY: own-checks check-cases check-x check-chains check-shift check-bist-netlist \
-    check-hold-buffers check-slvt check-shift-edges check-ir-shift check-flat-timing
+    check-hold-buffers check-slvt check-shift-edges check-ir-shift check-flat-timing check-faults
 
 OWN_CHECKS := check-x check-chains check-shift check-bist-netlist check-hold-buffers check-slvt \
-    check-shift-edges check-ir-shift check-flat-timing
+    check-shift-edges check-ir-shift check-flat-timing check-faults
+
+# SRAM faults and counter loads planted from the fault bench, on the RTL and on the
+# survivors of sign-off's mutant draw that it must catch (mk/tb.mk)
+check-faults: tb-faults-mutants
 
 # Every check runs, and the list at the end says which failed
 own-checks:
@@ -382,4 +386,9 @@ check-cases: $(VT_MODELS) $(STAND_INS)
 	$(call check_files,$(CHECK_SLICE_SPEF))
 	awk -f tests/cases/spef_drop_nets.awk $(CHECK_SLICE_SPEF) > $(CASES)/prf_slice_dropped.spef
 	$(call flat_session,func,$(CASES)/prf_slice_dropped.spef,$(CASES)/flat,$(expect_failure),FAIL [0-9]+ nets without parasitics)
+	rm -f $(CASES)/mutants.log
+	! $(MAKE) --no-print-directory tb-faults-mutants TB_BUILD=$(CASES)/tb \
+	  TB_MUTANT_PATCHES=tests/cases/mutant_slice_bist_done_reset.patch > $(CASES)/mutants.log 2>&1
+	grep 'fault bench mutants not caught: mutant_slice_bist_done_reset' $(CASES)/mutants.log
+	grep -q '^BENCH PASS' $(CASES)/tb/mutants/mutant_slice_bist_done_reset/run.log
 	echo "check cases: every check failed on its bad input"
