@@ -159,3 +159,29 @@ reason for none, and the test or run that covers it.
        when the netlist fills its core outside 47% to 49%.
      - sign-off's outline goal at both levels; ``make floorplan-slice-case``; run record
        Fixed outline
+   * - Closure: the interface specification's Test mode section gave a mask operand's
+       bypass window in capture as W = R+6-D to R+3 and the march's value for a request
+       whose R+4 falls while BIST is busy; the RTL follows the specification's own bypass
+       window (R+5-D to R+3), and no granted mask request meets the march.
+     - minor
+     - The interface specification was corrected to the RTL, and it now says that BIST
+       runs in func mode, since in test mode the engines compare the memory bypass data.
+     - testbench ``test=capture_mask``; run record Test mode and the return from scan shift
+   * - Closure: what ports and registers show after a scan shift was not specified or
+       tested.
+     - moderate
+     - The interface specification gives the return: both resets for their minimum
+       lengths, ``ready`` rising at A+4, CONFIG at its reset value on the first transfer.
+     - testbench ``test=capture`` (3 and 7 shift rounds in mid-traffic, both AXI phases);
+       run record Test mode and the return from scan shift
+   * - Closure: twelve mutants survived sign-off's draw, and the slice's control mutants
+       sat at the bar; most need a defective SRAM or a counter near its top. The
+       specification also collected BIST's failing units only when all five engines were
+       done, where the RTL shows a failing slice's unit bit as soon as its march ends.
+     - moderate
+     - A fault bench plants stuck bits, a coupling fault that only a descending march
+       element finds, and counter values; nine of the twelve survivors are kept as patches
+       that it must catch. The specification was settled to the RTL: a slice's unit bit
+       reads 1 from H+655.
+     - ``make tb-faults-mutants`` (own check ``check-faults``); run record Surviving
+       mutants and the fault bench

@@ -200,8 +200,10 @@ backgrounds (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0). An engin
 access per cycle, so no row is ever read and written at one edge, and compares read data
 in the cycle after the read. That is 640 cycles for the 64 rows of a slice and 1,280 for
 the 128 rows of a mask SRAM, so BUSY lasts about 1,300 core cycles. BUSY covers both pending
-and running. DONE, FAIL and the failing units are collected when all five engines are done,
-and hold until the next START. After BIST every register, vector and mask, reads as zero
+and running. The top collects each engine's result as the engine finishes: a failing
+slice's unit bit shows while BUSY is still high, since the slices' marches end long before
+the mask's, and DONE, FAIL and the mask bit are set when all five engines are done. The
+results hold until the next START. After BIST every register, vector and mask, reads as zero
 until written, because the march ends on zeros. No write-back is accepted while BUSY is
 high, so no bypass stage holds an older value.
 
@@ -633,7 +635,7 @@ Run                    What it checks
 ``protocol``           the model cases above and the other cases of ``tests/cases``
 ``capture``            memory bypass of the slices' banks, then two scan shifts and the return to
                        functional operation
-``capture_mask``       mask operands in capture mode (fails on the RTL, see below)
+``capture_mask``       mask operands in capture mode, case by case and under random traffic
 =====================  ==========================================================================
 
 **Return from a scan shift.** The run ``capture`` shifts for 3 and then 7 whole rounds in
@@ -655,33 +657,35 @@ shift left out (``replay`` of 111111 checked during the shift).
 
 **Mask operands in capture mode.** The run ``capture_mask`` checks the rule of the
 interface specification (Test mode) case by case and, through the reference model, under
-random traffic. It fails on the RTL in two cases and is listed in ``tb/pending``:
+random traffic: a mask operand whose tag was written with W from R+5-D to R+3 comes from a
+bypass stage, as in func mode, and any other shows the mask write-back data pins of R+6-D.
+The cases by hand are 32 mask requests, eight each with no write-back, another tag written
+with W = R+6-D, the own tag written with W from R+6-D to R+3, and the own tag written with
+W = R+5-D (from bypass stage D). Six more mask requests are granted in the three cycles
+before a START and reach their read data registers while BIST is pending; they show the
+pins of R+6-D as well, since the mask engine drives the write port only once its march runs.
+``test_mode`` then falls before the march starts, since BIST's results have a meaning only in
+func mode. In the run (seed 1) the model judged 138 operands from the read data registers,
+136 from bypass stages and 6 with BIST pending, none wrong.
 
-===========================================  ==========================  ==========================
-Mask request of cycle R                      Rule                        RTL
-===========================================  ==========================  ==========================
-own tag written only with W = R+5-D (R+1)    mask write-back data of     data of that write-back,
-                                             R+6-D                       from bypass stage D
-BIST busy in R+4 (requests of H-2 to H of    the march's solid write     mask write-back data of
-a START)                                     value                       R+6-D
-===========================================  ==========================  ==========================
-
-The first is where the rule's bypass window (R+6-D to R+3) and the pipeline's (stage D holds
-W = R+5-D, see Bypass window) differ. The second arises because the mask engine drives the
-write port only once its march runs, eight cycles after BUSY rises, when every granted request
-has passed R+4. In one run (seed 1) the model judged 184 operands from the read data
-registers (46 wrong, all of the first case), 90 from bypass stages (none wrong) and 6 with
-BIST busy (all wrong). With the pins of R+5-D expected in place of R+6-D, in a scratch copy,
-or with the mask's memory bypass removed from the RTL, the cases that pass on the RTL fail
-as well.
+The first version of this rule in the interface specification had the bypass window from
+R+6-D and the march's write value for a request whose R+4 falls while BIST is busy; the run
+failed on the RTL in both cases (46 of 184 read data register operands and all six BIST
+cases in one run). The RTL follows the specification's own bypass window (stage D holds
+W = R+5-D, see Bypass window), and no granted mask request meets the march, so the
+interface specification was corrected, not the RTL. Checks seen to fail: with the pins of
+R+5-D expected in place of R+6-D, and with the mask's memory bypass removed from the RTL, in
+scratch copies. With ``test_mode`` left high through the march, BIST_STATUS read 0x0F1 in
+the polls after the slices' marches had ended (every slice failed), since each engine
+compares the memory bypass data.
 
 **Fault run.** Sign-off's bench may not reach inside the design, and its runs are repeated
 on the netlists, which have no SRAM arrays or counter registers by these names. The fault
 bench ``prf_tb_faults`` therefore stands apart from it. It instantiates the testbench, writes
 its faults into the array of one SRAM model 50 ps after every falling edge, and forces a
-counter over one rising edge. It is built with ``prf_tb_faults`` as the top over the bench's
-files and ``tb/prf_tb_faults.sv`` and run with ``+test=faults`` (13,721 cycles). Neither
-sign-off nor ``make tb-run`` runs it. Each failing BIST must read exactly:
+counter over one rising edge. ``make tb-faults`` builds it with ``prf_tb_faults`` as the top
+over the bench's files and ``tb/prf_tb_faults.sv`` and runs ``+test=faults`` (about 13,600
+cycles); sign-off and ``make tb-run`` don't run it. Each failing BIST must read exactly:
 
 ====================================================================  ===========  ========
 Fault                                                                 BIST_STATUS  STATUS
@@ -704,11 +708,18 @@ victim's r0 reads 1. The counters are loaded near their top and then count: CNT_
 0x03FF_FFFE to 0x0400_0001 and from 0xFFFF_FFFD to 0xFFFF_FFFF, where it stays, CNT_REPLAY by
 four replays from 0x7FFF_FFFC to 0x8000_0000 and from 0xFFFF_FFFD to 0xFFFF_FFFF,
 CNT_WB_CONFLICT from 0x0FFF_FFFF to 0x1000_0000 and held at 0xFFFF_FFFF, and CNT_WB_DROP by
-three drops from 0x01FF_FFFE to 0x0200_0001 and from 0xFFFF_FFFE to 0xFFFF_FFFF. The run fails
-on the RTL in one respect: while BUSY is still high, BIST_STATUS reads the failing slice's
-unit bit (0x011) from the end of the slice engines' march until the mask engine finishes, and
-this specification collects the failing units when all five engines are done (15 such reads
-in the run). Each check was seen to fail in scratch copies:
+three drops from 0x01FF_FFFE to 0x0200_0001 and from 0xFFFF_FFFE to 0xFFFF_FFFF.
+
+While BUSY is high, every poll of BIST_STATUS is judged too: 0x001 before H+655 and, where a
+slice fails, its unit bit from H+655 (0x011), as the interface specification gives (BIST).
+For the first slice fault BIST_STATUS is polled back to back, one read every six cycles, so
+that the unit bit's first cycle is checked to within one read; in the run 125 such reads
+fell before H+655 and 114 after. The first version of this specification collected the
+failing units only when all five engines were done, and the run failed on the RTL there
+(the unit bit of slice 0 read 1 from the end of the slices' marches, 15 reads). The RTL
+keeps the result of each engine as it finishes, which tells software of a failing slice
+640 cycles early and changes nothing once BUSY has fallen, so the specification was
+corrected to the RTL. Each check was seen to fail in scratch copies:
 
 ==========================================================  ============================================
 Change                                                      Failed check
@@ -723,51 +734,58 @@ register, held at 0
 slice engine reading only in its last element               stuck-at 0 in slice 0 passes (0x106)
 counter bit 26 held at 0                                    CNT_CONFLICT 0x0000_0001, not 0x0400_0001
 counter wrapping instead of saturating                      CNT_CONFLICT 0x0000_0002, not 0xFFFF_FFFF
+unit bit expected from H+661 (bench, not RTL, changed)      BIST_STATUS 0x011 where 0x001 was expected
 ==========================================================  ============================================
 
-**Mutants that survive.** Sign-off's mutant check (``--only mutants``) gave the same figures
-before and after the runs above were added. The run ``capture_mask`` was left out of the
-second measurement, because a run that fails without a mutant would count every mutant as
-caught:
+**Mutants that survive.** Sign-off's mutant check (``--only mutants``) over the twelve runs
+above, with ``capture_mask`` and the longer ``capture``, gives the same figures as release
+1.0's draw, since the new runs reach no survivor (the run record Surviving mutants and the
+fault bench):
 
-===========  =======  =====================  =====================
-Level        Draw     Before                 After
-===========  =======  =====================  =====================
-prf_top      all      27 of 30 (90%)         27 of 30 (90%)
-prf_top      control  18 of 20 (90%)         18 of 20 (90%)
-prf_slice    all      29 of 30 (96.7%)       29 of 30 (96.7%)
-prf_slice    control  14 of 20 (70%)         14 of 20 (70%)
-===========  =======  =====================  =====================
+===========  =======  =====================  =====================  ==========================
+Level        Draw     Release 1.0            Twelve runs            With the fault bench
+===========  =======  =====================  =====================  ==========================
+prf_top      all      27 of 30 (90%)         27 of 30 (90%)         29 of 30
+prf_top      control  18 of 20 (90%)         18 of 20 (90%)         20 of 20
+prf_slice    all      29 of 30 (96.7%)       29 of 30 (96.7%)       30 of 30
+prf_slice    control  14 of 20 (70%)         14 of 20 (70%)         18 of 20
+===========  =======  =====================  =====================  ==========================
 
-Twelve mutants survive, five at the top and seven in the slice, and no port shows any of them
-under the specification within a short run with the SRAM models, which have no defects:
+The last column counts the survivors that the fault run catches as well; it is the
+project's own figure, not sign-off's, since sign-off's bench may not reach inside the design.
+``make tb-faults-mutants`` applies each survivor that the fault run catches, kept as a patch
+in ``tests/mutants``, to a copy of the RTL, and requires the fault run to end on BENCH FAIL.
+A patch changes the module, so the top's slice mutants, which sign-off draws in ``u_slice0``
+alone, change every slice there; the faults are planted in slice 0, where both act alike.
+With the patch of slice 96 (``tests/cases``), which the fault run does not catch, the target
+fails as it must.
 
 =======  ====================================================  ==================================
-Mutant   Change                                                Why no port shows it
+Mutant   Change                                                Caught by the fault run, or why
+                                                               no port or register shows it
 =======  ====================================================  ==================================
-top 2    read enable of port 2 of slice 2 high in reset        SRAM reads while the core is in
-                                                               reset, which no output uses
-top 3    slice 0's fail arrival register held at 0             needs a defective SRAM
-top 15   bit 26 of CNT_CONFLICT held at 0                      takes 67 million counted cycles
-top 98,  slice 0's descending elements cut to row 63           the march still ends on zeros with
-102      (``row == 0`` inverted, ``descending`` held at 0)     no failure, and BUSY waits for the
-                                                               longer mask engine
-slice    slice engine's ``done`` inverted, or set at START     the top collects a slice's fail in
-23, 99                                                         every cycle after its settle cycles
-                                                               and the mask engine finishes last
-slice    ``done`` high out of reset                            START clears it before the top
-96                                                             reads it
-slice    ``write_phase`` inverted when the march finishes      the next START clears it, and it
-110                                                            is unused while idle
-slice    compare enable held at 0; descending elements cut     need a defective SRAM
-92, 97,  to row 63; reads only in the last element
-98
+top 2    read enable of port 2 of slice 2 high in reset        not caught: SRAM reads while the
+                                                               core is in reset, which no output
+                                                               uses
+top 3    slice 0's fail arrival register held at 0             caught: stuck bits in slice 0 pass
+top 15   bit 26 of CNT_CONFLICT held at 0                      caught: CNT_CONFLICT 0x0000_0001
+                                                               after the carry into bit 26
+top 98,  slice 0's descending elements cut to row 63           caught: the slice's unit bit shows
+102      (``row == 0`` inverted, ``descending`` held at 0)     before H+655
+slice    slice engine's ``done`` inverted, or set at START     caught: the unit bit shows at the
+23, 99                                                         stuck bit's first read, before
+                                                               H+655
+slice    ``done`` high out of reset                            not caught: START clears it before
+96                                                             the top reads it
+slice    ``write_phase`` inverted when the march finishes      not caught: the next START clears
+110                                                            it, and it is unused while idle
+slice    compare enable held at 0                              caught: stuck bits in slice 0 pass
+92
+slice    descending elements cut to row 63                     caught: unit bit before H+655
+97
+slice    reads only in the last element                        caught: a stuck bit in slice 0 is
+98                                                             missed
 =======  ====================================================  ==================================
-
-The fault run catches top 3, 15, 98 and 102 and slice 92, 97 and 98 (their changes made by
-hand in scratch copies of the RTL, as in the table above). Slice 23 and 99 change only how
-early the unit bit shows while BUSY is high, and top 2, slice 96 and slice 110 leave the fault
-run unchanged.
 
 **Not checked by the testbench.** ``scan_out``, because the RTL's chains are stitched only
 in the netlist, and the faults and counter loads of the fault run in sign-off's checks.

@@ -322,3 +322,5 @@ Records:
 - top-008-slice-supply-stubs: Top grid on the slices' supply stubs
 - handoff-001-views: Hand-off views
 - release-002-v1-0: Release 1.0
+- closure-005-test-mode: Test mode and the return from scan shift
+- closure-006-mutants-faults: Surviving mutants and the fault bench
