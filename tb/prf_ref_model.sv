@@ -120,6 +120,10 @@ package prf_ref_pkg;
 
     // Core reset: nothing is taken until ready has been seen low and then high
     bit            in_reset;
+    // A scan shift was seen and the core reset that must follow it has not come yet. In the
+    // netlists ``ready`` is a scan cell and toggles with the shifted data, so it can't end
+    // the model's reset before then.
+    bit            shift_pending;
     bit            ready_seen_low;
 
     // CONFIG: the AXI copy changes at the write's handshake H, the core's copy from H+1
@@ -410,6 +414,7 @@ package prf_ref_pkg;
     // that cycle. Everything still in flight is lost and the registers are undefined.
     function void core_reset();
       in_reset = 1'b1;
+      shift_pending = 1'b0;
       ready_seen_low = 1'b0;
       foreach (ring[k])
         ring[k].live = 1'b0;
@@ -435,6 +440,7 @@ package prf_ref_pkg;
     // is undefined, and so are CONFIG and the core registers until their resets
     function void scan_shift(longint c);
       core_reset();
+      shift_pending = 1'b1;
       regs_unknown = 1'b1;
       config_unknown = 1'b1;
     endfunction
@@ -482,7 +488,7 @@ package prf_ref_pkg;
       bit [NWB-1:0] wb_ok;
       wb_mode_e wb_mode;
 
-      if (in_reset) begin
+      if (in_reset && !shift_pending) begin
         if (!ready)
           ready_seen_low = 1'b1;
         else if (ready_seen_low)
