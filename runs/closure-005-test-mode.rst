@@ -21,6 +21,13 @@ their reset values. It passed on the RTL as it stood. Seen to fail in scratch co
 without the reset of FORCE_REPLAY (CONFIG read 0x3), without the reset of the BIST state
 (STATUS read 0x3), and with the model's scan shift left out.
 
+On the final netlists (sign-off's gatesim, in the recording run of release 1.1) the run
+failed with 49 errors: the replay of invalid requests read non-zero during each shift. In
+the netlists ``ready`` is a scan cell and toggled with the shifted data, which ended the
+reference model's reset in mid-shift, so the model judged requests made during the shift.
+The RTL, with no chains, never showed it. The model now stays in reset from the shift until
+the core reset that follows it; sign-off's gatesim then passed (24 of 24 items).
+
 Mask operands in capture mode
 -----------------------------
 
