@@ -46,7 +46,7 @@ specification (specification, Fault run). It reaches inside the design, so sign-
 can't run it. It must pass on the RTL, and then end on BENCH FAIL on every mutant kept as a
 patch in ``tests/mutants``: the survivors of sign-off's mutant draw that a defective SRAM or
 a loaded counter shows (run record Surviving mutants and the fault bench). It runs on the
-RTL only, in Verilator.
+RTL only, in the simulator, four states (about 25 seconds with the nine mutants).
 
 X check
 -------

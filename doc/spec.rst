@@ -683,9 +683,9 @@ compares the memory bypass data.
 on the netlists, which have no SRAM arrays or counter registers by these names. The fault
 bench ``prf_tb_faults`` therefore stands apart from it. It instantiates the testbench, writes
 its faults into the array of one SRAM model 50 ps after every falling edge, and forces a
-counter over one rising edge. ``make tb-faults`` builds it with ``prf_tb_faults`` as the top
-over the bench's files and ``tb/prf_tb_faults.sv`` and runs ``+test=faults`` (about 13,600
-cycles); sign-off and ``make tb-run`` don't run it. Each failing BIST must read exactly:
+counter over one rising edge. ``make tb-faults`` runs it with ``prf_tb_faults`` as the top
+over the bench's files and ``tb/prf_tb_faults.sv``, ``+test=faults`` (about 13,600 cycles),
+in the simulator; sign-off and ``make tb-run`` don't run it. Each failing BIST must read exactly:
 
 ====================================================================  ===========  ========
 Fault                                                                 BIST_STATUS  STATUS

@@ -28,9 +28,8 @@ TB_CELLS := $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/prf_tb
 
 TB_SOURCES := $(TB_RTL) $(TB_MACROS) $(TB_CELLS) $(TB_BENCH)
 
-tb_verilator = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(1) \
+TB_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module $(TB_TOP) \
     -j $(THREADS) --build-jobs $(THREADS)
-TB_VERILATOR := $(call tb_verilator,$(TB_TOP))
 
 # Judge a run's log: the last BENCH line must be BENCH PASS, with no failure or error line
 tb_judge = \
@@ -116,60 +115,47 @@ tb-clean:
 	rm -rf $(TB_BUILD)
 
 # Fault bench: the testbench under prf_tb_faults, which plants SRAM faults and counter values
-# inside the design, so sign-off's bench can't run it. One run, +test=faults.
+# inside the design, so sign-off's bench can't run it. One run, +test=faults, in the
+# simulator (four states), whose command line comes from tools/tools.mk as sim_bench.
 TB_FAULTS_TOP := prf_tb_faults
-TB_FAULTS_RUN := test=faults,seed=1
+TB_FAULTS_PLUSARGS := +test=faults +seed=1 +period_ns=$(TB_PERIOD_NS)
 TB_FAULTS_SOURCES = $(TB_MACROS) $(TB_CELLS) $(TB_BENCH) tb/prf_tb_faults.sv
-TB_FAULTS_SECONDS ?= 600
+TB_FAULTS_SECONDS ?= 300
 
-# $(call tb_faults_build,RTL FOLDER,BUILD FOLDER)
-tb_faults_build = $(call tb_verilator,$(TB_FAULTS_TOP)) -Mdir $(2)/obj -o $(TB_FAULTS_TOP) \
-    $(patsubst rtl/%,$(1)/%,$(TB_RTL)) $(TB_FAULTS_SOURCES) > $(2)/build.log 2>&1 \
-    || { grep '%Error' $(2)/build.log | head -20; exit 1; }
-tb_faults_command = $(1)/obj/$(TB_FAULTS_TOP) $$(echo +$(TB_FAULTS_RUN) | sed 's/,/ +/g') +period_ns=$(TB_PERIOD_NS)
-
-$(TB_BUILD)/faults/obj/$(TB_FAULTS_TOP): $(TB_RTL) $(TB_FAULTS_SOURCES)
-	mkdir -p $(TB_BUILD)/faults
-	$(call tb_faults_build,rtl,$(TB_BUILD)/faults)
+# $(call tb_faults_list,RTL FOLDER,FILE LIST)
+tb_faults_list = printf '%s\n' $(patsubst rtl/%,$(1)/%,$(TB_RTL)) $(TB_FAULTS_SOURCES) > $(2)
+tb_faults_command = $(call sim_bench,$(1),$(TB_FAULTS_TOP),1,$(TB_FAULTS_PLUSARGS))
 
 .PHONY: tb-faults tb-faults-mutants
-tb-faults: $(TB_BUILD)/faults/obj/$(TB_FAULTS_TOP)
+tb-faults: $(TB_RTL) $(TB_FAULTS_SOURCES)
+	$(if $(value sim_bench),,$(error tools/tools.mk gives no sim_bench))
+	mkdir -p $(TB_BUILD)/faults
+	$(call tb_faults_list,rtl,$(TB_BUILD)/faults/files.f)
 	scripts/run_check.sh "fault bench" $(TB_FAULTS_SECONDS) $(TB_BUILD)/faults/run.log \
-	  $(TB_BUILD)/faults/run.log '^BENCH PASS$$' $(call tb_faults_command,$(TB_BUILD)/faults)
+	  $(TB_BUILD)/faults/run.log '^BENCH PASS$$' $(call tb_faults_command,$(TB_BUILD)/faults/files.f)
 	grep '^CHECKS' $(TB_BUILD)/faults/run.log
 
 # The fault bench against mutants of the RTL (tests/mutants: changes that sign-off's mutant
 # draw left alive, kept as patches). Each mutant's fault run must end on BENCH FAIL; one that
 # passes, crashes or times out fails the target. The bench must first pass on the RTL itself.
-# The mutants are built side by side, TB_MUTANT_JOBS at a time with two threads each.
 TB_MUTANT_PATCHES ?= $(sort $(wildcard tests/mutants/*.patch))
-TB_MUTANT_JOBS ?= 4
-tb_mutant_name = $(basename $(notdir $(1)))
-TB_MUTANT_RESULTS = $(foreach patch,$(TB_MUTANT_PATCHES),$(TB_BUILD)/mutants/$(call tb_mutant_name,$(patch))/result)
-
-# One mutant: its result file says caught or why not, and the rule itself never fails
-define tb_mutant_rule
-$(TB_BUILD)/mutants/$(call tb_mutant_name,$(1))/result: $(1) $(TB_RTL) $(TB_FAULTS_SOURCES)
-	@dir=$$(@D); name=$(call tb_mutant_name,$(1)); rm -rf $$$$dir; mkdir -p $$$$dir; cp -r rtl $$$$dir/rtl; \
-	if ! patch -s -p1 -d $$$$dir < $(1) > $$$$dir/patch.log 2>&1; then \
-	  echo "mutant $$$$name: FAIL (the patch does not apply)" > $$@; \
-	elif ! ( $$(call tb_faults_build,$$$$dir/rtl,$$$$dir) ) > /dev/null 2>&1; then \
-	  echo "mutant $$$$name: FAIL (no build, $$$$dir/build.log)" > $$@; \
-	elif scripts/run_check.sh --expect-fail "mutant $$$$name" $$(TB_FAULTS_SECONDS) $$$$dir/run.log $$$$dir/run.log \
-	       '^BENCH FAIL' $$(call tb_faults_command,$$$$dir) > $$$$dir/check.log 2>&1; then \
-	  echo "mutant $$$$name: caught ($$$$(grep -m1 'BENCH ERROR' $$$$dir/run.log | cut -c1-150))" > $$@; \
-	else \
-	  echo "mutant $$$$name: survived ($$$$(tail -n 1 $$$$dir/check.log))" > $$@; \
-	fi; cat $$@
-endef
-$(foreach patch,$(TB_MUTANT_PATCHES),$(eval $(call tb_mutant_rule,$(patch))))
 
 tb-faults-mutants: tb-faults
 	@test -n "$(TB_MUTANT_PATCHES)" || { echo "no mutant patches"; exit 1; }
-	rm -f $(TB_MUTANT_RESULTS)
-	$(MAKE) --no-print-directory -j $(TB_MUTANT_JOBS) THREADS=2 $(TB_MUTANT_RESULTS)
-	@cat $(TB_MUTANT_RESULTS); \
-	if grep -L ': caught' $(TB_MUTANT_RESULTS) | grep -q .; then \
-	  echo "fault bench mutants not caught: $$(grep -L ': caught' $(TB_MUTANT_RESULTS) | xargs -n1 dirname | xargs -n1 basename | tr '\n' ' ')"; exit 1; \
-	fi; \
+	@failed=""; \
+	for patch in $(TB_MUTANT_PATCHES); do \
+	  name=$$(basename $$patch .patch); dir=$(TB_BUILD)/mutants/$$name; \
+	  rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
+	  if ! patch -s -p1 -d $$dir < $$patch > $$dir/patch.log 2>&1; then \
+	    echo "mutant $$name: FAIL (the patch does not apply)"; failed="$$failed $$name"; continue; \
+	  fi; \
+	  $(call tb_faults_list,$$dir/rtl,$$dir/files.f); \
+	  if scripts/run_check.sh --expect-fail "mutant $$name" $(TB_FAULTS_SECONDS) $$dir/run.log $$dir/run.log \
+	       '^BENCH FAIL' $(call tb_faults_command,$$dir/files.f) > $$dir/check.log 2>&1; then \
+	    echo "mutant $$name: caught ($$(grep -m1 'BENCH ERROR' $$dir/run.log | cut -c1-150))"; \
+	  else \
+	    echo "mutant $$name: survived ($$(tail -n 1 $$dir/check.log))"; failed="$$failed $$name"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "fault bench mutants not caught:$$failed"; exit 1; fi; \
 	echo "fault bench mutants: all $(words $(TB_MUTANT_PATCHES)) caught"

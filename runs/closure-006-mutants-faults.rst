@@ -7,8 +7,8 @@ paths, which only a defective SRAM shows, or a high counter bit. Sign-off's benc
 reach inside the design and its runs are repeated on the netlists, so SRAM faults and counter
 loads stand in a bench of their own: ``prf_tb_faults`` wraps the testbench, writes faults into
 the array of one SRAM model of slice 0 or of a mask copy 50 ps after every falling edge, and
-forces a counter over one rising edge. ``make tb-faults`` builds it (Verilator) and runs
-``+test=faults``.
+forces a counter over one rising edge. ``make tb-faults`` runs ``+test=faults`` in the
+simulator (four states).
 
 What the run checks
 -------------------
@@ -73,5 +73,8 @@ the march finishes, cleared by the next START and unused while idle). With slice
 (``tests/cases/mutant_slice_bist_done_reset.patch``) the target failed as it must
 ("fault bench mutants not caught").
 
-Nine mutants one after the other took 22 minutes (one build of about 2.3 minutes each); the
-target now builds four at a time with two threads each: 9.5 minutes.
+The first version of the target built each mutant in Verilator: 22 minutes for the nine
+one after the other, 9.5 minutes four at a time, almost all of it C++ compilation. The
+simulator compiles and runs the fault run in under 3 seconds, with the same result on the
+RTL and on every mutant (the same first error, the same counts of polls), so the target
+now runs in the simulator: 23 seconds for the RTL and the nine mutants.
