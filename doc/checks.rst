@@ -259,8 +259,8 @@ flat timing           pass      func: setup 195.2 ps at SS, hold 10.5 ps at FF; 
                                 setup 48.2 ps, hold 10.5 ps; shift: setup 76.6 ps, hold
                                 14.7 ps
 fault bench           pass      13,627 cycles, 579 AXI transfers; 9 of 9 mutant patches
-                                caught (run record Surviving mutants and the fault bench;
-                                added after release 1.0, on the same RTL)
+                                caught (added in release 1.1, on the same RTL and layouts;
+                                run record Release 1.1, where every own check passed again)
 ====================  ========  ============================================================
 
 The drop in shift counts each flop at an activity of 0.5 a pulse at 100 MHz and the SRAMs

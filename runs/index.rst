@@ -324,3 +324,4 @@ Records:
 - release-002-v1-0: Release 1.0
 - closure-005-test-mode: Test mode and the return from scan shift
 - closure-006-mutants-faults: Surviving mutants and the fault bench
+- release-003-v1-1: Release 1.1
