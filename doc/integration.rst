@@ -141,7 +141,10 @@ or CONFIG.FORCE_REPLAY is set, and a refused mask request must be issued again.
 
 BIST refuses every request and drops every write-back while it runs, about 1,300 core cycles,
 and leaves every register at zero. The chip runs it only when the core's vector registers
-hold nothing it needs.
+hold nothing it needs, and only with ``test_mode`` low: in test mode the engines compare the
+memory bypass data and report failures that mean nothing. Software reads the result once
+BUSY has fallen; a failing slice's unit bit can already read 1 while BUSY is high (from
+H+655, interface specification, BIST).
 
 Clocks
 ------
