@@ -23,6 +23,8 @@ include tools/tools.mk
 -include mk/model.mk
 -include mk/checks.mk
 -include mk/handoff.mk
+-include mk/eco.mk
+-include mk/eco_tb.mk
 
 LEVELS := prf_slice prf_top
 SIGNOFF_OUT := $(BUILD)/signoff-runs

@@ -117,7 +117,7 @@ Address  Register             Access           Reset   Fields
                                                        bit 3 BIST_FAIL
 0x00C    ERROR                W1C, byte 0 by   0x0     bit 0 WB_CONFLICT, bit 1 WB_DROPPED; sticky
                               ``wstrb[0]``
-0x010    CNT_REPLAY           RW, clear        0x0     replayed vector requests, each one counted
+0x010    CNT_REPLAY           RW, clear        0x0     vector requests that lost arbitration, each one
 0x014    CNT_CONFLICT         RW, clear        0x0     cycles in which some bank had more than two tags
 0x018    CNT_WB_CONFLICT      RW, clear        0x0     cycles with two write-backs to one bank
 0x01C    CNT_WB_DROP          RW, clear        0x0     write-backs, vector and mask, dropped in BIST
@@ -249,7 +249,7 @@ cycle before that edge:
 =================  ======================================================  ===================
 Counter            Event                                                   Added at the end of
 =================  ======================================================  ===================
-CNT_REPLAY         each replayed request of cycle R (any reason)           R+3
+CNT_REPLAY         each request of cycle R not granted and not refused     R+3
 CNT_CONFLICT       a cycle R with more than two distinct tags in a bank    R+2
 CNT_WB_CONFLICT    a tag cycle W-1 with two write-backs to one bank        W
 CNT_WB_DROP        each write-back, vector or mask, dropped in W-1         W+1
@@ -258,6 +258,29 @@ CNT_WB_DROP        each write-back, vector or mask, dropped in W-1         W+1
 ERROR.WB_CONFLICT and ERROR.WB_DROPPED are set at the end of W for a write-back whose tag
 cycle is W-1. While BIST is busy, two write-backs to one bank count as two drops and also as
 a conflict. Bank conflicts of requests are counted whether or not the requests are refused.
+
+CNT_REPLAY counts the requests that lost arbitration to two older groups in their bank. A
+request taken in R is counted when the grant rule does not grant it and it is not refused,
+refusal being BIST busy or FORCE_REPLAY in force in its cycle R+1 (see Requests and replay).
+With FORCE_REPLAY set, or while BIST is busy, every request is replayed and CNT_REPLAY stays
+where it was. Only the cycle R+1 decides:
+
+- A CONFIG write handshaked at H gives the core the new FORCE_REPLAY from cycle H+1. Setting
+  it, a request of R = H-1 that loses arbitration is still counted, and no request from
+  R = H on is counted. Clearing it, requests from R = H on are arbitrated and counted again,
+  and those of R = H-1 are still refused.
+- After a START handshaked at H, BUSY is high from H+2, so a request of R = H that loses
+  arbitration is counted and none from R = H+1 on. Once BUSY is low in a request's cycle
+  R+1, the request is arbitrated and counted again.
+- The count of cycle R, up to six requests, is added at the end of R+3 if CNT_EN is 1 in
+  R+3. A clear of CNT_REPLAY at that edge wins, so that count is lost, and a sum past
+  0xFFFF_FFFF leaves the counter at 0xFFFF_FFFF.
+
+Release 1.1 counted every replayed request of cycle R at the end of R+3, refused ones
+included, so under FORCE_REPLAY or BIST it counted every request taken. Release 1.2 brings
+the definition above as a functional change to the routed top (ECO 1). ``replay`` and
+``mask_replay``, the grant rule, every other counter and register, the ports and the
+latencies are those of release 1.1.
 
 BIST
 ----

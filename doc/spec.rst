@@ -220,7 +220,7 @@ Address  Register             Purpose
 0x004    CONFIG               counter enable and forced replay (AXI domain)
 0x008    STATUS               ready and BIST state
 0x00C    ERROR                sticky write-back conflict and drop
-0x010    CNT_REPLAY           replayed vector requests
+0x010    CNT_REPLAY           vector requests that lost arbitration
 0x014    CNT_CONFLICT         cycles with more than two tags in some bank
 0x018    CNT_WB_CONFLICT      cycles with two write-backs to one bank
 0x01C    CNT_WB_DROP          write-backs dropped during BIST
