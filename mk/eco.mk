@@ -20,3 +20,76 @@ $(ECO1_SRC)/applied: $(call content,eco1-src,$(ECO1_BASE_SOURCES) $(ECO1_PATCHES
 	  patch -p1 -d $(ECO1_SRC) --fuzz=0 --no-backup-if-mismatch --quiet < $$patch; \
 	done
 	touch $@
+
+# Synthesis of the patched RTL, by the release's script and constraints
+ECO1_SYNTH := $(ECO1)/synth
+ECO1_RTL_FILES = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL_FILES))
+
+.PHONY: eco1-synth
+eco1-synth: $(ECO1_SYNTH)/prf_top.v
+
+$(ECO1_SYNTH)/prf_top.v: $(ECO1_SRC)/applied $(call content,eco1-synth,$(wildcard constraints/prf_top/*.sdc) tools/synth.tcl)
+	mkdir -p $(ECO1_SYNTH)
+	$(call synthesize,prf_top,$(ECO1_RTL_FILES),constraints/prf_top/func.sdc,$(ECO1_SYNTH),$(SRAM_LIB_TOP),$(TOP_BLACKBOXES))
+	cat $(ECO1_SYNTH)/prf_top.counts.txt
+
+# The patch: the changed registers' cones of the new netlist, as edits of the release's
+# routed top (its final DEF gives the connections and places)
+ECO1_PNR := $(ECO1)/pnr
+ECO1_FINAL := $(ECO1)/final
+ECO1_START := $(TOP_PNR)/6_final.odb
+ECO1_START_DEF := $(TOP_FINAL)/prf_top.def
+ECO1_NETLIST := $(ECO1_SYNTH)/prf_top.v
+ECO1_LEFS = $(KIT_CELL_LEFS) $(SRAM_LEF_TOP) $(SLICE_VIEWS)/prf_slice.lef
+
+.PHONY: eco1-cone eco1-patch eco1-layout eco1-gds
+eco1-cone: $(ECO1_PNR)/eco1_edits.tcl
+eco1-patch: $(ECO1_PNR)/5_route.odb
+eco1-layout: $(ECO1_FINAL)/prf_top.def
+eco1-gds: $(ECO1_FINAL)/prf_top.gds
+
+$(ECO1_PNR)/eco1_edits.tcl: $(ECO1_NETLIST) $(ECO1_START_DEF) scripts/eco_cone.py scripts/netlist.py
+	mkdir -p $(ECO1_PNR)
+	python3 scripts/eco_cone.py --base-def $(ECO1_START_DEF) --new $(ECO1_NETLIST) --top prf_top \
+	  --lef $(ECO1_LEFS) --liberty $(LIBS_SS) --held scan_en --inserted 'scan_out*' --prefix eco1 \
+	  --tcl $@.part --report $(ECO1_PNR)/eco1_cone.txt
+	mv $@.part $@
+
+# The patch stage on the routed database, then the release's own hold repair in each
+# mode and its finish stage, in the ECO's folders
+ECO1_STAGE := $(TOP_STAGE) flow/top_eco1.tcl
+
+$(ECO1_PNR)/5_route.odb: $(ECO1_PNR)/eco1_edits.tcl $(ECO1_START) $(ECO1_STAGE)
+	ECO_START=$(ECO1_START) ECO_EDITS=$(ECO1_PNR)/eco1_edits.tcl \
+	  $(call layout,flow/top_eco1.tcl,$(ECO1_PNR),$(ECO1_NETLIST),$(TOP_SDC),5_patch)
+	grep -E '^(patch|flop|  removed|worst slack|tns|Design area)' $(ECO1_PNR)/5_patch.log
+
+$(ECO1_PNR)/5_eco_func.odb: $(ECO1_PNR)/5_route.odb $(TOP_STAGE) flow/top_eco.tcl
+	ECO_FROM=5_route ECO_TO=5_eco_func $(call layout,flow/top_eco.tcl,$(ECO1_PNR),$(ECO1_NETLIST),$(TOP_SDC),5_eco_func)
+	grep -E '^(worst slack|tns|hold repair|route round)|RSZ-0032' $(ECO1_PNR)/5_eco_func.log
+
+$(ECO1_PNR)/5_eco_shift.odb: $(ECO1_PNR)/5_eco_func.odb $(TOP_STAGE) flow/top_eco.tcl
+	ECO_FROM=5_eco_func ECO_TO=5_eco_shift \
+	  $(call layout,flow/top_eco.tcl,$(ECO1_PNR),$(ECO1_NETLIST),$(TOP_SHIFT_SDC),5_eco_shift)
+	grep -E '^(worst slack|tns|hold repair|route round)|RSZ-0032' $(ECO1_PNR)/5_eco_shift.log
+
+ECO1_SIGNOFF_CONFIG := signoff/prf_top_eco1.toml
+
+$(ECO1_PNR)/6_final.odb $(ECO1_FINAL)/prf_top.def $(ECO1_FINAL)/prf_top.chains &: $(ECO1_PNR)/5_eco_shift.odb \
+    $(TOP_STAGE) flow/top_finish.tcl flow/chains.tcl $(ECO1_SIGNOFF_CONFIG)
+	mkdir -p $(ECO1_FINAL)
+	FINAL_DIR=$(ECO1_FINAL) SIGNOFF_CONFIG=$(ECO1_SIGNOFF_CONFIG) \
+	  $(call layout,flow/top_finish.tcl,$(ECO1_PNR),$(ECO1_NETLIST),$(TOP_SDC),5_finish)
+	grep -E '^(power sources|chain|worst slack|tns|Design area|Worstcase IR drop|Percentage drop)' $(ECO1_PNR)/5_finish.log
+
+# GDS as the release's: the kit's cells and the slice's GDS merged into the DEF
+$(ECO1_FINAL)/prf_top.gds: $(ECO1_FINAL)/prf_top.def $(SLICE_FINAL)/prf_slice.gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
+	  --output $(ECO1_FINAL)/klayout.lyt --lef-files $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(SRAM_LEF_TOP) \
+	  $(SLICE_VIEWS)/prf_slice.lef --reference-dir $(ECO1_FINAL)
+	GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=prf_top -rd in_def=$< \
+	  -rd in_files="$(KIT_CELL_GDS) $(SLICE_FINAL)/prf_slice.gds" -rd seal_file= -rd out_file=$(@:.gds=.part.gds) \
+	  -rd tech_file=$(ECO1_FINAL)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO1_FINAL)/gds.log 2>&1 || { tail -20 $(ECO1_FINAL)/gds.log; exit 1; }
+	mv $(@:.gds=.part.gds) $@
+	grep -E 'ERROR|WARNING' $(ECO1_FINAL)/gds.log || true

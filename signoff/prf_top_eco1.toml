@@ -267,3 +267,27 @@ reason = "no register has a writable field above bit 1, so writes ignore these d
 [[rebuilt]]
 committed = "handoff/prf_top.chains"
 built = "build/prf_top/final/prf_top.chains"
+
+# Targets of the ECO, set from the synthesized patch before its first run
+# (build/eco1/pnr/eco1_cone.txt): the cones of the three changed registers
+# and the new one take 15 gates and one flop, and at most the 23 cells of the
+# old cones can die. No cell of the release moves or changes size.
+[[goal]]
+figure = "cells_added"
+max = 16
+
+[[goal]]
+figure = "cells_removed"
+max = 23
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "eco_nets_rerouted"
+value = "nets_rerouted"
