@@ -316,18 +316,60 @@ foreach name [lsort [dict keys $touched]] {
 puts "patch: $rerouted nets to route again"
 global_route -end_incremental
 
+# Where the router can't close a new wire past those it kept, every net of the cells
+# around the fault is taken up and routed again, for a few rounds
+proc route_faults {report} {
+  set faults {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $line -> x0 y0 x1 y1]} {
+      lappend faults [list $x0 $y0 $x1 $y1]
+    }
+  }
+  close $file
+  return $faults
+}
+
+proc destroy_around {faults reach} {
+  global block dbu
+  set reach [expr {round($reach * $dbu)}]
+  set nets [dict create]
+  foreach fault $faults {
+    lassign [lmap value $fault {expr {round($value * $dbu)}}] x0 y0 x1 y1
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[[$inst getMaster] isBlock] || [$box xMax] < $x0 - $reach || [$box xMin] > $x1 + $reach
+          || [$box yMax] < $y0 - $reach || [$box yMin] > $y1 + $reach} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    odb::dbWire_destroy [$net getWire]
+  }
+  return [dict size $nets]
+}
+
 set drc_report $results_dir/5_route_drc.rpt
 detailed_route -bottom_routing_layer M1 -top_routing_layer $MAX_ROUTING_LAYER -output_drc $drc_report -verbose 1
-set faults 0
-set file [open $drc_report]
-foreach line [split [read $file] \n] {
-  if {[string match {*bbox =*} $line]} {
-    incr faults
+for {set round 1} {$round <= $ECO_ROUTE_ROUNDS} {incr round} {
+  set faults [route_faults $drc_report]
+  if {[llength $faults] == 0} {
+    break
   }
+  set count [destroy_around $faults $ECO_ROUTE_REACH]
+  puts "route round $round: [llength $faults] faults left, $count nets around them routed again"
+  detailed_route -bottom_routing_layer M1 -top_routing_layer $MAX_ROUTING_LAYER -output_drc $drc_report -verbose 1
 }
-close $file
-if {$faults > 0} {
-  error "$faults routing faults after the patch; see $drc_report"
+set faults [route_faults $drc_report]
+if {[llength $faults] > 0} {
+  error "[llength $faults] routing faults left after the patch; see $drc_report"
 }
 
 # The kit's technology LEF has no antenna rules, so the repair has nothing to do and

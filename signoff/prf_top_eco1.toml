@@ -263,10 +263,22 @@ what = "unread_input"
 names = ["axi_wdata[2]", "axi_wdata[3]", "axi_wdata[4]", "axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
 reason = "no register has a writable field above bit 1, so writes ignore these data bits (Interface, register map)"
 
-# Chain definition handed off with the top, written by the flow (flow/chains.tcl)
+# Chain definition handed off with the ECO's top, written by the flow (flow/chains.tcl)
 [[rebuilt]]
-committed = "handoff/prf_top.chains"
-built = "build/prf_top/final/prf_top.chains"
+committed = "handoff/prf_top_eco1.chains"
+built = "build/eco1/final/prf_top.chains"
+
+# The release's routed top, which the ECO changes only where its patch needs
+[frozen]
+start = "build/prf_top/final/prf_top.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# Removed: the gates and repair buffers of the old replay count, which drive nothing once
+# the three count registers take the new cone (build/eco1/pnr/5_patch.log). Added to the
+# clock tree: the new flop that holds the refusal of cycle R+1, on a leaf of the top's tree.
+except = ["_06996_", "_06997_", "_06998_", "_06999_", "_07000_", "_07001_", "_07002_", "_07003_",
+          "rebuffer6498", "rebuffer6499", "rebuffer6824", "rebuffer6825",
+          "u_status.refuse_q$_SDFF_PP0_"]
+reason = "the ECO removes the old replay count's dead gates and adds the refusal flop on the top's clock tree"
 
 # Targets of the ECO, set from the synthesized patch before its first run
 # (build/eco1/pnr/eco1_cone.txt): the cones of the three changed registers
