@@ -36,6 +36,7 @@ help:
 	@echo "make bench       sign-off's design and bench checks at both levels"
 	@echo "make signoff     every level from a clean checkout to GDS, the release sign-off, hand-off views and own checks"
 	@echo "make handoff     the top's hand-off views in build/handoff, each read back once"
+	@echo "make eco1-gds    the release's top with ECO 1 applied (mk/eco.mk)"
 	@echo "make model       protocol models (outside CI)"
 
 lock:
@@ -113,15 +114,17 @@ signoff-top: finish-top gds-top $(SRAM_POWER_VIEWS)
 	signoff run signoff/prf_top.toml $(SIGNOFF_BARS) -j $(THREADS) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff-top.txt
 
 # Every part runs whatever an earlier one gave; the target fails if any of them failed.
-# The hand-off views follow the top's run, since their comparison reads its report.
+# The release's top is built and signed off as it stands, then its ECO (mk/eco.mk), from
+# whose database the hand-off views and the own checks come. The views follow the ECO's
+# run, since their comparison reads its report.
 signoff:
 	status=0; \
 	$(MAKE) signoff-slice || status=1; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) handoff || status=1; \
-	$(MAKE) handoff-compare || status=1; \
-	$(MAKE) own-checks || status=1; \
-	grep -h '^SIGNOFF' $(BUILD)/signoff-slice.txt $(BUILD)/signoff-top.txt || status=1; \
+	$(MAKE) signoff-eco1 || status=1; \
+	$(MAKE) handoff-eco1 || status=1; \
+	$(MAKE) own-checks-eco1 || status=1; \
+	grep -h '^SIGNOFF' $(BUILD)/signoff-slice.txt $(BUILD)/signoff-top.txt $(BUILD)/signoff-eco1.txt || status=1; \
 	exit $$status
 
 # CI: the bench checks with coverage (and mutants over all modules at the top), the slice's flow through

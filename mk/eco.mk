@@ -93,3 +93,33 @@ $(ECO1_FINAL)/prf_top.gds: $(ECO1_FINAL)/prf_top.def $(SLICE_FINAL)/prf_slice.gd
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO1_FINAL)/gds.log 2>&1 || { tail -20 $(ECO1_FINAL)/gds.log; exit 1; }
 	mv $(@:.gds=.part.gds) $@
 	grep -E 'ERROR|WARNING' $(ECO1_FINAL)/gds.log || true
+
+# Sign-off of the ECO's top, with the release bars unless told otherwise (Makefile)
+.PHONY: signoff-eco1 handoff-eco1 own-checks-eco1
+signoff-eco1: eco1-gds eco1-src $(SRAM_POWER_VIEWS)
+	signoff run $(ECO1_SIGNOFF_CONFIG) $(SIGNOFF_BARS) -j $(THREADS) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff-eco1.txt
+
+# Views and own checks on the ECO's database: the release's targets with the top's folders
+# pointed at the ECO's. The ECO's stages are never rebuilt from there (-o), since the
+# release's rules for those files would start from its own earlier stages.
+ECO1_VIEW_VARS = TOP_PNR=$(ECO1_PNR) TOP_FINAL=$(ECO1_FINAL) TOP_NETLIST=$(ECO1_NETLIST) \
+    TOP_SIGNOFF_CONFIG=$(ECO1_SIGNOFF_CONFIG)
+ECO1_KEEP = -o $(ECO1_PNR)/5_eco_shift.odb -o $(ECO1_PNR)/6_final.odb -o $(ECO1_FINAL)/prf_top.def \
+    -o $(ECO1_FINAL)/prf_top.chains -o $(ECO1_FINAL)/prf_top.gds
+
+handoff-eco1: eco1-gds
+	status=0; \
+	$(MAKE) --no-print-directory handoff $(ECO1_VIEW_VARS) $(ECO1_KEEP) HANDOFF_COMMITTED=eco/handoff || status=1; \
+	$(MAKE) --no-print-directory handoff-compare $(ECO1_VIEW_VARS) $(ECO1_KEEP) \
+	  SIGNOFF_REPORT=$(BUILD)/signoff/prf_top_eco1/report.json || status=1; \
+	exit $$status
+
+# The hold buffers of the ECO's top are the release's and its own repair's
+ECO1_REPAIR_LOGS = $(foreach log,3_cts 4_route 5_eco_func 5_eco_shift,$(TOP_PNR)/$(log).log) \
+    $(ECO1_PNR)/5_eco_func.log $(ECO1_PNR)/5_eco_shift.log
+ECO1_OWN_CHECKS = $(subst check-faults,eco1-check-faults,$(OWN_CHECKS))
+
+own-checks-eco1: eco1-gds eco1-src
+	$(MAKE) --no-print-directory own-checks $(ECO1_VIEW_VARS) $(ECO1_KEEP) CHECKS=$(BUILD)/checks-eco1 \
+	  CHECK_RTL_FILES="$(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(CHECK_RTL_FILES))" \
+	  CHECK_TOP_REPAIR_LOGS="$(ECO1_REPAIR_LOGS)" OWN_CHECKS="$(ECO1_OWN_CHECKS)"

@@ -138,7 +138,8 @@ liberty = PLATFORM_DIR=$(KIT_DIR) CORNER=$(strip $(1)) PORTS='$(COMPARED_PORT_NA
 liberty_results = $(foreach corner,$(LIBERTY_CORNERS),--corner \
     $(corner)=$(CORNER_TAG_$(corner))=$(HANDOFF)/prf_top_$(corner).lib=$(strip $(1))_$(corner)_input.result,$(strip $(1))_$(corner)_output.result)
 
-# Built chain definitions against the committed ones
+# Built chain definitions against the committed ones (an ECO commits its own)
+HANDOFF_COMMITTED ?= handoff
 check_chains = for level in prf_top prf_slice; do \
       if cmp -s $(HANDOFF)/$$level.chains $(1)/$$level.chains; then echo "$$level.chains: the same as $(1)"; \
       else echo "FAIL $$level.chains differs from $(1)"; status=1; fi; \
@@ -170,7 +171,7 @@ handoff-check: $(HANDOFF_VIEWS)
 	python3 scripts/handoff_compare.py --ports $(COMPARED_PORTS) --untimed '$(UNTIMED_PORTS)' \
 	  $(call liberty_results,$(HANDOFF_WORK)/liberty) --out $(HANDOFF_WORK)/arcs.result > /dev/null || status=1; \
 	grep -E '^build|^FAIL|^verdict' $(HANDOFF_WORK)/arcs.result; \
-	$(call check_chains,handoff); \
+	$(call check_chains,$(HANDOFF_COMMITTED)); \
 	grep -hE '^(abstract|pins|obstructions|prf_|build|constraints|netlists|unannotated|setup|hold)' \
 	  $(HANDOFF_WORK)/check_*.result; \
 	exit $$status

@@ -265,7 +265,7 @@ reason = "no register has a writable field above bit 1, so writes ignore these d
 
 # Chain definition handed off with the ECO's top, written by the flow (flow/chains.tcl)
 [[rebuilt]]
-committed = "handoff/prf_top_eco1.chains"
+committed = "eco/handoff/prf_top.chains"
 built = "build/eco1/final/prf_top.chains"
 
 # The release's routed top, which the ECO changes only where its patch needs

@@ -1,0 +1,1 @@
+../../handoff/prf_slice.chains
