@@ -509,7 +509,62 @@
      read_all_registers();
    endtask
  
-@@ -2446,6 +2833,7 @@
+@@ -2119,6 +2506,38 @@
+     idle(8);
+     read_expect(A_CNT_REPLAY, 32'hFFFF_FFFF, "CNT_REPLAY saturated by four replays from FFFFFFFD");
+ 
++    // Lost arbitrations at the top: three in one cycle from FFFFFFFD, then more
++    load_counter(C_REPLAY, 32'hFFFF_FFFD);
++    void'(put_losers(3));
++    step();
++    idle(8);
++    read_expect(A_CNT_REPLAY, 32'hFFFF_FFFF, "CNT_REPLAY saturated by three lost arbitrations from FFFFFFFD");
++    repeat (3) begin
++      void'(put_losers(4));
++      step();
++    end
++    idle(8);
++    read_expect(A_CNT_REPLAY, 32'hFFFF_FFFF, "CNT_REPLAY stays at its top");
++
++    // Refused by FORCE_REPLAY near the top, then counted up to it again
++    load_counter(C_REPLAY, 32'hFFFF_FFFC);
++    set_force_replay(1'b1);
++    repeat (4) begin
++      void'(put_losers(4));
++      step();
++    end
++    idle(8);
++    set_force_replay(1'b0);
++    read_expect(A_CNT_REPLAY, 32'hFFFF_FFFC, "CNT_REPLAY near its top after requests refused by FORCE_REPLAY");
++    void'(put_losers(2));
++    step();
++    idle(8);
++    read_expect(A_CNT_REPLAY, 32'hFFFF_FFFE, "CNT_REPLAY counts two lost arbitrations after FORCE_REPLAY");
++    void'(put_losers(4));
++    step();
++    idle(8);
++    read_expect(A_CNT_REPLAY, 32'hFFFF_FFFF, "CNT_REPLAY saturated by four lost arbitrations from FFFFFFFE");
++
+     load_counter(C_WB_CONFLICT, 32'h0FFF_FFFF);
+     put_wb(0, 10, rng.vec());
+     put_wb(1, 12, rng.vec());
+@@ -2148,6 +2567,15 @@
+     step();
+     idle(8);
+     read_expect(A_CNT_WB_DROP, 32'hFFFF_FFFF, "CNT_WB_DROP saturated by three drops from FFFFFFFE");
++
++    // Refused while BIST is busy near the top of CNT_REPLAY
++    load_counter(C_REPLAY, 32'hFFFF_FFFE);
++    repeat (4) begin
++      void'(put_losers(4));
++      step();
++    end
++    idle(8);
++    read_expect(A_CNT_REPLAY, 32'hFFFF_FFFE, "CNT_REPLAY near its top after requests refused by BIST");
+     wait_bist();
+     check_counters("after the counter loads");
+ 
+@@ -2446,6 +2874,7 @@
        "capture": test_capture();
        "capture_mask": test_capture_mask();
        "faults": test_faults();
