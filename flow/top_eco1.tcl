@@ -316,8 +316,9 @@ foreach name [lsort [dict keys $touched]] {
 puts "patch: $rerouted nets to route again"
 global_route -end_incremental
 
-# Where the router can't close a new wire past those it kept, every net of the cells
-# around the fault is taken up and routed again, for a few rounds
+# Where the router can't close a new wire past those it kept, the nets at each fault are
+# taken up and routed again, then every net of the cells around the faults that remain,
+# for a few rounds
 proc route_faults {report} {
   set faults {}
   set file [open $report]
@@ -328,6 +329,34 @@ proc route_faults {report} {
   }
   close $file
   return $faults
+}
+
+# The nets that the report names at each fault
+proc fault_nets {report} {
+  set names {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[string match {*srcs:*} $line]} {
+      foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+        lappend names $name
+      }
+    }
+  }
+  close $file
+  return [lsort -unique $names]
+}
+
+proc destroy_named {names} {
+  global block
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
 }
 
 proc destroy_around {faults reach} {
@@ -363,8 +392,13 @@ for {set round 1} {$round <= $ECO_ROUTE_ROUNDS} {incr round} {
   if {[llength $faults] == 0} {
     break
   }
-  set count [destroy_around $faults $ECO_ROUTE_REACH]
-  puts "route round $round: [llength $faults] faults left, $count nets around them routed again"
+  if {$round == 1} {
+    set count [destroy_named [fault_nets $drc_report]]
+    puts "route round $round: [llength $faults] faults left, the $count nets at them routed again"
+  } else {
+    set count [destroy_around $faults $ECO_ROUTE_REACH]
+    puts "route round $round: [llength $faults] faults left, $count nets around them routed again"
+  }
   detailed_route -bottom_routing_layer M1 -top_routing_layer $MAX_ROUTING_LAYER -output_drc $drc_report -verbose 1
 }
 set faults [route_faults $drc_report]

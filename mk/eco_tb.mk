@@ -74,3 +74,28 @@ eco1-tb-base: $(ECO1_SRC)/applied
 	@grep -m 8 '^BENCH ERROR.*CNT_REPLAY' $(ECO1_TB)/base/replay_count.log \
 	  || { echo "eco1-tb-base: FAIL (no CNT_REPLAY error in $(ECO1_TB)/base/replay_count.log)"; exit 1; }
 	@echo "eco1-tb-base: the release RTL fails the replay count on CNT_REPLAY, as it must"
+
+# The patched fault bench against the kept mutants (tests/mutants), each applied to the
+# patched copy: every mutant's fault run must end on BENCH FAIL, as for the release
+# (mk/tb.mk, tb-faults-mutants)
+.PHONY: eco1-check-faults
+eco1-check-faults: eco1-tb
+	@test -n "$(TB_MUTANT_PATCHES)" || { echo "no mutant patches"; exit 1; }
+	@failed=""; \
+	for patch in $(TB_MUTANT_PATCHES); do \
+	  name=$$(basename $$patch .patch); dir=$(ECO1_TB)/mutants/$$name; \
+	  rm -rf $$dir; mkdir -p $$dir; cp -r $(ECO1_SRC)/rtl $$dir/rtl; \
+	  if ! patch -s -p1 -d $$dir < $$patch > $$dir/patch.log 2>&1; then \
+	    echo "mutant $$name: FAIL (the patch does not apply)"; failed="$$failed $$name"; continue; \
+	  fi; \
+	  printf '%s\n' $(patsubst $(ECO1_SRC)/rtl/%,$$dir/rtl/%,$(ECO1_TB_RTL)) $(TB_MACROS) $(ECO1_TB_CELLS) \
+	    $(ECO1_TB_BENCH) $(ECO1_SRC)/tb/prf_tb_faults.sv > $$dir/files.f; \
+	  if scripts/run_check.sh --expect-fail "mutant $$name" $(ECO1_TB_SECONDS) $$dir/run.log $$dir/run.log \
+	       '^BENCH FAIL' $(call sim_bench,$$dir/files.f,$(TB_FAULTS_TOP),1,$(TB_FAULTS_PLUSARGS)) > $$dir/check.log 2>&1; then \
+	    echo "mutant $$name: caught ($$(grep -m1 'BENCH ERROR' $$dir/run.log | cut -c1-150))"; \
+	  else \
+	    echo "mutant $$name: survived ($$(tail -n 1 $$dir/check.log))"; failed="$$failed $$name"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "fault bench mutants not caught:$$failed"; exit 1; fi; \
+	echo "fault bench mutants on the patched copy: all $(words $(TB_MUTANT_PATCHES)) caught"
