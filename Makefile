@@ -85,6 +85,14 @@ picture-top-congestion: $(TOP_PNR)/2_place.odb
 	  openroad -no_splash -exit flow/congestion_picture.tcl > $(BUILD)/pictures/prf_top-congestion.log 2>&1
 	convert $(BUILD)/pictures/prf_top-congestion.full.png -resize 300x -colors 64 PNG8:runs/img/prf_top-congestion.png
 
+# Placed instances of both levels and of the whole block, fill left out, for the
+# release's top and for its ECO
+.PHONY: instance-counts
+instance-counts: $(SLICE_FINAL)/prf_slice.def $(TOP_FINAL)/prf_top.def
+	python3 scripts/count_instances.py --block $(SLICE_FINAL)/prf_slice.def --top $(TOP_FINAL)/prf_top.def
+	[ ! -f $(ECO1_FINAL)/prf_top.def ] || \
+	  python3 scripts/count_instances.py --block $(SLICE_FINAL)/prf_slice.def --top $(ECO1_FINAL)/prf_top.def
+
 # Early sign-off: constraints and taps on the placed slice, constraints on the synthesized top
 .PHONY: early-slice early-top
 early-slice: $(SLICE_PNR)/2_place.odb $(SRAM_POWER_VIEWS)
@@ -128,8 +136,8 @@ signoff:
 	exit $$status
 
 # CI: the bench checks with coverage (and mutants over all modules at the top), the slice's flow through
-# global placement with its equivalence, early and floorplan checks, and the top's early
-# check, side by side (.ci/run calls this with make -j)
+# global placement with its equivalence, early and floorplan checks, the top's early
+# check, and the same for the ECO's patched sources, side by side (.ci/run calls this with make -j)
 .PHONY: ci ci-bench-top ci-bench-slice ci-flow
 MUTANT_THREADS ?= 8
 ci-bench-top: $(SRAM_POWER_VIEWS)
@@ -143,4 +151,14 @@ ci-flow: place-slice
 	$(MAKE) early-slice
 	$(MAKE) check-floorplan
 
-ci: ci-bench-top ci-bench-slice ci-flow early-top tb-faults
+# The ECO's patched RTL and bench: sign-off's bench, coverage and mutants, the replay count
+# on the patched and on the release RTL, and the early check of its synthesized netlist
+.PHONY: ci-bench-eco1 early-eco1
+ci-bench-eco1: eco1-src $(SRAM_POWER_VIEWS)
+	signoff run signoff/prf_top_eco1.toml --only lock,design,bench,mutants,coverage -j $(MUTANT_THREADS) \
+	  --out $(SIGNOFF_OUT)/prf_top_eco1-ci
+
+early-eco1: eco1-synth $(SRAM_POWER_VIEWS)
+	signoff run signoff/prf_top_eco1.toml --early $(ECO1_SYNTH)/prf_top.v --out $(SIGNOFF_OUT)/prf_top_eco1-early
+
+ci: ci-bench-top ci-bench-slice ci-flow early-top tb-faults ci-bench-eco1 early-eco1 eco1-tb eco1-tb-base

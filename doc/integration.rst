@@ -11,8 +11,15 @@ name the run record under ``runs/`` that made them.
 Views
 -----
 
-``make handoff`` writes the views into build/handoff from the final databases of both
-levels, then reads each one back once (``make handoff-check``, run record Hand-off views).
+The views of release 1.2 come from the top of release 1.1 with ECO 1, a functional change
+made on its routed database (CNT_REPLAY counts only the requests that lost arbitration, see
+the interface specification, Counters and errors). The slice is that of release 1.1, and
+the top's ports, pins, outline, placement and clock tree are unchanged but for the ECO's
+16 new cells (one of them a flop on the top's clock tree and on scan chain 14, now 730
+flops) and 12 removed ones (run record ECO 1). ``make handoff-eco1`` writes the views into
+build/handoff from the ECO's final database and the slice's, then reads each one back once;
+``make handoff`` does the same for the release 1.1 top (``make handoff-check``, run record
+Hand-off views).
 views.sha256 lists their checksums.
 
 =================================  ================================================================
@@ -40,7 +47,7 @@ File                               Contents, and how it is made
 ``prf_top_shift.sdc``              on a named clock, counted from the clock pin of one register of
                                    the top that sits at the mean clock arrival (``-reference_pin``).
 ``prf_top.chains``,                Scan chain definitions of both levels, equal to the committed
-``prf_slice.chains``               ones under ``handoff/``.
+``prf_slice.chains``               ones under ``eco/handoff/`` (``handoff/`` for release 1.1).
 =================================  ================================================================
 
 The SRAMs (``fakeregfile_128x64`` in the top, ``fakeregfile_64x64`` in the slices) are the
@@ -260,8 +267,10 @@ Chain      Contents, in shift order                                      Length
 9 to 11    slice 3, full chains 0 to 2                                   729
 12         slice 3 partial chain, slice 2 partial chain, top flops       729
 13         slice 1 partial chain, slice 0 partial chain, top flops       729
-14         top flops                                                     729
+14         top flops                                                     730
 =========  ============================================================  ======
+
+Chain 14 held 729 flops in release 1.1; ECO 1 puts its new flop on it.
 
 Where a chain crosses shift groups it runs from a later group to an earlier one. The ring
 counter is not on any chain, and no chain ends on the first stage of a synchronizer.

@@ -535,3 +535,60 @@ finish-top    6_final.odb, final/           feed point check, fill, DEF, netlist
 
 The slice's chain definition (``make chains-slice``) is a prerequisite of the
 placement stage.
+
+ECO 1
+-----
+
+Release 1.2 changes the top's RTL after its layout was signed off, so the change is made
+on the routed database of release 1.1 and not by a new layout. The release's RTL,
+constraints and scripts stay as they are, and make still builds release 1.1's databases.
+``eco/prf_top_eco1.rtl.patch`` and the bench's patch are applied to a copy of the sources in
+build/eco1/src (``make eco1-src``), and the copy's RTL is synthesized by the release's
+script and constraints.
+
+``scripts/eco_cone.py`` finds what the patch changes. It simulates the release's final
+DEF and the new netlist with the cells' Liberty functions on 4,096 random values at every
+register, macro output and input port, matched by name, and compares the next value of
+every register, macro input and output port. The changed ones, and every register that
+only the new netlist has, are the patch. Their fan-in cones are copied from the new
+netlist down to nets that the routed design already carries (register and macro outputs,
+ports, and any net with the same value on every sample that switches both ways on at least
+2% of them), choosing the copy nearest to the register. A net that switches more rarely is
+never reused, since random values can't tell it from another one. The comparison rests
+on samples, so the sign-off command's equivalence check of the final netlist against the
+resynthesized one is what proves the patch. For ECO 1 it found the three
+``u_status.replay_count_q`` registers changed and ``u_status.refuse_q`` new, and wrote 15
+gates, the flop and 23 cells of the old cones that might die.
+
+The ECO's stages run in build/eco1/pnr:
+
+============= ============================= ==========================================
+Target        Database                      Stage
+============= ============================= ==========================================
+eco1-cone     eco1_edits.tcl                the patch, from the new netlist and the
+                                            release's final DEF
+eco1-patch    5_route.odb                   from the release's 6_final.odb: fill
+                                            taken out, the patch applied, dead cells
+                                            swept, new cells placed with every start
+                                            cell locked, the new flop on a leaf of its
+                                            registers' tree and on the nearest chain,
+                                            incremental global and detailed routing
+(none)        5_eco_func.odb,               the release's hold repair on the routed
+              5_eco_shift.odb               design, with its margins
+eco1-layout   6_final.odb, final/           the release's finish stage: fill, DEF,
+                                            netlist, chains, SPEF, timing, drop
+eco1-gds      final/prf_top.gds             the release's GDS merge
+============= ============================= ==========================================
+
+A new cell starts at the mean place of the placed cells on its nets, new cells following
+the old ones over 20 rounds, and the detailed placer then moves only the new cells. A new
+flop takes its scan twin from the scan swap's map, its clock from the leaf buffer nearest
+to it among the leaves of a register that shares its clock in the new netlist, and its scan
+enable from the flop on that leaf. After placement it goes onto the chain of the nearest
+scan flop of that tree, just ahead of it. The nets whose pins changed lose their wires and
+are routed again. Where a routing fault is left, the nets that the router names at it are
+routed again first, and then every net of the cells within 1 um of the faults that remain.
+Taking up every net around the faults at once, as the release's hold stage does, rewired
+1,385 nets; naming them first left 859. The router also reworks wires of neighbouring
+nets that the ECO did not touch, and the ECO's sign-off records how many nets were
+rerouted in all.

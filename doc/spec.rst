@@ -679,6 +679,24 @@ scratch copies. With ``test_mode`` left high through the march, BIST_STATUS read
 the polls after the slices' marches had ended (every slice failed), since each engine
 compares the memory bypass data.
 
+**Replay count.** Release 1.2 counts in CNT_REPLAY only the requests that lost
+arbitration (interface specification, Counters and errors), and its bench, a patch of this
+one for the patched sources (ECO 1, ``eco/prf_top_eco1.tb.patch``), checks that in the run
+``replay_count``. The ``axi`` run ends with the same checks, since sign-off's bench holds
+twelve runs. The run drives 0 to 4 losing requests a cycle, two older groups in one bank
+winning and the losers separate tags or one group, and judges every cycle's ``replay`` and
+every read of CNT_REPLAY against counts worked out in the bench as well as against the
+reference model. Around a write handshaked at H it checks FORCE_REPLAY set (the losers of
+R = H-1 counted, those of R = H refused) and cleared (R = H-1 refused, R = H counted),
+CNT_EN turned off (R = H-3 is the last cycle counted) and on (R = H-2 the first) and a clear
+of CNT_REPLAY, which wins over the count of R = H-2. A BIST run in traffic counts the losers
+of R = H and refuses those from H+1 on until BUSY falls. In the run (seed 1) 904 losers were
+arbitrated and 431 refused over 592 cycles, with 85 reads of CNT_REPLAY. On the release 1.1
+RTL, which counts refused requests too, the run fails with 16 errors (run record ECO 1).
+The bench learns the end of BUSY only from its polls of BIST_STATUS, six cycles apart, so
+for the requests of those cycles the model takes either outcome and the bench checks that
+``replay`` switches once and that the count matches.
+
 **Fault run.** Sign-off's bench may not reach inside the design, and its runs are repeated
 on the netlists, which have no SRAM arrays or counter registers by these names. The fault
 bench ``prf_tb_faults`` therefore stands apart from it. It instantiates the testbench, writes
@@ -709,6 +727,10 @@ victim's r0 reads 1. The counters are loaded near their top and then count: CNT_
 four replays from 0x7FFF_FFFC to 0x8000_0000 and from 0xFFFF_FFFD to 0xFFFF_FFFF,
 CNT_WB_CONFLICT from 0x0FFF_FFFF to 0x1000_0000 and held at 0xFFFF_FFFF, and CNT_WB_DROP by
 three drops from 0x01FF_FFFE to 0x0200_0001 and from 0xFFFF_FFFE to 0xFFFF_FFFF.
+
+The bench of ECO 1 also takes CNT_REPLAY from 0xFFFF_FFFD by three lost arbitrations in
+one cycle to 0xFFFF_FFFF, where it stays, and leaves it unchanged near its top for requests
+that FORCE_REPLAY or BIST refuse.
 
 While BUSY is high, every poll of BIST_STATUS is judged too: 0x001 before H+655 and, where a
 slice fails, its unit bit from H+655 (0x011), as the interface specification gives (BIST).
