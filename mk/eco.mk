@@ -37,8 +37,8 @@ $(ECO1_SYNTH)/prf_top.v: $(ECO1_SRC)/applied $(call content,eco1-synth,$(wildcar
 # routed top (its final DEF gives the connections and places)
 ECO1_PNR := $(ECO1)/pnr
 ECO1_FINAL := $(ECO1)/final
-ECO1_START := $(TOP_PNR)/6_final.odb
-ECO1_START_DEF := $(TOP_FINAL)/prf_top.def
+ECO1_START := build/prf_top/pnr/6_final.odb
+ECO1_START_DEF := build/prf_top/final/prf_top.def
 ECO1_NETLIST := $(ECO1_SYNTH)/prf_top.v
 ECO1_LEFS = $(KIT_CELL_LEFS) $(SRAM_LEF_TOP) $(SLICE_VIEWS)/prf_slice.lef
 
@@ -99,18 +99,15 @@ $(ECO1_FINAL)/prf_top.gds: $(ECO1_FINAL)/prf_top.def $(SLICE_FINAL)/prf_slice.gd
 signoff-eco1: eco1-gds eco1-src $(SRAM_POWER_VIEWS)
 	signoff run $(ECO1_SIGNOFF_CONFIG) $(SIGNOFF_BARS) -j $(THREADS) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff-eco1.txt
 
-# Views and own checks on the ECO's database: the release's targets with the top's folders
-# pointed at the ECO's. The ECO's stages are never rebuilt from there (-o), since the
-# release's rules for those files would start from its own earlier stages.
-ECO1_VIEW_VARS = TOP_PNR=$(ECO1_PNR) TOP_FINAL=$(ECO1_FINAL) TOP_NETLIST=$(ECO1_NETLIST) \
-    TOP_SIGNOFF_CONFIG=$(ECO1_SIGNOFF_CONFIG)
-ECO1_KEEP = -o $(ECO1_PNR)/5_eco_shift.odb -o $(ECO1_PNR)/6_final.odb -o $(ECO1_FINAL)/prf_top.def \
-    -o $(ECO1_FINAL)/prf_top.chains -o $(ECO1_FINAL)/prf_top.gds
+# Views and own checks on the ECO's database: the release's targets with the top's final
+# folder and database pointed at the ECO's. The release's layout folder stays where it is,
+# so that no rule of the release's stages can act on the ECO's files.
+ECO1_VIEW_VARS = TOP_FINAL=$(ECO1_FINAL) TOP_DB=$(ECO1_PNR)/6_final.odb CHECK_TOP_DB=$(ECO1_PNR)/6_final.odb
 
 handoff-eco1: eco1-gds
 	status=0; \
-	$(MAKE) --no-print-directory handoff $(ECO1_VIEW_VARS) $(ECO1_KEEP) HANDOFF_COMMITTED=eco/handoff || status=1; \
-	$(MAKE) --no-print-directory handoff-compare $(ECO1_VIEW_VARS) $(ECO1_KEEP) \
+	$(MAKE) --no-print-directory handoff $(ECO1_VIEW_VARS) HANDOFF_COMMITTED=eco/handoff || status=1; \
+	$(MAKE) --no-print-directory handoff-compare $(ECO1_VIEW_VARS) \
 	  SIGNOFF_REPORT=$(BUILD)/signoff/prf_top_eco1/report.json || status=1; \
 	exit $$status
 
@@ -120,6 +117,26 @@ ECO1_REPAIR_LOGS = $(foreach log,3_cts 4_route 5_eco_func 5_eco_shift,$(TOP_PNR)
 ECO1_OWN_CHECKS = $(subst check-faults,eco1-check-faults,$(OWN_CHECKS))
 
 own-checks-eco1: eco1-gds eco1-src
-	$(MAKE) --no-print-directory own-checks $(ECO1_VIEW_VARS) $(ECO1_KEEP) CHECKS=$(BUILD)/checks-eco1 \
+	$(MAKE) --no-print-directory own-checks $(ECO1_VIEW_VARS) CHECKS=$(BUILD)/checks-eco1 \
 	  CHECK_RTL_FILES="$(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(CHECK_RTL_FILES))" \
 	  CHECK_TOP_REPAIR_LOGS="$(ECO1_REPAIR_LOGS)" OWN_CHECKS="$(ECO1_OWN_CHECKS)"
+
+# Timing at the pins that the ECO changed, in each mode, on the release's layout and on
+# the ECO's (for its run record)
+ECO1_PATH_PINS := {u_status.replay_count_q*/D} {u_status.refuse_q*/D} {u_status.refuse_q*/SI} \
+    {u_mask.read_tag_q\[8\]*/SI}
+.PHONY: eco1-paths
+eco1-paths: $(ECO1_FINAL)/prf_top.def
+	mkdir -p $(ECO1)/paths
+	for layout in release eco1; do \
+	  if [ $$layout = release ]; then db=$(ECO1_START); spef=build/prf_top/final/prf_top.spef; \
+	    pins='{u_status.replay_count_q*/D} {u_mask.read_tag_q\[8\]*/SI}'; \
+	  else db=$(ECO1_PNR)/6_final.odb; spef=$(ECO1_FINAL)/prf_top.spef; pins='$(ECO1_PATH_PINS)'; fi; \
+	  for mode in func capture shift; do \
+	    PLATFORM_DIR=$(KIT_DIR) RESULTS_DIR=$(ECO1)/paths SLICE_VIEWS=$(SLICE_VIEWS) DB=$$db SPEF=$$spef \
+	      SDC=constraints/prf_top/$$mode.sdc PINS="$$pins" RESULT=$(ECO1)/paths/$${layout}_$$mode.txt \
+	      $(PNR) -threads $(THREADS) -exit scripts/eco_paths.tcl > $(ECO1)/paths/$${layout}_$$mode.log 2>&1 \
+	      || { tail -20 $(ECO1)/paths/$${layout}_$$mode.log; exit 1; }; \
+	    sed "s/^/$$layout $$mode: /" $(ECO1)/paths/$${layout}_$$mode.txt; \
+	  done; \
+	done

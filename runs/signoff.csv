@@ -35,3 +35,22 @@ prf_top,setup_slack_ns,0.078975
 prf_top,synth_cells,5269
 prf_top,timed_endpoints,23878
 prf_top,wire_length_um,123767
+prf_top_eco1,bench_bypass_latency_cycles,3
+prf_top_eco1,bench_operands_per_cycle,6
+prf_top_eco1,bench_read_latency_cycles,6
+prf_top_eco1,bench_workload_end_ns,3743.6
+prf_top_eco1,bench_workload_start_ns,215.6
+prf_top_eco1,bench_writebacks_per_cycle,2
+prf_top_eco1,cell_area_um2,1451.66
+prf_top_eco1,core_area_um2,43079.8
+prf_top_eco1,die_area_um2,45059
+prf_top_eco1,eco_nets_rerouted,858
+prf_top_eco1,excepted_endpoints,0
+prf_top_eco1,exceptions,5
+prf_top_eco1,hold_slack_ns,0.015499
+prf_top_eco1,period_ns,1.176
+prf_top_eco1,power_mw,92.0698
+prf_top_eco1,setup_slack_ns,0.078988
+prf_top_eco1,synth_cells,5276
+prf_top_eco1,timed_endpoints,23885
+prf_top_eco1,wire_length_um,123847
