@@ -46,7 +46,10 @@ specification (specification, Fault run). It reaches inside the design, so sign-
 can't run it. It must pass on the RTL, and then end on BENCH FAIL on every mutant kept as a
 patch in ``tests/mutants``: the survivors of sign-off's mutant draw that a defective SRAM or
 a loaded counter shows (run record Surviving mutants and the fault bench). It runs on the
-RTL only, in the simulator, four states (about 25 seconds with the nine mutants).
+RTL only, in the simulator, four states (about 25 seconds with the nine mutants). On the
+ECO's views (``make own-checks-eco1``) its place is taken by ``eco1-check-faults``
+(``mk/eco_tb.mk``), which runs the patched fault bench on the patched copy and then on each
+mutant patch applied to that copy.
 
 X check
 -------
@@ -239,16 +242,21 @@ Case under ``tests/cases``          Check                   Failure it must show
 Results
 -------
 
-The figures below come from ``make own-checks`` on the final views of both levels at
-commit 8c114ad, the layouts of the run record Release 1.0. Every check passed.
+The figures below come from ``make own-checks-eco1``, the same checks on the slice of
+release 1.1 and the top with ECO 1, whose RTL checks read the patched RTL and whose fault
+bench is the patched one with the nine mutant patches applied to the patched copy (run
+record ECO 1, and again in the run record Release 1.2). Every check passed. The release's
+own top, checked by ``make own-checks`` at commit 8c114ad (run record Release 1.0), gave the
+same figures but for the chains (15 of 729 flops) and the shift simulation (10,935 cells).
 
 ====================  ========  ============================================================
 Check                 Result    Figures
 ====================  ========  ============================================================
 X, RTL and netlists   pass      both AXI phases, 134 and 136 cycle checks each
 chains, slice         pass      chains of 729, 729, 729 and 203 flops, no synchronizers
-chains, top           pass      15 chains of 729, spread 0.0%, 5 ring flops unscanned
-shift simulation      pass      15 chains, 10,935 cells, load, two-pulse and one-pulse
+chains, top           pass      14 chains of 729 and one of 730, spread 0.1%, 5 ring flops
+                                unscanned
+shift simulation      pass      15 chains, 10,936 cells, load, two-pulse and one-pulse
                                 capture with every cell known, unload
 BIST, netlists        pass      clean run without fail, all 34 stuck bits found
 hold buffers          pass      slice 4.28%, top 3.48% of cell area
@@ -258,9 +266,8 @@ IR drop in shift      pass      slice 0.20% VDD, 0.23% VSS, top 0.86% and 0.99%
 flat timing           pass      func: setup 195.2 ps at SS, hold 10.5 ps at FF; capture:
                                 setup 48.2 ps, hold 10.5 ps; shift: setup 76.6 ps, hold
                                 14.7 ps
-fault bench           pass      13,627 cycles, 579 AXI transfers; 9 of 9 mutant patches
-                                caught (added in release 1.1, on the same RTL and layouts;
-                                run record Release 1.1, where every own check passed again)
+fault bench           pass      patched bench, 13,727 cycles, 583 AXI transfers; 9 of 9
+                                mutant patches caught on the patched copy
 ====================  ========  ============================================================
 
 The drop in shift counts each flop at an activity of 0.5 a pulse at 100 MHz and the SRAMs

@@ -451,6 +451,14 @@ cells and 2,390 flops in each slice (the run record Slice shape: corridor or sta
 and 5,210 cells with 1,380 flops in the top (the run record Top first full pass). The limits
 of both levels keep twice the plan's estimate as their ceiling.
 
+The plan's 98,000 instances are placed instances. On the layouts of release 1.1 the slice
+places 14,517 (12,131 cells with the clock tree and repair buffers, 2,378 well taps and 8
+SRAMs) and the top 17,682 (12,376 cells, 5,304 taps and 2 SRAMs, the four slices left out),
+so the block places 75,750 in all, fill left out; with ECO 1 the top places 17,686 and the
+block 75,754 (``make instance-counts``, run record Release 1.2). Synthesis gives 42,881 cells
+(4 x 9,403 + 5,269, sign-off's count), without taps, tree and repair buffers. The corrected
+plan is these counts.
+
 Margins
 -------
 

@@ -298,6 +298,14 @@ Area is the standard-cell area, or the die for the shape trials.
      - 0
      - 0 (sign-off deck 0)
      - SIGNOFF PASS at both levels with the release bars
+   * - eco-001 ECO 1, CNT_REPLAY
+     - GDS of the ECO on the routed top, its sign-off, hand-off views, own checks
+     - 79.0 (ECO top, shift)
+     - 0
+     - 15.5 (ECO top, FF)
+     - 0
+     - 0 (sign-off deck 0)
+     - 16 cells added, 12 removed, 0 moved; 858 nets rerouted; SIGNOFF PASS prf_top_eco1
 
 Records:
 
@@ -325,3 +333,4 @@ Records:
 - closure-005-test-mode: Test mode and the return from scan shift
 - closure-006-mutants-faults: Surviving mutants and the fault bench
 - release-003-v1-1: Release 1.1
+- eco-001-cnt-replay: ECO 1: CNT_REPLAY counts arbitration replays only
