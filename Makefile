@@ -162,3 +162,15 @@ early-eco1: eco1-synth $(SRAM_POWER_VIEWS)
 	signoff run signoff/prf_top_eco1.toml --early $(ECO1_SYNTH)/prf_top.v --out $(SIGNOFF_OUT)/prf_top_eco1-early
 
 ci: ci-bench-top ci-bench-slice ci-flow early-top tb-faults ci-bench-eco1 early-eco1 eco1-tb eco1-tb-base
+
+# The place of ECO 1 in the top, its new cells highlighted (committed as runs/img/eco1-cells.png)
+.PHONY: picture-eco1
+picture-eco1: $(ECO1_FINAL)/prf_top.def
+	mkdir -p $(BUILD)/pictures
+	DEF=$< PNG=$(BUILD)/pictures/eco1-cells.full.png RESOLUTION=0.01 PATTERN='eco1_*' \
+	  CELLS='u_status.refuse_q$$_SDFF_PP0_' MARGIN=4 PLATFORM_DIR=$(KIT_DIR) \
+	  EXTRA_LEFS="$(SRAM_LEF_TOP) $(SLICE_VIEWS)/prf_slice.lef" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/eco_picture.tcl > $(BUILD)/pictures/eco1-cells.log 2>&1 \
+	  || { tail -20 $(BUILD)/pictures/eco1-cells.log; exit 1; }
+	grep '^picture' $(BUILD)/pictures/eco1-cells.log
+	convert $(BUILD)/pictures/eco1-cells.full.png -resize 480x -colors 64 PNG8:runs/img/eco1-cells.png

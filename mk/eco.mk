@@ -100,9 +100,11 @@ signoff-eco1: eco1-gds eco1-src $(SRAM_POWER_VIEWS)
 	signoff run $(ECO1_SIGNOFF_CONFIG) $(SIGNOFF_BARS) -j $(THREADS) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff-eco1.txt
 
 # Views and own checks on the ECO's database: the release's targets with the top's final
-# folder and database pointed at the ECO's. The release's layout folder stays where it is,
-# so that no rule of the release's stages can act on the ECO's files.
-ECO1_VIEW_VARS = TOP_FINAL=$(ECO1_FINAL) TOP_DB=$(ECO1_PNR)/6_final.odb CHECK_TOP_DB=$(ECO1_PNR)/6_final.odb
+# views and database taken from the ECO's folders. The release's own folders stay as they
+# are, so that no rule of the release's stages can act on the ECO's files.
+ECO1_VIEW_VARS = TOP_DB=$(ECO1_PNR)/6_final.odb HANDOFF_TOP_FINAL=$(ECO1_FINAL) CHECK_TOP_DB=$(ECO1_PNR)/6_final.odb \
+    CHECK_TOP_NETLIST=$(ECO1_FINAL)/prf_top.v CHECK_TOP_SPEF=$(ECO1_FINAL)/prf_top.spef \
+    CHECK_TOP_LAYOUT=$(ECO1_FINAL)/prf_top.def
 
 handoff-eco1: eco1-gds
 	status=0; \

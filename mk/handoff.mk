@@ -7,6 +7,7 @@ HANDOFF_THREADS ?= 4
 HANDOFF_RUN := scripts/run_check.sh
 HANDOFF_TIMEOUT ?= 900
 TOP_DB := $(TOP_PNR)/6_final.odb
+HANDOFF_TOP_FINAL ?= $(TOP_FINAL)
 SLICE_DB := $(SLICE_PNR)/5_final.odb
 LIBERTY_CORNERS := slow typical fast
 SPEF_CORNERS := slow fast
@@ -41,7 +42,7 @@ $(HANDOFF)/views.sha256: $(HANDOFF_VIEWS)
 
 # GDS: the flow's merge already holds the slice's own GDS in each of its places, and
 # the SRAMs as the kit's empty cells
-$(HANDOFF)/prf_top.gds: $(TOP_FINAL)/prf_top.gds
+$(HANDOFF)/prf_top.gds: $(HANDOFF_TOP_FINAL)/prf_top.gds
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
@@ -51,10 +52,10 @@ $(HANDOFF)/prf_top.lef: $(TOP_DB) $(TOP_FLOW) flow/handoff_lef.tcl
 	grep -E '^(abstract|obstructions)' $(HANDOFF_WORK)/lef.log
 
 # Timing models in the functional mode, one corner a session
-$(HANDOFF)/prf_top_%.lib: $(TOP_DB) $(TOP_FINAL)/prf_top.def $(TOP_STAGE) flow/handoff_timing.tcl
+$(HANDOFF)/prf_top_%.lib: $(TOP_DB) $(HANDOFF_TOP_FINAL)/prf_top.def $(TOP_STAGE) flow/handoff_timing.tcl
 	mkdir -p $(HANDOFF_WORK)
 	$(call handoff_session,flow/handoff_timing.tcl,$(HANDOFF_WORK)/lib_$*.log,\
-	  DB=$(TOP_DB) SPEF=$(TOP_FINAL)/prf_top.spef SDC=$(TOP_SDC) CORNER=$* OUT=$@)
+	  DB=$(TOP_DB) SPEF=$(HANDOFF_TOP_FINAL)/prf_top.spef SDC=$(TOP_SDC) CORNER=$* OUT=$@)
 
 $(HANDOFF)/prf_top.v: $(TOP_DB) flow/handoff_netlist.tcl
 	mkdir -p $(HANDOFF_WORK)
@@ -75,12 +76,12 @@ $(HANDOFF)/prf_slice_%.spef: $(SLICE_DB) flow/handoff_parasitics.tcl
 	$(call handoff_session,flow/handoff_parasitics.tcl,$(HANDOFF_WORK)/spef_slice_$*.log,\
 	  DB=$(SLICE_DB) CORNER=$* MODEL_INDEX=0 OUT=$@)
 
-$(HANDOFF)/prf_top_%.sdc: $(TOP_DB) $(TOP_FINAL)/prf_top.def $(TOP_STAGE) flow/handoff_sdc.tcl
+$(HANDOFF)/prf_top_%.sdc: $(TOP_DB) $(HANDOFF_TOP_FINAL)/prf_top.def $(TOP_STAGE) flow/handoff_sdc.tcl
 	mkdir -p $(HANDOFF_WORK)
 	$(call handoff_session,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc_$*.log,\
-	  DB=$(TOP_DB) SPEF=$(TOP_FINAL)/prf_top.spef SDC=constraints/prf_top/$*.sdc OUT=$@)
+	  DB=$(TOP_DB) SPEF=$(HANDOFF_TOP_FINAL)/prf_top.spef SDC=constraints/prf_top/$*.sdc OUT=$@)
 
-$(HANDOFF)/prf_top.chains: $(TOP_FINAL)/prf_top.chains
+$(HANDOFF)/prf_top.chains: $(HANDOFF_TOP_FINAL)/prf_top.chains
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
@@ -105,7 +106,7 @@ UNTIMED_PORTS := scan_en|test_mode|axi_wdata\[([2-9]|[12][0-9]|3[01])\]
 SIGNAL_LAYERS := M1 M2 M3 M4 M5 M6 M7
 
 check_lef = PLATFORM_DIR=$(KIT_DIR) MACRO_LEFS="$(SRAM_LEF_TOP) $(SLICE_VIEWS)/prf_slice.lef" LEF=$(strip $(1)) \
-    DEF=$(TOP_FINAL)/prf_top.def BUMP_LAYER=M9 SIGNAL_LAYERS="$(SIGNAL_LAYERS)" RESULT=$(strip $(2)).result \
+    DEF=$(HANDOFF_TOP_FINAL)/prf_top.def BUMP_LAYER=M9 SIGNAL_LAYERS="$(SIGNAL_LAYERS)" RESULT=$(strip $(2)).result \
     $(strip $(3)) "$(strip $(4))" $(HANDOFF_TIMEOUT) $(strip $(2)).log $(strip $(2)).result '$(strip $(5))' \
     $(PNR) -threads $(HANDOFF_THREADS) -exit scripts/handoff_check_lef.tcl
 
@@ -123,7 +124,7 @@ check_timing = PLATFORM_DIR=$(KIT_DIR) CORNER=$(strip $(1)) SRAM_LEFS="$(HANDOFF
 
 # $(call reference,corner,sign-off facts or empty,result stem,runner,name,pattern)
 reference = PLATFORM_DIR=$(KIT_DIR) RESULTS_DIR=$(HANDOFF_WORK) SLICE_VIEWS=$(SLICE_VIEWS) DB=$(TOP_DB) \
-    SPEF=$(TOP_FINAL)/prf_top.spef SDC=$(TOP_SDC) CORNER=$(strip $(1)) SIGNOFF_FACTS=$(strip $(2)) CLOCKS="core_clk axi_clk" \
+    SPEF=$(HANDOFF_TOP_FINAL)/prf_top.spef SDC=$(TOP_SDC) CORNER=$(strip $(1)) SIGNOFF_FACTS=$(strip $(2)) CLOCKS="core_clk axi_clk" \
     MAX_GAP_PS=5 RESULT=$(strip $(3)).result \
     $(strip $(4)) "$(strip $(5))" $(HANDOFF_TIMEOUT) $(strip $(3)).log $(strip $(3)).result '$(strip $(6))' \
     $(PNR) -threads $(HANDOFF_THREADS) -exit scripts/handoff_reference.tcl
@@ -197,7 +198,7 @@ handoff-compare: $(HANDOFF_VIEWS)
 	      $(HANDOFF_WORK)/signoff_liberty_$${corner}_$$direction,$$direction) || status=1; \
 	  done; \
 	done; \
-	python3 scripts/handoff_compare.py --signoff $(SIGNOFF_REPORT) --layout $(TOP_FINAL)/prf_top.def \
+	python3 scripts/handoff_compare.py --signoff $(SIGNOFF_REPORT) --layout $(HANDOFF_TOP_FINAL)/prf_top.def \
 	  --ports $(COMPARED_PORTS) --untimed '$(UNTIMED_PORTS)' $(call liberty_results,$(HANDOFF_WORK)/signoff_liberty) --tolerance-ps $(LIBERTY_TOLERANCE_PS) \
 	  --out $(HANDOFF_WORK)/compare.result || status=1; \
 	exit $$status
@@ -205,13 +206,13 @@ handoff-compare: $(HANDOFF_VIEWS)
 # Clock insertion delay at SS and FF on the final layout, both levels flat
 INSERTION_CORNERS := slow fast
 insertion = PLATFORM_DIR=$(KIT_DIR) CORNER=$(strip $(1)) SRAM_LEFS="$(HANDOFF_SRAM_LEFS)" SRAM_LIBS="$(HANDOFF_SRAM_LIBS)" \
-    SLICE_NETLIST=$(SLICE_FINAL)/prf_slice.v TOP_NETLIST=$(TOP_FINAL)/prf_top.v TOP_SPEF=$(TOP_FINAL)/prf_top.spef \
+    SLICE_NETLIST=$(SLICE_FINAL)/prf_slice.v TOP_NETLIST=$(HANDOFF_TOP_FINAL)/prf_top.v TOP_SPEF=$(HANDOFF_TOP_FINAL)/prf_top.spef \
     SLICE_SPEF=$(SLICE_FINAL)/prf_slice.spef SDC=$(strip $(2)) CLOCK_PORT=clk AXI_CLOCK=axi_clk RING_PATTERN='u_clocks.ring_q*' \
     SRAM_PATTERN='fakeregfile_*' SRAM_CLOCK_PINS='rclk wclk' CORE_CLOCK=core_clk RESULT=$(strip $(3)).result \
     $(strip $(4)) "$(strip $(5))" $(HANDOFF_TIMEOUT) $(strip $(3)).log $(strip $(3)).result '$(strip $(6))' \
     $(PNR) -threads $(HANDOFF_THREADS) -exit scripts/clock_insertion.tcl
 
-clock-insertion: $(TOP_FINAL)/prf_top.def $(SLICE_FINAL)/prf_slice.def
+clock-insertion: $(HANDOFF_TOP_FINAL)/prf_top.def $(SLICE_FINAL)/prf_slice.def
 	mkdir -p $(HANDOFF_WORK)
 	status=0; \
 	for corner in $(INSERTION_CORNERS); do \

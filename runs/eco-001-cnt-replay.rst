@@ -52,6 +52,12 @@ The ECO stage
    hold repair on the routed design: 0 nets to route again      (func, then shift)
    chain 14: 730 flops
 
+The new cells lie in a band about 25 um wide at the top region's north edge, beside
+the status and mask registers (``make picture-eco1``, new cells in green, placement only):
+
+.. image:: img/eco1-cells.png
+   :width: 480
+
 =======================  ===============================================================
 Figure                   ECO 1
 =======================  ===============================================================
