@@ -154,7 +154,9 @@ ci-flow: place-slice
 # The ECO's patched RTL and bench: sign-off's bench, coverage and mutants, the replay count
 # on the patched and on the release RTL, and the early check of its synthesized netlist
 .PHONY: ci-bench-eco1 early-eco1
-ci-bench-eco1: eco1-src $(SRAM_POWER_VIEWS)
+# It follows the top's run, since two mutant runs side by side overload the machine: one
+# such CI run saw the sign-off command fail to start a bench script ("Text file busy").
+ci-bench-eco1: ci-bench-top eco1-src $(SRAM_POWER_VIEWS)
 	signoff run signoff/prf_top_eco1.toml --only lock,design,bench,mutants,coverage -j $(MUTANT_THREADS) \
 	  --out $(SIGNOFF_OUT)/prf_top_eco1-ci
 

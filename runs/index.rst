@@ -306,6 +306,14 @@ Area is the standard-cell area, or the die for the shape trials.
      - 0
      - 0 (sign-off deck 0)
      - 16 cells added, 12 removed, 0 moved; 858 nets rerouted; SIGNOFF PASS prf_top_eco1
+   * - release-004 release 1.2
+     - GDS of release 1.1 and of ECO 1, release sign-off of the slice, the top and the ECO's top, hand-off views, own checks
+     - 79.0 (ECO top, shift)
+     - 0
+     - 14.7 (slice)
+     - 0
+     - 0 (sign-off deck 0)
+     - SIGNOFF PASS at all three with the release bars; release 1.1's DEFs rebuilt byte for byte
 
 Records:
 
@@ -334,3 +342,4 @@ Records:
 - closure-006-mutants-faults: Surviving mutants and the fault bench
 - release-003-v1-1: Release 1.1
 - eco-001-cnt-replay: ECO 1: CNT_REPLAY counts arbitration replays only
+- release-004-v1-2: Release 1.2
