@@ -49,7 +49,8 @@ a loaded counter shows (run record Surviving mutants and the fault bench). It ru
 RTL only, in the simulator, four states (about 25 seconds with the nine mutants). On the
 ECO's views (``make own-checks-eco1``) its place is taken by ``eco1-check-faults``
 (``mk/eco_tb.mk``), which runs the patched fault bench on the patched copy and then on each
-mutant patch applied to that copy.
+mutant patch applied to that copy, and the floorplan check (``check-floorplan-eco1``) runs on
+the ECO's final DEF as well.
 
 X check
 -------
@@ -268,6 +269,8 @@ flat timing           pass      func: setup 195.2 ps at SS, hold 10.5 ps at FF; 
                                 14.7 ps
 fault bench           pass      patched bench, 13,727 cycles, 583 AXI transfers; 9 of 9
                                 mutant patches caught on the patched copy
+floorplan, ECO 1      pass      the floorplan check on the ECO's final DEF: 16 items, pin
+                                sides, SRAMs, slices, channels, broadcast band
 ====================  ========  ============================================================
 
 The drop in shift counts each flop at an activity of 0.5 a pulse at 100 MHz and the SRAMs

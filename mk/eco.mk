@@ -116,7 +116,13 @@ handoff-eco1: eco1-gds
 # The hold buffers of the ECO's top are the release's and its own repair's
 ECO1_REPAIR_LOGS = $(foreach log,3_cts 4_route 5_eco_func 5_eco_shift,$(TOP_PNR)/$(log).log) \
     $(ECO1_PNR)/5_eco_func.log $(ECO1_PNR)/5_eco_shift.log
-ECO1_OWN_CHECKS = $(subst check-faults,eco1-check-faults,$(OWN_CHECKS))
+ECO1_OWN_CHECKS = $(subst check-faults,eco1-check-faults,$(OWN_CHECKS)) check-floorplan-eco1
+
+# The floorplan check on the ECO's final DEF: macros, slices, pins and bands where the
+# release put them
+.PHONY: check-floorplan-eco1
+check-floorplan-eco1:
+	$(call check_floorplan,prf_top,$(ECO1_FINAL)/prf_top.def)
 
 own-checks-eco1: eco1-gds eco1-src
 	$(MAKE) --no-print-directory own-checks $(ECO1_VIEW_VARS) CHECKS=$(BUILD)/checks-eco1 \

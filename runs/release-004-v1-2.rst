@@ -85,7 +85,14 @@ warned of circular dependencies while it built the hand-off views: the ECO's tar
 the release's folder variables at the ECO's folders, which tied the release's finish stage
 to the ECO's. Nothing was rebuilt, but such a graph can skip a stage, so the hand-off views
 now take the top's final folder under a name of their own, and the release was run again
-on 73b6589. CI_LINE
+on 73b6589.
+
+CI (``.ci/run``) on a clean clone of 73b6589 failed once: the sign-off command could not
+start one of the top's mutant bench scripts ("Text file busy") while the top's and the
+ECO's mutant runs went side by side. Commit 84fbca1 runs the ECO's after the top's, and CI
+passed on a clean clone of it in 253 s. Later commits also add the floorplan check of the
+ECO's final DEF to its own checks (``check-floorplan-eco1``, 16 items passed on the DEF of
+this run, which is byte for byte the one above) and change documents only.
 
 What is open: the three mutants of sign-off's draw that survive every bench, listed with
 their reasons in the specification (Mutants that survive), as in release 1.1.
