@@ -240,6 +240,12 @@ Case under ``tests/cases``          Check                   Failure it must show
                                                             passes
 ==================================  ======================  ================================================
 
+``make eco1-cases`` does the same for the steps of ECO 1: the cone script
+(``scripts/eco_cone.py``) must stop when the new netlist is the release's own synthesized
+top, which changes no register, macro input or output, and ``eco1-check-faults`` must fail
+on ``mutant_slice_bist_done_reset`` applied to the patched copy. Both failed as they must.
+The patched bench's own bad inputs are in the run record ECO 1 (``make eco1-tb-base``).
+
 Results
 -------
 

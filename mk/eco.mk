@@ -148,3 +148,17 @@ eco1-paths: $(ECO1_FINAL)/prf_top.def
 	    sed "s/^/$$layout $$mode: /" $(ECO1)/paths/$${layout}_$$mode.txt; \
 	  done; \
 	done
+
+# Bad inputs of the ECO's own steps: the cone script on the release's own netlist, which
+# changes nothing, and the patched fault bench on a mutant that it can't catch
+.PHONY: eco1-cases
+eco1-cases: eco1-src
+	mkdir -p $(ECO1)/cases
+	! python3 scripts/eco_cone.py --base-def $(ECO1_START_DEF) --new build/prf_top/synth/prf_top.v --top prf_top \
+	  --lef $(ECO1_LEFS) --liberty $(LIBS_SS) --held scan_en --inserted 'scan_out*' --prefix case \
+	  --tcl $(ECO1)/cases/edits.tcl --report $(ECO1)/cases/cone.txt > $(ECO1)/cases/cone.log 2>&1
+	grep 'changes no register, macro input or output' $(ECO1)/cases/cone.log
+	! $(MAKE) --no-print-directory eco1-check-faults TB_MUTANT_PATCHES=tests/cases/mutant_slice_bist_done_reset.patch \
+	  > $(ECO1)/cases/faults.log 2>&1
+	grep 'fault bench mutants not caught: mutant_slice_bist_done_reset' $(ECO1)/cases/faults.log
+	echo "eco1 cases: each step failed on its bad input"
