@@ -25,6 +25,7 @@ include tools/tools.mk
 -include mk/handoff.mk
 -include mk/eco.mk
 -include mk/eco_tb.mk
+-include mk/grade.mk
 
 LEVELS := prf_slice prf_top
 SIGNOFF_OUT := $(BUILD)/signoff-runs

@@ -2,7 +2,12 @@
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/libraries.tcl
-source $flow_dir/prf_top.vars.tcl
+# Another configuration's settings (the speed grade's) may stand in for these
+if {[info exists ::env(SETTINGS)]} {
+  source $::env(SETTINGS)
+} else {
+  source $flow_dir/prf_top.vars.tcl
+}
 source $flow_dir/macros.tcl
 source $flow_dir/pins.tcl
 

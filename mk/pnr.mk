@@ -8,14 +8,19 @@ TOP_NETLIST ?= build/prf_top/synth/prf_top.v
 SLICE_SDC ?= constraints/prf_slice/func.sdc
 TOP_SDC ?= constraints/prf_top/func.sdc
 
-# Runs one layout stage: $(call layout,script,results folder,netlist,SDC,log name)
-layout = PLATFORM_DIR=$(KIT_DIR) RESULTS_DIR=$(2) NETLIST=$(3) SDC=$(4) \
+# Runs one layout stage: $(call layout,script,results folder,netlist,SDC,log name).
+# SLICE_SETTINGS and TOP_SETTINGS name another configuration's settings (the speed
+# grade's, mk/grade.mk) for the slice's and the top's stages; both are empty here.
+SLICE_SETTINGS ?=
+TOP_SETTINGS ?=
+layout_settings = $(if $(filter flow/top_%,$(1)),$(if $(TOP_SETTINGS),SETTINGS=$(TOP_SETTINGS)),$(if $(SLICE_SETTINGS),SETTINGS=$(SLICE_SETTINGS)))
+layout = $(call layout_settings,$(1)) PLATFORM_DIR=$(KIT_DIR) RESULTS_DIR=$(2) NETLIST=$(3) SDC=$(4) \
     SLICE_VIEWS=$(SLICE_VIEWS) $(PNR) -threads $(THREADS) -exit $(1) > $(2)/$(5).log 2>&1 \
     || { tail -30 $(2)/$(5).log; exit 1; }
 
 SLICE_FLOW := flow/libraries.tcl flow/prf_slice.vars.tcl flow/slice_setup.tcl flow/slice_checks.tcl \
-    flow/slice_reports.tcl $(wildcard constraints/prf_slice/*.sdc)
-TOP_FLOW := flow/libraries.tcl flow/prf_top.vars.tcl
+    flow/slice_reports.tcl $(wildcard constraints/prf_slice/*.sdc) $(SLICE_SETTINGS) $(SLICE_FLOW_INPUTS)
+TOP_FLOW := flow/libraries.tcl flow/prf_top.vars.tcl $(TOP_SETTINGS) $(TOP_FLOW_INPUTS)
 SLICE_FINAL ?= build/prf_slice/final
 
 .PHONY: floorplan-slice place-slice cts-slice route-slice finish-slice views-slice abstract-slice chains-slice \
@@ -203,7 +208,8 @@ $(TOP_FINAL)/prf_top.gds: $(TOP_FINAL)/prf_top.def $(SLICE_FINAL)/prf_slice.gds
 	grep -E 'ERROR|WARNING' $(TOP_FINAL)/gds.log || true
 
 # Placed design and settings against the floorplan and scan targets
-check_floorplan = LEVEL=$(1) DEF=$(2) PLATFORM_DIR=$(KIT_DIR) SLICE_VIEWS=$(SLICE_VIEWS) \
+check_floorplan = $(if $(filter prf_top,$(1)),$(if $(TOP_SETTINGS),SETTINGS=$(TOP_SETTINGS)),$(if $(SLICE_SETTINGS),SETTINGS=$(SLICE_SETTINGS))) \
+    LEVEL=$(1) DEF=$(2) PLATFORM_DIR=$(KIT_DIR) SLICE_VIEWS=$(SLICE_VIEWS) \
     openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 check-floorplan: $(SLICE_PNR)/2_place.odb

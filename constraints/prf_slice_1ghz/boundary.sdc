@@ -1,0 +1,4 @@
+# Drive and load at the slice boundary, as in the 850 MHz grade
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]

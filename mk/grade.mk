@@ -1,0 +1,108 @@
+# The 1.0 GHz speed grade (prf_slice_1ghz, prf_top_1ghz): release 1.2's function (the
+# release's RTL with ECO 1's patch) built by the same flow scripts with the grade's clock
+# periods, budgets, settings, build folders and sign-off configurations. Release 1.2's own
+# targets and folders are not touched: the layout stages run in a make of their own with
+# the grade's folders and settings, and the grade's synthesis and sources have rules here.
+
+G1 ?= $(BUILD)/1ghz
+G1_SRC := $(G1)/src
+G1_SYNTH := $(G1)/synth
+
+# Sources: the release's RTL and bench, ECO 1's patches, then the grade's own RTL patches
+# (grade/*.patch, each with the report that calls for it), in name order. A hunk that does
+# not apply exactly stops the build.
+G1_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard grade/*.patch))
+
+.PHONY: g1-src
+g1-src: $(G1_SRC)/applied
+
+$(G1_SRC)/applied: $(call content,g1-src,$(ECO1_BASE_SOURCES) $(G1_PATCHES))
+	rm -rf $(G1_SRC)
+	mkdir -p $(G1_SRC)
+	cp -r rtl tb $(G1_SRC)/
+	for patch in $(G1_PATCHES); do \
+	  patch -p1 -d $(G1_SRC) --fuzz=0 --no-backup-if-mismatch --quiet < $$patch; \
+	done
+	touch $@
+
+# Synthesis of both levels by the release's script, with the grade's functional constraints
+G1_RTL_FILES = $(patsubst rtl/%,$(G1_SRC)/rtl/%,$(RTL_FILES))
+G1_SLICE_SDC := constraints/prf_slice_1ghz/func.sdc
+G1_TOP_SDC := constraints/prf_top_1ghz/func.sdc
+G1_SLICE_NETLIST := $(G1_SYNTH)/prf_slice/prf_slice.v
+G1_TOP_NETLIST := $(G1_SYNTH)/prf_top/prf_top.v
+
+.PHONY: g1-synth g1-synth-slice g1-synth-top
+g1-synth: g1-synth-slice g1-synth-top
+g1-synth-slice: $(G1_SLICE_NETLIST)
+g1-synth-top: $(G1_TOP_NETLIST)
+
+$(G1_SLICE_NETLIST): $(G1_SRC)/applied \
+    $(call content,g1-synth-slice,$(wildcard constraints/prf_slice_1ghz/*.sdc constraints/prf_slice/*.sdc) tools/synth.tcl)
+	mkdir -p $(@D)
+	$(call synthesize,prf_slice,$(G1_RTL_FILES),$(G1_SLICE_SDC),$(@D),$(SRAM_LIB_SLICE),)
+	cat $(@D)/prf_slice.counts.txt
+
+$(G1_TOP_NETLIST): $(G1_SRC)/applied \
+    $(call content,g1-synth-top,$(wildcard constraints/prf_top_1ghz/*.sdc constraints/prf_top/*.sdc) tools/synth.tcl)
+	mkdir -p $(@D)
+	$(call synthesize,prf_top,$(G1_RTL_FILES),$(G1_TOP_SDC),$(@D),$(SRAM_LIB_TOP),$(TOP_BLACKBOXES))
+	cat $(@D)/prf_top.counts.txt
+
+# Layout: the release's stage rules (mk/pnr.mk) in a make of their own, with the grade's
+# folders, netlists, constraints and settings
+G1_SLICE_PNR := $(G1)/prf_slice/pnr
+G1_SLICE_FINAL := $(G1)/prf_slice/final
+G1_SLICE_VIEWS := $(G1)/prf_slice/views
+G1_TOP_PNR := $(G1)/prf_top/pnr
+G1_TOP_FINAL := $(G1)/prf_top/final
+G1_TOP_CONFIG := signoff/prf_top_1ghz.toml
+G1_SLICE_CONFIG := signoff/prf_slice_1ghz.toml
+
+G1_VARS = BUILD=$(G1) SLICE_PNR=$(G1_SLICE_PNR) SLICE_FINAL=$(G1_SLICE_FINAL) SLICE_VIEWS=$(G1_SLICE_VIEWS) \
+    TOP_PNR=$(G1_TOP_PNR) TOP_FINAL=$(G1_TOP_FINAL) \
+    SLICE_NETLIST=$(G1_SLICE_NETLIST) TOP_NETLIST=$(G1_TOP_NETLIST) \
+    SLICE_SDC=$(G1_SLICE_SDC) TOP_SDC=$(G1_TOP_SDC) TOP_SHIFT_SDC=constraints/prf_top_1ghz/shift.sdc \
+    TOP_SIGNOFF_CONFIG=$(G1_TOP_CONFIG) \
+    SLICE_SETTINGS=flow/prf_slice_1ghz.vars.tcl TOP_SETTINGS=flow/prf_top_1ghz.vars.tcl \
+    SLICE_FLOW_INPUTS="$(wildcard constraints/prf_slice_1ghz/*.sdc)" \
+    TOP_FLOW_INPUTS="$(wildcard constraints/prf_top_1ghz/*.sdc)"
+
+g1_make = $(MAKE) --no-print-directory $(1) $(G1_VARS)
+
+G1_STAGES := floorplan-slice place-slice cts-slice route-slice finish-slice views-slice chains-slice \
+    floorplan-top place-top cts-top route-top eco-top finish-top gds-top check-floorplan check-floorplan-top
+
+.PHONY: $(addprefix g1-,$(G1_STAGES)) g1-layout
+$(addprefix g1-,$(filter %-slice check-floorplan,$(G1_STAGES))): g1-synth-slice
+	$(call g1_make,$(@:g1-%=%))
+
+$(addprefix g1-,$(filter %-top,$(G1_STAGES))): g1-synth
+	$(call g1_make,$(@:g1-%=%))
+
+g1-layout: g1-synth
+	$(call g1_make,finish-slice views-slice chains-slice finish-top gds-top)
+
+# Sign-off of the grade: the slice first, since the top's check of its levels reads the
+# slice's run
+.PHONY: g1-signoff g1-signoff-slice g1-signoff-top g1-early-slice g1-early-top g1-bench
+g1-signoff-slice: g1-src $(SRAM_POWER_VIEWS)
+	$(call g1_make,finish-slice views-slice chains-slice)
+	signoff run $(G1_SLICE_CONFIG) $(SIGNOFF_BARS) -j $(THREADS) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff-slice-1ghz.txt
+
+g1-signoff-top: g1-src $(SRAM_POWER_VIEWS)
+	$(call g1_make,finish-top gds-top)
+	signoff run $(G1_TOP_CONFIG) $(SIGNOFF_BARS) -j $(THREADS) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff-top-1ghz.txt
+
+# Early checks: constraints and taps on the placed slice, constraints on the synthesized top
+g1-early-slice: g1-place-slice $(SRAM_POWER_VIEWS)
+	signoff run $(G1_SLICE_CONFIG) --early $(G1_SLICE_PNR)/2_place.def --out $(SIGNOFF_OUT)/prf_slice_1ghz-early
+
+g1-early-top: g1-synth-top $(SRAM_POWER_VIEWS)
+	signoff run $(G1_TOP_CONFIG) --early $(G1_TOP_NETLIST) --out $(SIGNOFF_OUT)/prf_top_1ghz-early
+
+# Sign-off's design and bench checks of both levels on the grade's sources
+g1-bench: g1-src $(SRAM_POWER_VIEWS)
+	for config in $(G1_SLICE_CONFIG) $(G1_TOP_CONFIG); do \
+	  signoff run $$config --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/$$(basename $$config .toml)-bench; \
+	done
