@@ -18,8 +18,14 @@ CORNER_TAG_fast := FF
 HANDOFF_SRAM_LEFS := $(SRAM_LEF_SLICE) $(SRAM_LEF_TOP)
 HANDOFF_SRAM_LIBS := $(SRAM_LIB_SLICE) $(SRAM_LIB_TOP)
 
+# Another configuration (the speed grade's) names its own constraints folder, core clock
+# period and top settings; the release's are the defaults
+HANDOFF_CONSTRAINTS ?= constraints/prf_top
+HANDOFF_PERIOD_PS ?= 1176
+handoff_settings = $(if $(TOP_SETTINGS),SETTINGS=$(TOP_SETTINGS))
+
 # One router session: $(call handoff_session,script,log,variables)
-handoff_session = PLATFORM_DIR=$(KIT_DIR) RESULTS_DIR=$(HANDOFF_WORK) SLICE_VIEWS=$(SLICE_VIEWS) $(3) \
+handoff_session = $(handoff_settings) PLATFORM_DIR=$(KIT_DIR) RESULTS_DIR=$(HANDOFF_WORK) SLICE_VIEWS=$(SLICE_VIEWS) $(3) \
     $(PNR) -threads $(HANDOFF_THREADS) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 
 HANDOFF_VIEWS := $(HANDOFF)/prf_top.gds $(HANDOFF)/prf_top.lef \
@@ -79,7 +85,7 @@ $(HANDOFF)/prf_slice_%.spef: $(SLICE_DB) flow/handoff_parasitics.tcl
 $(HANDOFF)/prf_top_%.sdc: $(TOP_DB) $(HANDOFF_TOP_FINAL)/prf_top.def $(TOP_STAGE) flow/handoff_sdc.tcl
 	mkdir -p $(HANDOFF_WORK)
 	$(call handoff_session,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc_$*.log,\
-	  DB=$(TOP_DB) SPEF=$(HANDOFF_TOP_FINAL)/prf_top.spef SDC=constraints/prf_top/$*.sdc OUT=$@)
+	  DB=$(TOP_DB) SPEF=$(HANDOFF_TOP_FINAL)/prf_top.spef SDC=$(HANDOFF_CONSTRAINTS)/$*.sdc OUT=$@)
 
 $(HANDOFF)/prf_top.chains: $(HANDOFF_TOP_FINAL)/prf_top.chains
 	mkdir -p $(HANDOFF)
@@ -123,7 +129,7 @@ check_timing = PLATFORM_DIR=$(KIT_DIR) CORNER=$(strip $(1)) SRAM_LEFS="$(HANDOFF
     $(PNR) -threads $(HANDOFF_THREADS) -exit scripts/handoff_check_timing.tcl
 
 # $(call reference,corner,sign-off facts or empty,result stem,runner,name,pattern)
-reference = PLATFORM_DIR=$(KIT_DIR) RESULTS_DIR=$(HANDOFF_WORK) SLICE_VIEWS=$(SLICE_VIEWS) DB=$(TOP_DB) \
+reference = $(handoff_settings) PLATFORM_DIR=$(KIT_DIR) RESULTS_DIR=$(HANDOFF_WORK) SLICE_VIEWS=$(SLICE_VIEWS) DB=$(TOP_DB) \
     SPEF=$(HANDOFF_TOP_FINAL)/prf_top.spef SDC=$(TOP_SDC) CORNER=$(strip $(1)) SIGNOFF_FACTS=$(strip $(2)) CLOCKS="core_clk axi_clk" \
     MAX_GAP_PS=5 RESULT=$(strip $(3)).result \
     $(strip $(4)) "$(strip $(5))" $(HANDOFF_TIMEOUT) $(strip $(3)).log $(strip $(3)).result '$(strip $(6))' \
@@ -132,7 +138,7 @@ reference = PLATFORM_DIR=$(KIT_DIR) RESULTS_DIR=$(HANDOFF_WORK) SLICE_VIEWS=$(SL
 # $(call liberty,corner,references,result stem,direction)
 liberty = PLATFORM_DIR=$(KIT_DIR) CORNER=$(strip $(1)) PORTS='$(COMPARED_PORT_NAMES)' DIRECTION=$(strip $(4)) REFERENCES=$(strip $(2)) \
     CONSTRAINTS=$(HANDOFF)/prf_top_func.sdc LIB=$(HANDOFF)/prf_top_$(strip $(1)).lib SOCKET=$(HANDOFF_WORK)/prf_top_socket.v \
-    PERIOD=1176 RESULT=$(strip $(3)).result \
+    PERIOD=$(HANDOFF_PERIOD_PS) RESULT=$(strip $(3)).result \
     $(HANDOFF_RUN) "Liberty at $(strip $(1)) in the socket, $(strip $(4)) ports" $(HANDOFF_TIMEOUT) $(strip $(3)).log $(strip $(3)).result '^verdict PASS' \
     $(PNR) -threads $(HANDOFF_THREADS) -exit scripts/handoff_liberty.tcl
 
