@@ -26,6 +26,7 @@ include tools/tools.mk
 -include mk/eco.mk
 -include mk/eco_tb.mk
 -include mk/grade.mk
+-include mk/grade_handoff.mk
 
 LEVELS := prf_slice prf_top
 SIGNOFF_OUT := $(BUILD)/signoff-runs
@@ -38,6 +39,7 @@ help:
 	@echo "make signoff     every level from a clean checkout to GDS, the release sign-off, hand-off views and own checks"
 	@echo "make handoff     the top's hand-off views in build/handoff, each read back once"
 	@echo "make eco1-gds    the release's top with ECO 1 applied (mk/eco.mk)"
+	@echo "make g1-handoff  the 1.0 GHz grade's hand-off views in build/1ghz/handoff, read back (mk/grade_handoff.mk)"
 	@echo "make model       protocol models (outside CI)"
 
 lock:
