@@ -28,7 +28,7 @@ $(G1_SRC)/applied: $(call content,g1-src,$(ECO1_BASE_SOURCES) $(G1_PATCHES))
 # Synthesis of both levels by the release's script, with the grade's functional constraints
 G1_RTL_FILES = $(patsubst rtl/%,$(G1_SRC)/rtl/%,$(RTL_FILES))
 G1_SLICE_SDC := constraints/prf_slice_1ghz/func.sdc
-G1_TOP_SDC := constraints/prf_top_1ghz/func.sdc
+G1_TOP_SDC := constraints/prf_top_1ghz/flow.sdc
 G1_SLICE_NETLIST := $(G1_SYNTH)/prf_slice/prf_slice.v
 G1_TOP_NETLIST := $(G1_SYNTH)/prf_top/prf_top.v
 
@@ -106,3 +106,45 @@ g1-bench: g1-src $(SRAM_POWER_VIEWS)
 	for config in $(G1_SLICE_CONFIG) $(G1_TOP_CONFIG); do \
 	  signoff run $$config --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/$$(basename $$config .toml)-bench; \
 	done
+
+# Worst setup slack at SS by class of path (scripts/path_classes.tcl), in the functional
+# and capture modes, for each level and for the flat design: CLASS_VIEWS=placed reads the
+# placed levels with estimated wires (the flat design from the own checks' stand-in views),
+# final the routed ones
+CLASS_VIEWS ?= final
+G1_CLASSES := $(G1)/classes/$(CLASS_VIEWS)
+ifeq ($(CLASS_VIEWS),placed)
+G1_PLACED_VIEWS := $(G1_CLASSES)/views
+G1_CLASS_SLICE = DB=$(G1_SLICE_PNR)/2_place.odb SPEF= PROPAGATED=0
+G1_CLASS_TOP = DB=$(G1_TOP_PNR)/2_place.odb SPEF= PROPAGATED=0
+G1_CLASS_FLAT = SLICE_NETLIST=$(G1_PLACED_VIEWS)/prf_slice.v SLICE_SPEF=$(G1_PLACED_VIEWS)/prf_slice.spef \
+    TOP_NETLIST=$(G1_PLACED_VIEWS)/prf_top.v TOP_SPEF=$(G1_PLACED_VIEWS)/prf_top.spef PROPAGATED=0
+else
+G1_CLASS_SLICE = DB=$(G1_SLICE_PNR)/5_final.odb SPEF=$(G1_SLICE_FINAL)/prf_slice.spef PROPAGATED=1
+G1_CLASS_TOP = DB=$(G1_TOP_PNR)/6_final.odb SPEF=$(G1_TOP_FINAL)/prf_top.spef PROPAGATED=1
+G1_CLASS_FLAT = SLICE_NETLIST=$(G1_SLICE_FINAL)/prf_slice.v SLICE_SPEF=$(G1_SLICE_FINAL)/prf_slice.spef \
+    TOP_NETLIST=$(G1_TOP_FINAL)/prf_top.v TOP_SPEF=$(G1_TOP_FINAL)/prf_top.spef PROPAGATED=1
+endif
+class_session = PLATFORM_DIR=$(KIT_DIR) RESULTS_DIR=$(G1_CLASSES) VIEW=$(1) MODE=$(2) SDC=$(3) \
+    RESULT=$(G1_CLASSES)/$(1)_$(2).txt $(4) $(PNR) -threads $(THREADS) -exit scripts/path_classes.tcl \
+    > $(G1_CLASSES)/$(1)_$(2).log 2>&1 || { tail -20 $(G1_CLASSES)/$(1)_$(2).log; exit 1; }
+
+.PHONY: g1-path-classes
+g1-path-classes:
+	mkdir -p $(G1_CLASSES)
+ifeq ($(CLASS_VIEWS),placed)
+	mkdir -p $(G1_PLACED_VIEWS)
+	PLATFORM_DIR=$(KIT_DIR) PLACED_DB=$(G1_SLICE_PNR)/2_place.odb VARS=flow/prf_slice_1ghz.vars.tcl OUT_DIR=$(G1_PLACED_VIEWS) \
+	  $(PNR) -threads $(THREADS) -exit scripts/placed_views.tcl > $(G1_PLACED_VIEWS)/slice.log 2>&1
+	PLATFORM_DIR=$(KIT_DIR) SLICE_VIEWS=$(G1_SLICE_VIEWS) PLACED_DB=$(G1_TOP_PNR)/2_place.odb VARS=flow/prf_top_1ghz.vars.tcl \
+	  OUT_DIR=$(G1_PLACED_VIEWS) $(PNR) -threads $(THREADS) -exit scripts/placed_views.tcl > $(G1_PLACED_VIEWS)/top.log 2>&1
+endif
+	for mode in func capture; do \
+	  $(call class_session,slice,$$mode,constraints/prf_slice_1ghz/$$mode.sdc,\
+	    SETTINGS=flow/prf_slice_1ghz.vars.tcl $(G1_CLASS_SLICE)); \
+	  $(call class_session,top,$$mode,constraints/prf_top_1ghz/$$mode.sdc,\
+	    SETTINGS=flow/prf_top_1ghz.vars.tcl SLICE_VIEWS=$(G1_SLICE_VIEWS) $(G1_CLASS_TOP)); \
+	  $(call class_session,flat,$$mode,constraints/prf_top_1ghz/$$mode.sdc,\
+	    SRAM_LEFS="$(SRAM_LEF_SLICE) $(SRAM_LEF_TOP)" SRAM_LIBS="$(SRAM_LIB_SLICE) $(SRAM_LIB_TOP)" $(G1_CLASS_FLAT)); \
+	done
+	cat $(G1_CLASSES)/{slice,top,flat}_{func,capture}.txt | sort -t'|' -k1,1 -k4,4g | tee $(G1_CLASSES)/classes.txt

@@ -6,7 +6,7 @@
 G1_HANDOFF := $(G1)/handoff
 G1_CONSTRAINTS := constraints/prf_top_1ghz
 G1_PERIOD_PS := $(shell sed -n 's/^create_clock -name core_clk -period \([0-9.]*\) .*/\1/p' $(G1_CONSTRAINTS)/clocks_core.sdc)
-G1_HANDOFF_VARS = $(G1_VARS) HANDOFF_TOP_FINAL=$(G1_TOP_FINAL) HANDOFF_CONSTRAINTS=$(G1_CONSTRAINTS) \
+G1_HANDOFF_VARS = $(G1_VARS) HANDOFF_TOP_FINAL=$(G1_TOP_FINAL) HANDOFF_CONSTRAINTS=$(G1_CONSTRAINTS) HANDOFF_SDC=$(G1_CONSTRAINTS)/func.sdc \
     HANDOFF_PERIOD_PS=$(G1_PERIOD_PS) HANDOFF_COMMITTED=handoff/1ghz
 G1_SIGNOFF_REPORT ?= $(BUILD)/signoff/prf_top_1ghz/report.json
 

@@ -18,10 +18,11 @@ CORNER_TAG_fast := FF
 HANDOFF_SRAM_LEFS := $(SRAM_LEF_SLICE) $(SRAM_LEF_TOP)
 HANDOFF_SRAM_LIBS := $(SRAM_LIB_SLICE) $(SRAM_LIB_TOP)
 
-# Another configuration (the speed grade's) names its own constraints folder, core clock
-# period and top settings; the release's are the defaults
+# Another configuration (the speed grade's) names its own constraints folder, functional
+# constraints, core clock period and top settings; the release's are the defaults
 HANDOFF_CONSTRAINTS ?= constraints/prf_top
 HANDOFF_PERIOD_PS ?= 1176
+HANDOFF_SDC ?= $(TOP_SDC)
 handoff_settings = $(if $(TOP_SETTINGS),SETTINGS=$(TOP_SETTINGS))
 
 # One router session: $(call handoff_session,script,log,variables)
@@ -61,7 +62,7 @@ $(HANDOFF)/prf_top.lef: $(TOP_DB) $(TOP_FLOW) flow/handoff_lef.tcl
 $(HANDOFF)/prf_top_%.lib: $(TOP_DB) $(HANDOFF_TOP_FINAL)/prf_top.def $(TOP_STAGE) flow/handoff_timing.tcl
 	mkdir -p $(HANDOFF_WORK)
 	$(call handoff_session,flow/handoff_timing.tcl,$(HANDOFF_WORK)/lib_$*.log,\
-	  DB=$(TOP_DB) SPEF=$(HANDOFF_TOP_FINAL)/prf_top.spef SDC=$(TOP_SDC) CORNER=$* OUT=$@)
+	  DB=$(TOP_DB) SPEF=$(HANDOFF_TOP_FINAL)/prf_top.spef SDC=$(HANDOFF_SDC) CORNER=$* OUT=$@)
 
 $(HANDOFF)/prf_top.v: $(TOP_DB) flow/handoff_netlist.tcl
 	mkdir -p $(HANDOFF_WORK)
@@ -130,7 +131,7 @@ check_timing = PLATFORM_DIR=$(KIT_DIR) CORNER=$(strip $(1)) SRAM_LEFS="$(HANDOFF
 
 # $(call reference,corner,sign-off facts or empty,result stem,runner,name,pattern)
 reference = $(handoff_settings) PLATFORM_DIR=$(KIT_DIR) RESULTS_DIR=$(HANDOFF_WORK) SLICE_VIEWS=$(SLICE_VIEWS) DB=$(TOP_DB) \
-    SPEF=$(HANDOFF_TOP_FINAL)/prf_top.spef SDC=$(TOP_SDC) CORNER=$(strip $(1)) SIGNOFF_FACTS=$(strip $(2)) CLOCKS="core_clk axi_clk" \
+    SPEF=$(HANDOFF_TOP_FINAL)/prf_top.spef SDC=$(HANDOFF_SDC) CORNER=$(strip $(1)) SIGNOFF_FACTS=$(strip $(2)) CLOCKS="core_clk axi_clk" \
     MAX_GAP_PS=5 RESULT=$(strip $(3)).result \
     $(strip $(4)) "$(strip $(5))" $(HANDOFF_TIMEOUT) $(strip $(3)).log $(strip $(3)).result '$(strip $(6))' \
     $(PNR) -threads $(HANDOFF_THREADS) -exit scripts/handoff_reference.tcl
@@ -222,7 +223,7 @@ clock-insertion: $(HANDOFF_TOP_FINAL)/prf_top.def $(SLICE_FINAL)/prf_slice.def
 	mkdir -p $(HANDOFF_WORK)
 	status=0; \
 	for corner in $(INSERTION_CORNERS); do \
-	  $(call insertion,$$corner,$(TOP_SDC),$(HANDOFF_WORK)/insertion_$$corner,$(HANDOFF_RUN),\
+	  $(call insertion,$$corner,$(HANDOFF_SDC),$(HANDOFF_WORK)/insertion_$$corner,$(HANDOFF_RUN),\
 	    clock insertion at $$corner,^verdict PASS) || status=1; \
 	  grep -v '^verdict' $(HANDOFF_WORK)/insertion_$$corner.result; \
 	done; \
@@ -240,7 +241,7 @@ handoff-cases: $(HANDOFF_VIEWS)
 	  LEF check on an abstract without req_valid[0],FAIL pin req_valid\[0\] is missing)
 	$(call check_gds,$(SLICE_FINAL)/prf_slice.gds,$(HANDOFF_CASES)/gds,$(expect_fail),\
 	  GDS check on the slice's GDS in place of the top's,FAIL top cells)
-	$(call check_timing,slow,$(TOP_SDC),$(HANDOFF_CASES)/sdc_sourced,$(expect_fail),\
+	$(call check_timing,slow,$(HANDOFF_SDC),$(HANDOFF_CASES)/sdc_sourced,$(expect_fail),\
 	  timing read-back on the committed constraints,does not stand alone,$(HANDOFF)/prf_slice_slow.spef)
 	awk -f tests/cases/spef_drop_nets.awk $(HANDOFF)/prf_slice_slow.spef > $(HANDOFF_CASES)/prf_slice_dropped.spef
 	$(call check_timing,slow,$(HANDOFF)/prf_top_func.sdc,$(HANDOFF_CASES)/spef_dropped,$(expect_fail),\
