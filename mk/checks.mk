@@ -26,6 +26,14 @@ TOP_PNR ?= $(BUILD)/prf_top/pnr
 SLICE_VIEWS ?= $(BUILD)/prf_slice/views
 PLACED := $(CHECKS)/views_$(CHECK_VIEWS)
 
+# Settings and constraints of each level (another configuration names its own)
+CHECK_SLICE_VARS ?= flow/prf_slice.vars.tcl
+CHECK_TOP_VARS ?= flow/prf_top.vars.tcl
+CHECK_SLICE_CONSTRAINTS ?= constraints/prf_slice
+CHECK_TOP_CONSTRAINTS ?= constraints/prf_top
+level_vars = $(if $(filter prf_top,$(1)),$(CHECK_TOP_VARS),$(CHECK_SLICE_VARS))
+level_constraints = $(if $(filter prf_top,$(1)),$(CHECK_TOP_CONSTRAINTS),$(CHECK_SLICE_CONSTRAINTS))
+
 ifeq ($(CHECK_VIEWS),placed)
 CHECK_SLICE_NETLIST := $(PLACED)/prf_slice.v
 CHECK_SLICE_SPEF := $(PLACED)/prf_slice.spef
@@ -81,7 +89,7 @@ $(PLACED)/prf_slice.v: FORCE
 	$(call check_files,$(SLICE_PNR)/2_place.odb)
 	mkdir -p $(PLACED)
 	if $(call newer,$@,$(SLICE_PNR)/2_place.odb scripts/placed_views.tcl); then \
-	  PLATFORM_DIR=$(KIT_DIR) PLACED_DB=$(SLICE_PNR)/2_place.odb VARS=flow/prf_slice.vars.tcl OUT_DIR=$(PLACED) \
+	  PLATFORM_DIR=$(KIT_DIR) PLACED_DB=$(SLICE_PNR)/2_place.odb VARS=$(CHECK_SLICE_VARS) OUT_DIR=$(PLACED) \
 	    $(call check_session,scripts/placed_views.tcl) > $(PLACED)/views_slice.log 2>&1 \
 	    || { tail -20 $(PLACED)/views_slice.log; exit 1; }; \
 	fi
@@ -90,7 +98,7 @@ $(PLACED)/prf_top.v: FORCE
 	$(call check_files,$(CHECK_TOP_DB) $(CHECK_SLICE_LEF))
 	mkdir -p $(PLACED)
 	if $(call newer,$@,$(CHECK_TOP_DB) scripts/placed_views.tcl); then \
-	  PLATFORM_DIR=$(KIT_DIR) SLICE_VIEWS=$(SLICE_VIEWS) PLACED_DB=$(CHECK_TOP_DB) VARS=flow/prf_top.vars.tcl \
+	  PLATFORM_DIR=$(KIT_DIR) SLICE_VIEWS=$(SLICE_VIEWS) PLACED_DB=$(CHECK_TOP_DB) VARS=$(CHECK_TOP_VARS) \
 	    OUT_DIR=$(PLACED) $(call check_session,scripts/placed_views.tcl) > $(PLACED)/views_top.log 2>&1 \
 	    || { tail -20 $(PLACED)/views_top.log; exit 1; }; \
 	fi
@@ -279,8 +287,8 @@ check-slvt: $(STAND_INS)
 	exit $$failed
 
 # Shift clock edges at the stagger gates and the registers of the top with its clock tree
-SHIFT_EDGES_SDC ?= constraints/prf_top/shift.sdc
-edge_session = PLATFORM_DIR=$(KIT_DIR) SLICE_VIEWS=$(SLICE_VIEWS) LAYOUT=$(CHECK_TOP_LAYOUT) \
+SHIFT_EDGES_SDC ?= $(CHECK_TOP_CONSTRAINTS)/shift.sdc
+edge_session = PLATFORM_DIR=$(KIT_DIR) SLICE_VIEWS=$(SLICE_VIEWS) VARS=$(CHECK_TOP_VARS) LAYOUT=$(CHECK_TOP_LAYOUT) \
     SPEF=$(CHECK_TOP_LAYOUT_SPEF) SDC=$(2) MIN_GAP_NS=1.5 RESULT=$(1).result \
     $(3) "$(strip $(4))" $(SESSION_TIMEOUT) $(1).log $(1).result '$(strip $(5))' $(call check_session,scripts/shift_edges.tcl)
 
@@ -297,8 +305,8 @@ check-shift-edges:
 # shares of the 3% drop.
 SUPPLY_VOLTAGE := 0.63
 SHIFT_ACTIVITY ?= scripts/shift_activity.tcl
-ir_session = PLATFORM_DIR=$(KIT_DIR) SLICE_VIEWS=$(SLICE_VIEWS) VARS=flow/$(1).vars.tcl LAYOUT=$(2) SPEF=$(3) \
-    SDC=constraints/$(1)/shift.sdc SUPPLY_VOLTAGE=$(SUPPLY_VOLTAGE) LIMIT_PERCENT=$(4) ACTIVITY=$(strip $(5)) \
+ir_session = PLATFORM_DIR=$(KIT_DIR) SLICE_VIEWS=$(SLICE_VIEWS) VARS=$(call level_vars,$(1)) LAYOUT=$(2) SPEF=$(3) \
+    SDC=$(call level_constraints,$(1))/shift.sdc SUPPLY_VOLTAGE=$(SUPPLY_VOLTAGE) LIMIT_PERCENT=$(4) ACTIVITY=$(strip $(5)) \
     RESULT=$(strip $(6)).result $(7) \
     $(8) "IR drop in shift, $(1)" $(SESSION_TIMEOUT) $(strip $(6)).log $(strip $(6)).result '$(strip $(9))' \
     $(call check_session,scripts/ir_shift.tcl)
@@ -322,7 +330,7 @@ check-ir-shift:
 FLAT_MODES := func capture shift
 FLAT_CROSSINGS := shift_clk_slice3:shift_clk_slice2 shift_clk_slice2:shift_clk_top \
     shift_clk_slice1:shift_clk_slice0 shift_clk_slice0:shift_clk_top
-flat_session = PLATFORM_DIR=$(KIT_DIR) MODE=$(1) RESULT=$(3)/$(1).result CROSSINGS='$(FLAT_CROSSINGS)' \
+flat_session = PLATFORM_DIR=$(KIT_DIR) MODE=$(1) SDC=$(CHECK_TOP_CONSTRAINTS)/$(1).sdc RESULT=$(3)/$(1).result CROSSINGS='$(FLAT_CROSSINGS)' \
     SRAM_LEFS="$(SRAM_LEF_SLICE) $(SRAM_LEF_TOP)" SRAM_LIBS="$(SRAM_LIB_SLICE) $(SRAM_LIB_TOP)" \
     SLICE_NETLIST=$(CHECK_SLICE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF) SLICE_SPEF=$(2) \
     PROPAGATED=$(CHECK_PROPAGATED) BROADCAST_PREFIX='g_port[3].u_port.' BROADCAST_TARGET=u_slice3 \

@@ -47,9 +47,10 @@ if {$::env(PROPAGATED)} {
   set ::clock_tree_built 1
 }
 read_parasitics
-read_sdc constraints/prf_top/$mode.sdc
+read_sdc $::env(SDC)
 read_parasitics
-note "mode $mode: [llength [get_cells -hierarchical *]] instances, parasitics $::env(TOP_SPEF) and $::env(SLICE_SPEF) by slice"
+note "mode $mode: [llength [get_cells -hierarchical *]] instances, netlists $::env(SLICE_NETLIST) and $::env(TOP_NETLIST),\
+ constraints $::env(SDC), parasitics $::env(TOP_SPEF) and $::env(SLICE_SPEF) by slice"
 
 # Annotation. A tie cell's net never switches, and a net without loads has nothing
 # to time, so these are counted apart.

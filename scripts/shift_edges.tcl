@@ -1,7 +1,7 @@
 # Rising edges of the five shift clocks at their stagger gates' outputs, at both corners
 
 source flow/libraries.tcl
-source flow/prf_top.vars.tcl
+source $::env(VARS)
 set clocks {shift_clk_top shift_clk_slice0 shift_clk_slice1 shift_clk_slice2 shift_clk_slice3}
 set least [expr {$::env(MIN_GAP_NS) * 1000.0}]
 set problems {}
