@@ -333,7 +333,7 @@ FLAT_CROSSINGS := shift_clk_slice3:shift_clk_slice2 shift_clk_slice2:shift_clk_t
 flat_session = PLATFORM_DIR=$(KIT_DIR) MODE=$(1) SDC=$(CHECK_TOP_CONSTRAINTS)/$(1).sdc RESULT=$(3)/$(1).result CROSSINGS='$(FLAT_CROSSINGS)' \
     SRAM_LEFS="$(SRAM_LEF_SLICE) $(SRAM_LEF_TOP)" SRAM_LIBS="$(SRAM_LIB_SLICE) $(SRAM_LIB_TOP)" \
     SLICE_NETLIST=$(CHECK_SLICE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF) SLICE_SPEF=$(2) \
-    PROPAGATED=$(CHECK_PROPAGATED) BROADCAST_PREFIX='g_port[3].u_port.' BROADCAST_TARGET=u_slice3 \
+    PROPAGATED=$(CHECK_PROPAGATED) BROADCAST_PREFIX='g_port[3].u_port.' BROADCAST_TARGET=u_slice3 GRANT_PREFIX='u_arbiter.' \
     $(4) "flat timing, $(1)" $(SESSION_TIMEOUT) $(3)/$(1).log $(3)/$(1).result \
     '$(5)' $(call check_session,scripts/flat_timing.tcl)
 

@@ -127,40 +127,62 @@ if {$worst_hold eq ""} {
   set to [get_full_name [$worst_hold pin]]
   note "worst hold fast: [slack_ps $worst_hold] ps from $from ([level_of $from]) to $to ([level_of $to])"
 }
+set worst_setup ""
+foreach path_end [find_timing_paths -path_delay max -corner slow] {
+  if {$worst_setup eq "" || [$path_end slack] < [$worst_setup slack]} {
+    set worst_setup $path_end
+  }
+}
+if {$worst_setup ne ""} {
+  set from [get_full_name [get_property $worst_setup startpoint]]
+  set to [get_full_name [$worst_setup pin]]
+  note "worst setup slow: [slack_ps $worst_setup] ps from $from ([level_of $from]) to $to ([level_of $to])"
+}
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
 
-# Broadcast into the southern slice, over the longest of the top-to-slice wires
-if {$mode ne "shift"} {
-  set broadcast {}
+# Paths from a group of registers (cells named PREFIX*), the worst setup at SS and hold
+# at FF, to the endpoints under TARGET or to any endpoint when TARGET is empty
+proc report_paths_from {label prefix target} {
+  global problems
+  set launch {}
   foreach cell [get_cells *] {
-    if {[string first $::env(BROADCAST_PREFIX) [get_full_name $cell]] == 0} {
-      lappend broadcast $cell
+    if {[string first $prefix [get_full_name $cell]] == 0} {
+      lappend launch $cell
     }
   }
-  if {[llength $broadcast] == 0} {
-    lappend problems "no broadcast registers named $::env(BROADCAST_PREFIX)*"
-  } else {
-    foreach {side delay corner} {setup max slow hold min fast} {
-      set ends [find_timing_paths -from $broadcast -path_delay $delay -corner $corner \
-        -group_path_count 100000 -endpoint_path_count 1]
-      set worst ""
-      set count 0
-      foreach path_end $ends {
-        if {[string match $::env(BROADCAST_TARGET)/* [get_full_name [$path_end pin]]]} {
-          incr count
-          if {$worst eq "" || [$path_end slack] < [$worst slack]} {
-            set worst $path_end
-          }
+  if {[llength $launch] == 0} {
+    lappend problems "no $label registers named $prefix*"
+    return
+  }
+  set into [expr {$target eq "" ? "" : " into $target"}]
+  foreach {side delay corner} {setup max slow hold min fast} {
+    set ends [find_timing_paths -from $launch -path_delay $delay -corner $corner \
+      -group_path_count 100000 -endpoint_path_count 1]
+    set worst ""
+    set count 0
+    foreach path_end $ends {
+      if {$target eq "" || [string match $target/* [get_full_name [$path_end pin]]]} {
+        incr count
+        if {$worst eq "" || [$path_end slack] < [$worst slack]} {
+          set worst $path_end
         }
       }
-      if {$worst eq ""} {
-        lappend problems "no $side path from the broadcast registers into $::env(BROADCAST_TARGET)"
-      } else {
-        note "broadcast into $::env(BROADCAST_TARGET) $side $corner: $count endpoints, worst [slack_ps $worst] ps at [get_full_name [$worst pin]]"
-      }
+    }
+    if {$worst eq ""} {
+      lappend problems "no $side path from the $label registers$into"
+    } else {
+      note "$label$into $side $corner: $count endpoints, worst [slack_ps $worst] ps\
+ from [get_full_name [get_property $worst startpoint]] at [get_full_name [$worst pin]]"
     }
   }
+}
+
+# Broadcast into the southern slice, over the longest of the top-to-slice wires, and the
+# grant path from the arbiter's request registers
+if {$mode ne "shift"} {
+  report_paths_from broadcast $::env(BROADCAST_PREFIX) $::env(BROADCAST_TARGET)
+  report_paths_from grant $::env(GRANT_PREFIX) ""
 }
 
 # Chains across shift groups: scan inputs of one group fed from a later one, for each
