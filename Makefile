@@ -26,6 +26,7 @@ include tools/tools.mk
 -include mk/eco.mk
 -include mk/eco_tb.mk
 -include mk/grade.mk
+-include mk/grade_checks.mk
 
 LEVELS := prf_slice prf_top
 SIGNOFF_OUT := $(BUILD)/signoff-runs

@@ -57,6 +57,8 @@ G1_SLICE_VIEWS := $(G1)/prf_slice/views
 G1_TOP_PNR := $(G1)/prf_top/pnr
 G1_TOP_FINAL := $(G1)/prf_top/final
 G1_TOP_CONFIG := signoff/prf_top_1ghz.toml
+G1_SLICE_SETTINGS := flow/prf_slice_1ghz.vars.tcl
+G1_TOP_SETTINGS := flow/prf_top_1ghz.vars.tcl
 G1_SLICE_CONFIG := signoff/prf_slice_1ghz.toml
 
 G1_VARS = BUILD=$(G1) SLICE_PNR=$(G1_SLICE_PNR) SLICE_FINAL=$(G1_SLICE_FINAL) SLICE_VIEWS=$(G1_SLICE_VIEWS) \
@@ -64,7 +66,7 @@ G1_VARS = BUILD=$(G1) SLICE_PNR=$(G1_SLICE_PNR) SLICE_FINAL=$(G1_SLICE_FINAL) SL
     SLICE_NETLIST=$(G1_SLICE_NETLIST) TOP_NETLIST=$(G1_TOP_NETLIST) \
     SLICE_SDC=$(G1_SLICE_SDC) TOP_SDC=$(G1_TOP_SDC) TOP_SHIFT_SDC=constraints/prf_top_1ghz/shift.sdc \
     TOP_SIGNOFF_CONFIG=$(G1_TOP_CONFIG) \
-    SLICE_SETTINGS=flow/prf_slice_1ghz.vars.tcl TOP_SETTINGS=flow/prf_top_1ghz.vars.tcl \
+    SLICE_SETTINGS=$(G1_SLICE_SETTINGS) TOP_SETTINGS=$(G1_TOP_SETTINGS) \
     SLICE_FLOW_INPUTS="$(wildcard constraints/prf_slice_1ghz/*.sdc)" \
     TOP_FLOW_INPUTS="$(wildcard constraints/prf_top_1ghz/*.sdc)"
 
