@@ -14,7 +14,7 @@ G1_CHECK_VARS = CHECKS=$(G1_CHECKS) SLICE_PNR=$(G1_SLICE_PNR) SLICE_FINAL=$(G1_S
 
 G1_OWN_CHECKS = $(subst check-faults,g1-check-faults,$(OWN_CHECKS)) check-floorplans
 
-.PHONY: g1-own-checks g1-own-checks-placed g1-tb-faults g1-check-faults check-floorplans
+.PHONY: g1-own-checks g1-own-checks-placed g1-check-cases g1-tb-faults g1-check-faults check-floorplans
 
 # The views are never built here: a missing one fails its check (make g1-layout first)
 g1-own-checks: g1-src
@@ -83,3 +83,43 @@ g1-check-faults: g1-tb-faults
 	done; \
 	if [ -n "$$failed" ]; then echo "fault bench mutants not caught:$$failed"; exit 1; fi; \
 	echo "fault bench mutants on the grade's copy: all $(words $(TB_MUTANT_PATCHES)) caught"
+
+# Bad inputs of the checks that take the grade's files: each must fail for the reason given
+G1_CASES := $(G1_CHECKS)/cases
+
+g1-check-cases: g1-src
+	$(MAKE) --no-print-directory g1-cases $(G1_CHECK_VARS)
+
+.PHONY: g1-cases
+g1-cases: $(VT_MODELS) $(STAND_INS)
+	mkdir -p $(G1_CASES)
+	sed -f tests/cases/x_ready_unknown.sed $(G1_SRC)/rtl/prf_top_reset.sv > $(G1_CASES)/prf_top_reset.sv
+	! cmp -s $(G1_SRC)/rtl/prf_top_reset.sv $(G1_CASES)/prf_top_reset.sv
+	printf '%s\n' $(CHECKS)/models/cells_L.v \
+	  $(subst $(G1_SRC)/rtl/prf_top_reset.sv,$(G1_CASES)/prf_top_reset.sv,$(CHECK_RTL_FILES)) \
+	  $(SRAM_MODELS) $(call check_include,scripts/sim) scripts/sim/x_check_tb.sv > $(G1_CASES)/x.f
+	$(expect_failure) "x check, grade's RTL with a ready register that stays unknown" $(SIM_TIMEOUT) \
+	  $(G1_CASES)/x.log $(G1_CASES)/x.log '^x check: at .*ready x' \
+	  $(call check_simulate,$(G1_CASES)/x.f,x_check_tb,1,+axi_phase=0)
+	$(call check_files,$(CHECK_TOP_LAYOUT) $(CHECK_SLICE_LAYOUT) $(CHECK_SLICE_SPEF))
+	sed 's#constraints/prf_top/#$(CHECK_TOP_CONSTRAINTS)/#' tests/cases/shift_edges_close.sdc \
+	  > $(G1_CASES)/shift_edges_close.sdc
+	grep -q '^source $(CHECK_TOP_CONSTRAINTS)/shift.sdc' $(G1_CASES)/shift_edges_close.sdc
+	$(call edge_session,$(G1_CASES)/edges,$(G1_CASES)/shift_edges_close.sdc,$(expect_failure),\
+	  shift edge check on the grade's top with slice 0 pulsing 1 ns after the top,FAIL .*shift_clk_top to shift_clk_slice0)
+	$(call ir_session,prf_slice,$(CHECK_SLICE_LAYOUT),$(CHECK_SLICE_LAYOUT_SPEF),0.6,tests/cases/ir_shift_storm.tcl,\
+	  $(G1_CASES)/ir,,$(expect_failure),FAIL V(DD|SS) drop)
+	grep -q 'layout $(CHECK_SLICE_LAYOUT)' $(G1_CASES)/ir.log
+	awk -f tests/cases/spef_drop_nets.awk $(CHECK_SLICE_SPEF) > $(G1_CASES)/prf_slice_dropped.spef
+	$(call flat_session,func,$(G1_CASES)/prf_slice_dropped.spef,$(G1_CASES)/flat,$(expect_failure),FAIL [0-9]+ nets without parasitics)
+	grep -q 'constraints $(CHECK_TOP_CONSTRAINTS)/func.sdc' $(G1_CASES)/flat/func.log
+	! SETTINGS=tests/cases/floorplan_grade_utilization.tcl LEVEL=prf_slice DEF=$(SLICE_PNR)/2_place.def \
+	  PLATFORM_DIR=$(KIT_DIR) SLICE_VIEWS=$(SLICE_VIEWS) \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(G1_CASES)/floorplan.log 2>&1
+	grep '^FAIL' $(G1_CASES)/floorplan.log
+	grep -q '^FAIL  utilization_setting: 50% set, 48.0% specified' $(G1_CASES)/floorplan.log
+	! $(MAKE) --no-print-directory g1-check-faults G1_TB=$(G1_CASES)/tb \
+	  TB_MUTANT_PATCHES=tests/cases/mutant_slice_bist_done_reset.patch > $(G1_CASES)/mutants.log 2>&1
+	grep 'fault bench mutants not caught: mutant_slice_bist_done_reset' $(G1_CASES)/mutants.log
+	grep -q '^BENCH PASS' $(G1_CASES)/tb/mutants/mutant_slice_bist_done_reset/run.log
+	echo "grade check cases: every check failed on its bad input"
