@@ -211,11 +211,13 @@ clock arrivals at the registers. It fails on
 negative setup or hold slack at either corner, on hold slack under 5 ps at FF
 (``FLAT_HOLD_FLOOR_PS``), which covers the difference between the slices' views and the
 flat design, and on any loaded, switching net without
-parasitics. Nets without loads and tie cells' nets are counted apart. It also reports the
-broadcast from ``g_port[3]`` into ``u_slice3`` and, in shift, the scan inputs fed across
-each crossing of shift groups that the chains make (``FLAT_CROSSINGS``: slice 3 to slice
-2, slice 2 to the top, slice 1 to slice 0, slice 0 to the top), and fails when such a
-crossing is missing. With
+parasitics. Nets without loads and tie cells' nets are counted apart. It reports the worst
+setup path at SS and the worst hold path at FF by start and end, and outside shift the
+broadcast from ``g_port[3]`` into ``u_slice3`` and the grant path, from the arbiter's
+request registers (``u_arbiter``) to any endpoint. In shift it reports the scan inputs fed
+across each crossing of shift groups that the chains make (``FLAT_CROSSINGS``: slice 3 to
+slice 2, slice 2 to the top, slice 1 to slice 0, slice 0 to the top). It fails when the
+broadcast, the grant path or a crossing is missing. With
 ``CHECK_VIEWS=placed`` the parasitics are estimates from the placement and the clocks are
 ideal.
 
@@ -283,3 +285,95 @@ The drop in shift counts each flop at an activity of 0.5 a pulse at 100 MHz and 
 at their typical view, so it is an estimate. The top's grid joins every supply shape of
 the slices (run record Top grid on the slices' supply stubs), and the analysis reports no
 unjoined metal.
+
+1.0 GHz speed grade
+-------------------
+
+``make g1-own-checks`` runs the same checks on the views of the 1.0 GHz grade
+(``mk/grade_checks.mk``), which ``make g1-layout`` builds in ``build/1ghz``. The checks
+never start that build, so a missing view fails its check. Scratch files go to
+``build/1ghz/checks``. ``make g1-own-checks-placed`` reads the placed levels instead, as
+``CHECK_VIEWS=placed`` does for the release, so the flat timing can be read before routing.
+
+The checks take the grade's inputs in place of the release's:
+
+=====================================  ==========================================  ===========================================
+Input                                  Release                                     1.0 GHz grade
+=====================================  ==========================================  ===========================================
+settings (placed views, drop, edges)   ``flow/prf_slice.vars.tcl``,                ``flow/prf_slice_1ghz.vars.tcl``,
+                                       ``flow/prf_top.vars.tcl``                   ``flow/prf_top_1ghz.vars.tcl``
+constraints (flat timing, drop,        ``constraints/prf_slice``,                  ``constraints/prf_slice_1ghz``,
+edges)                                 ``constraints/prf_top``                     ``constraints/prf_top_1ghz``
+RTL of the x and chain checks          ``rtl``                                     ``build/1ghz/src/rtl`` (release RTL with
+                                                                                   ECO 1)
+fault bench and mutants                ``make tb-faults-mutants``, 1.176 ns        ``g1-check-faults``, the patched bench on
+                                                                                   the grade's copy, 1.0 ns
+floorplan check                        ``make check-floorplan`` (placed slice)     ``check-floorplans``: placed slice, placed
+                                                                                   top and final top
+=====================================  ==========================================  ===========================================
+
+The floorplan check reads the grade's settings, which keep the release's outline and its
+47% to 49% band. With ``CHECK_VIEWS=placed`` the final top is left out.
+
+Two things are the same for both grades. The x check and BIST run without timing, with
+the core clock at 1176 ps, so the core period does not enter them, and the shift
+simulation runs at the tester's 2.0 ns, which the grade keeps. The drop in shift takes each SRAM's power from the kit's SRAM view at the shift
+activity, and each slice of the top draws what the slice's own shift run found. The planned
+SRAM and slice powers of the settings (1.412 mW, 2.118 mW and 32.9 mW in the grade) are
+those of the flow's drop estimate at the peak workload, and they do not enter this check.
+
+``make g1-check-cases`` runs the checks that take the grade's files on bad inputs with
+those files:
+
+=====================================  ======================  ================================================
+Case                                   Check                   Failure it must show
+=====================================  ======================  ================================================
+``x_ready_unknown.sed`` on the         X check (RTL)           ``ready`` unknown after ``rst_n`` rises
+grade's copy
+``shift_edges_close.sdc`` on the       shift edges             slice 0 under 1 ns after the top
+grade's shift constraints
+``ir_shift_storm.tcl``                 IR drop in shift        slice drop over 0.6%
+``spef_drop_nets.awk`` on the          flat timing             nets without parasitics
+grade's slice SPEF
+``floorplan_grade_utilization.tcl``    floorplan check         utilization set to 50%, 48% specified
+``mutant_slice_bist_done_reset``       fault bench mutants     the patch's mutant survives on the grade's copy
+=====================================  ======================  ================================================
+
+Each of them failed as it must at commit 0892511, on the grade's first build.
+
+The grade's first build, from ``make g1-layout`` and not yet closed for timing, gave these
+figures in ``make g1-own-checks`` and ``make g1-own-checks-placed`` at commit 0892511:
+
+====================  ========  ============================================================
+Check                 Result    Figures
+====================  ========  ============================================================
+X, RTL and netlists   pass      both AXI phases, 134 and 136 cycle checks each
+chains, slice         pass      chains of 729, 729, 729 and 203 flops, no synchronizers
+chains, top           pass      14 chains of 729 and one of 730, spread 0.1%, 5 ring flops
+                                unscanned
+shift simulation      pass      15 chains, 10,936 cells, load, two-pulse and one-pulse
+                                capture with every cell known, unload
+BIST, netlists        pass      clean run without fail, all 34 stuck bits found
+hold buffers          pass      slice 3.28%, top 5.85% of cell area
+SLVT                  pass      slice 0.23%, top 2.94% of cells
+shift edges           pass      at least 1.87 ns apart
+IR drop in shift      pass      slice 0.20% VDD, 0.23% VSS, top 0.86% and 0.99%
+flat timing           fail      func: setup 66.6 ps at SS, hold 5.9 ps at FF; capture:
+                                setup -120.9 ps, hold 5.9 ps; shift: setup 67.1 ps, hold
+                                14.2 ps
+flat timing, placed   fail      func: setup 118.4 ps, hold 2.1 ps; capture: setup -119.3 ps,
+                                hold 2.1 ps; shift: setup 280.5 ps, hold 2.1 ps
+fault bench           pass      patched bench at 1.0 ns, 13,727 cycles, 583 AXI transfers;
+                                9 of 9 mutant patches caught on the grade's copy
+floorplan             fail      placed slice 24 items and placed top 16 passed; final top
+                                15 of 16, ``pins_beside_slices`` failed
+====================  ========  ============================================================
+
+In capture the worst setup path runs inside the mask BIST, from
+``u_mask.u_bist.active_q`` to ``u_mask.u_bist.fail_q``, on the placed and on the final
+views. On the placed views, whose clocks are ideal, the worst hold at FF is the port path
+from ``req_age[13]`` to ``u_arbiter.age_q[13]`` in every mode. The final top fails
+``pins_beside_slices`` for 336 operand outputs, each driven by a hold buffer of the routed
+hold repair after the port buffer (``opnd_data0[255]`` from ``hold8384``), where the check
+follows one buffer from the port to the slice pin. The placed top, before hold repair,
+passes it.
