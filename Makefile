@@ -141,7 +141,8 @@ signoff:
 
 # CI: the bench checks with coverage (and mutants over all modules at the top), the slice's flow through
 # global placement with its equivalence, early and floorplan checks, the top's early
-# check, and the same for the ECO's patched sources, side by side (.ci/run calls this with make -j)
+# check, the same for the ECO's patched sources, and the speed grade's bench checks and
+# slice flow (mk/grade.mk), side by side (.ci/run calls this with make -j)
 .PHONY: ci ci-bench-top ci-bench-slice ci-flow
 MUTANT_THREADS ?= 8
 ci-bench-top: $(SRAM_POWER_VIEWS)
@@ -167,7 +168,8 @@ ci-bench-eco1: ci-bench-top eco1-src $(SRAM_POWER_VIEWS)
 early-eco1: eco1-synth $(SRAM_POWER_VIEWS)
 	signoff run signoff/prf_top_eco1.toml --early $(ECO1_SYNTH)/prf_top.v --out $(SIGNOFF_OUT)/prf_top_eco1-early
 
-ci: ci-bench-top ci-bench-slice ci-flow early-top tb-faults ci-bench-eco1 early-eco1 eco1-tb eco1-tb-base
+ci: ci-bench-top ci-bench-slice ci-flow early-top tb-faults ci-bench-eco1 early-eco1 eco1-tb eco1-tb-base \
+    ci-g1-bench ci-g1-flow
 
 # The place of ECO 1 in the top, its new cells highlighted (committed as runs/img/eco1-cells.png)
 .PHONY: picture-eco1

@@ -150,3 +150,22 @@ endif
 	    SRAM_LEFS="$(SRAM_LEF_SLICE) $(SRAM_LEF_TOP)" SRAM_LIBS="$(SRAM_LIB_SLICE) $(SRAM_LIB_TOP)" $(G1_CLASS_FLAT)); \
 	done
 	cat $(G1_CLASSES)/{slice,top,flat}_{func,capture}.txt | sort -t'|' -k1,1 -k4,4g | tee $(G1_CLASSES)/classes.txt
+
+# Equivalence of the grade's placed slice (scan flops in, scan_en held) with its RTL
+.PHONY: g1-equiv-slice-placed
+g1-equiv-slice-placed: g1-place-slice
+	$(call prove,prf_slice,$(G1_SLICE_PNR)/2_place.v,$(G1_SYNTH)/prf_slice/stages,$(G1)/equiv/prf_slice,$(G1_RTL_FILES),$(SRAM_LIB_SLICE),held,)
+
+# CI: the grade's design and bench checks with the lock, its slice through global
+# placement with the equivalence, early and floorplan checks. The bench runs follow the
+# ECO's mutant runs, as those follow the release's (Makefile).
+.PHONY: ci-g1-bench ci-g1-flow
+ci-g1-bench: ci-bench-eco1 g1-src $(SRAM_POWER_VIEWS)
+	for config in $(G1_SLICE_CONFIG) $(G1_TOP_CONFIG); do \
+	  signoff run $$config --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/$$(basename $$config .toml)-ci; \
+	done
+
+ci-g1-flow: g1-place-slice
+	$(MAKE) --no-print-directory g1-equiv-slice-placed
+	$(MAKE) --no-print-directory g1-early-slice
+	$(MAKE) --no-print-directory g1-check-floorplan
