@@ -347,6 +347,35 @@ if {$level eq "prf_top"} {
   verdict broadcast_band [expr {$members > 0 && [llength $outside] == 0}] \
     "$members broadcast registers, [llength $outside] outside their band [lrange $outside 0 2]"
 
+  # Slice pin on a net, or behind a line of at most DEPTH buffers from it
+  proc slice_pin_behind {net depth {seen {}}} {
+    global TARGET_SLICE_MASTER
+    lappend seen [$net getId]
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $TARGET_SLICE_MASTER} {
+        return $iterm
+      }
+    }
+    if {$depth == 0} {
+      return ""
+    }
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      foreach other [[$iterm getInst] getITerms] {
+        set next [$other getNet]
+        if {[$other getSigType] ni {POWER GROUND} && $next ne "NULL" && [$next getId] ni $seen} {
+          set found [slice_pin_behind $next [expr {$depth - 1}] $seen]
+          if {$found ne ""} {
+            return $found
+          }
+        }
+      }
+    }
+    return ""
+  }
+
   # Result and operand pins level with the slice pins that they join
   set apart {}
   set beside 0
@@ -355,25 +384,9 @@ if {$level eq "prf_top"} {
     if {![string match wb_data* $name] && ![string match opnd_data* $name]} {
       continue
     }
-    # The slice pin is on the port's net, or behind the port's buffer
-    set nets [list [$bterm getNet]]
-    foreach iterm [[$bterm getNet] getITerms] {
-      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        foreach other [[$iterm getInst] getITerms] {
-          if {[$other getSigType] ni {POWER GROUND} && [$other getNet] ne "NULL" && [$other getNet] ne [$bterm getNet]} {
-            lappend nets [$other getNet]
-          }
-        }
-      }
-    }
-    set slice_pin ""
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] eq $TARGET_SLICE_MASTER} {
-          set slice_pin $iterm
-        }
-      }
-    }
+    # The slice pin is on the port's net, or behind the port's buffer and any hold
+    # buffers that the routed repair put in line with it
+    set slice_pin [slice_pin_behind [$bterm getNet] 4]
     if {$slice_pin eq "" || [llength [$bterm getBPins]] == 0} {
       lappend apart "$name (no slice pin)"
       continue
