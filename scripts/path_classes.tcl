@@ -94,16 +94,32 @@ proc is_port {name} {
   return [expr {[string first / $name] < 0 && [get_ports -quiet $name] ne ""}]
 }
 
+# Core ports by their budget group at the top; at the slice, rd_* and the other north
+# inputs count as other
+proc port_class {port} {
+  foreach {name patterns} {
+    "requests in"  {req_* mask_req_* rst_n clk_axi_en}
+    "results in"   {wb_* mask_wb_*}
+    "operands out" {opnd_* mask_opnd_* replay* ready mask_replay*}
+    "scan ports"            {scan_*}
+  } {
+    if {[matches $port $patterns]} {
+      return "port: $name"
+    }
+  }
+  return "port: other"
+}
+
 proc class_of {start end} {
   global classes
   if {[string match */SI $end]} {
     return "scan inputs"
   }
   if {[is_port $start] && ![matches $start {axi_*}]} {
-    return "core input ports"
+    return [port_class $start]
   }
   if {[is_port $end] && ![matches $end {axi_*}]} {
-    return "core output ports"
+    return [port_class $end]
   }
   foreach class $classes {
     lassign $class name starts ends
