@@ -37,9 +37,10 @@ SIGNOFF_OUT := $(BUILD)/signoff-runs
 help:
 	@echo "make ci          what CI runs: lock, design and bench checks, slice flow to global placement, equivalence, early sign-off"
 	@echo "make bench       sign-off's design and bench checks at both levels"
-	@echo "make signoff     every level from a clean checkout to GDS, the release sign-off, hand-off views and own checks"
+	@echo "make signoff     release 1.2 and the 1.0 GHz grade from a clean checkout to GDS, their sign-off, hand-off views and own checks"
 	@echo "make handoff     the top's hand-off views in build/handoff, each read back once"
 	@echo "make eco1-gds    the release's top with ECO 1 applied (mk/eco.mk)"
+	@echo "make g1-layout   the 1.0 GHz grade's slice and top to GDS in build/1ghz (mk/grade.mk)"
 	@echo "make g1-handoff  the 1.0 GHz grade's hand-off views in build/1ghz/handoff, read back (mk/grade_handoff.mk)"
 	@echo "make model       protocol models (outside CI)"
 
@@ -126,9 +127,11 @@ signoff-top: finish-top gds-top $(SRAM_POWER_VIEWS)
 	signoff run signoff/prf_top.toml $(SIGNOFF_BARS) -j $(THREADS) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff-top.txt
 
 # Every part runs whatever an earlier one gave; the target fails if any of them failed.
-# The release's top is built and signed off as it stands, then its ECO (mk/eco.mk), from
-# whose database the hand-off views and the own checks come. The views follow the ECO's
-# run, since their comparison reads its report.
+# Release 1.2: the release's top is built and signed off as it stands, then its ECO
+# (mk/eco.mk), from whose database the hand-off views and the own checks come, and its
+# final DEFs are compared with the release record's checksums. Then the 1.0 GHz grade
+# (mk/grade.mk), whose sign-off compares its pins and outline with release 1.2's. The
+# views follow each top's run, since their comparison reads its report.
 signoff:
 	status=0; \
 	$(MAKE) signoff-slice || status=1; \
@@ -136,8 +139,29 @@ signoff:
 	$(MAKE) signoff-eco1 || status=1; \
 	$(MAKE) handoff-eco1 || status=1; \
 	$(MAKE) own-checks-eco1 || status=1; \
-	grep -h '^SIGNOFF' $(BUILD)/signoff-slice.txt $(BUILD)/signoff-top.txt $(BUILD)/signoff-eco1.txt || status=1; \
+	$(MAKE) check-release-defs || status=1; \
+	$(MAKE) g1-signoff-slice || status=1; \
+	$(MAKE) g1-signoff-top || status=1; \
+	$(MAKE) g1-handoff || status=1; \
+	$(MAKE) g1-lef-compare || status=1; \
+	$(MAKE) g1-own-checks || status=1; \
+	grep -h '^SIGNOFF' $(BUILD)/signoff-slice.txt $(BUILD)/signoff-top.txt $(BUILD)/signoff-eco1.txt \
+	  $(BUILD)/signoff-slice-1ghz.txt $(BUILD)/signoff-top-1ghz.txt || status=1; \
 	exit $$status
+
+# Release 1.2's final DEFs against the checksums of its release record
+RELEASE_DEFS := runs/release-1.2-defs.sha256
+.PHONY: check-release-defs check-release-defs-case
+check-release-defs:
+	sha256sum --check --strict $(RELEASE_DEFS)
+
+# The same comparison must fail on a list with one digit of the slice's checksum changed
+check-release-defs-case:
+	mkdir -p $(BUILD)/cases
+	sed '1s/^e/f/' $(RELEASE_DEFS) > $(BUILD)/cases/release-defs.sha256
+	! cmp -s $(RELEASE_DEFS) $(BUILD)/cases/release-defs.sha256
+	! sha256sum --check --strict $(BUILD)/cases/release-defs.sha256
+	echo "release DEF comparison: failed on the changed checksum"
 
 # CI: the bench checks with coverage (and mutants over all modules at the top), the slice's flow through
 # global placement with its equivalence, early and floorplan checks, the top's early
