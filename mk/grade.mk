@@ -169,3 +169,16 @@ ci-g1-flow: g1-place-slice
 	$(MAKE) --no-print-directory g1-equiv-slice-placed
 	$(MAKE) --no-print-directory g1-early-slice
 	$(MAKE) --no-print-directory g1-check-floorplan
+
+# The grades side by side: sign-off figures, own checks and Vt shares of release 1.2 (the
+# slice and ECO 1's top) and of the 1.0 GHz grade, once both are signed off and checked
+.PHONY: grade-comparison
+grade-comparison:
+	mkdir -p $(G1)
+	python3 scripts/compare_grades.py \
+	  --base-name 1.2 --base-slice-report $(BUILD)/signoff/prf_slice/report.json \
+	  --base-top-report $(BUILD)/signoff/prf_top_eco1/report.json --base-slice-def $(SLICE_FINAL)/prf_slice.def \
+	  --base-top-def $(ECO1_FINAL)/prf_top.def --base-checks $(BUILD)/checks-eco1 \
+	  --grade-name 1ghz --grade-slice-report $(BUILD)/signoff/prf_slice_1ghz/report.json \
+	  --grade-top-report $(BUILD)/signoff/prf_top_1ghz/report.json --grade-slice-def $(G1_SLICE_FINAL)/prf_slice.def \
+	  --grade-top-def $(G1_TOP_FINAL)/prf_top.def --grade-checks $(G1)/checks | tee $(G1)/comparison.txt
