@@ -178,3 +178,116 @@ There are no false paths, multicycle paths, disabled arcs or clock groups. The e
 are the case analysis of the three modes and the generated clocks on the clock gates'
 outputs (``axi_clk`` and the five shift clocks), each with its reason beside it in the
 SDC and in the tables above.
+
+Speed grade at 1.0 GHz
+----------------------
+
+The 1.0 GHz grade (``prf_slice_1ghz`` and ``prf_top_1ghz``) is release 1.2's design with a
+core clock of 1,000 ps. Its constraints are arranged as the release's, in a folder of each
+level, and the shift files read the release's own:
+
+==================================  =======================================================
+File under ``constraints/``         Contents
+==================================  =======================================================
+``prf_top_1ghz/func.sdc``           top, functional mode (``capture.sdc`` alike)
+``prf_top_1ghz/flow.sdc``           top, func and capture at once, for synthesis and layout
+``prf_top_1ghz/clocks_core.sdc``    ``core_clk`` and ``axi_clk`` (func, capture)
+``prf_top_1ghz/ports_core.sdc``     port budgets on ``core_clk`` and ``axi_clk``
+``prf_top_1ghz/shift.sdc``          reads ``prf_top/shift.sdc``
+``prf_slice_1ghz/func.sdc``         slice, functional mode (``capture.sdc`` alike)
+``prf_slice_1ghz/clock.sdc``        slice ``core_clk`` (func, capture)
+``prf_slice_1ghz/ports_core.sdc``   slice budgets on ``core_clk`` (func, capture)
+``prf_slice_1ghz/shift.sdc``        reads ``prf_slice/shift.sdc``
+==================================  =======================================================
+
+Uncertainty, derates, input drivers and output loads are those of the release.
+
+====================  =======  =========================  ==========  ==============
+Clock                 Level    Source                     Period      Modes
+====================  =======  =========================  ==========  ==============
+``core_clk``          top      port ``clk``               1000 ps     func, capture
+``axi_clk``           top      AXI gate output            2000 ps     func, capture
+``test_clk``          top      port ``clk``               2000 ps     shift
+``shift_clk_top``     top      top stagger gate output    10000 ps    shift
+``shift_clk_sliceK``  top      slice K stagger gate       10000 ps    shift
+``core_clk``          slice    port ``clk``               1000 ps     func, capture
+``shift_clk``         slice    port ``clk``               10000 ps    shift
+====================  =======  =========================  ==========  ==============
+
+The AXI gate still passes one pulse of the core clock in two, so ``axi_clk`` is the core
+clock divided by two, 2,000 ps or 500 MHz, with the same edge list ``{1 2 5}``. Shift does
+not depend on the core clock. The tester still drives ``clk`` at 2 ns and the five shift
+clocks still pulse every 10 ns, 2 ns apart, so the grade's shift constraints are the
+release's.
+
+**Top budgets.** The core ports keep the specification's budgets in picoseconds. The
+scheduler's and the lanes' registers and the wires to them lie outside this block and do
+not get faster with it, so the shorter cycle is taken out of the block's own share. With
+35 ps of setup uncertainty a request now has 1000 - 640 - 35 = 325 ps inside the block
+(501 ps at 850 MHz), a result 1000 - 530 - 35 = 435 ps, and an operand 1000 - 590 - 35 =
+375 ps. Budgets scaled with the period would have promised the neighbours time that they
+do not have (design review, row G1).
+
+======================================================  ====  =======  ===================
+Ports (func, capture)                                   Dir   Budget   Clock
+======================================================  ====  =======  ===================
+``req_*``, ``mask_req_*``, ``rst_n``, ``clk_axi_en``    in    640 ps   ``core_clk``
+``wb_*``, ``mask_wb_*``                                 in    530 ps   ``core_clk``
+``opnd_*``, ``mask_opnd_*``, ``replay``                 out   590 ps   ``core_clk``
+``ready``, ``mask_replay``                              out   590 ps   ``core_clk``
+``axi_*`` (``axi_rst_n`` included)                      both  800 ps   ``axi_clk``
+``scan_in``, ``scan_out``                               both  250 ps   ``core_clk``
+======================================================  ====  =======  ===================
+
+The specification gives the AXI ports 940 ps of the 2,352 ps AXI cycle, which is 40%. The
+grade gives them the same share of its 2,000 ps cycle, 800 ps on both sides. Keeping
+940 ps would leave 2000 - 940 - 940 - 35 = 85 ps for the path that the interface
+specification requires from ``axi_rst_n`` straight to the AXI ready and valid outputs,
+which takes about 170 ps. At 800 ps it has 365 ps. The chip's AXI master must meet the
+800 ps as well, and the integration notes say so (design review, row G2). Scan ports get a
+quarter of the period, 250 ps. In shift every budget is the release's (Top budgets above).
+
+**Slice budgets.** The slice's budgets are derived as for the release (Slice budgets
+above). They rest on the top's budgets and on the delays of the wires and buffers between
+the top and the slices, and neither changes with the clock, so every budget keeps its
+picoseconds. A north-edge input still arrives 330 ps into the cycle at slice 3, so the
+slice keeps 1000 - 330 - 35 = 635 ps for a north input's path, against 811 ps at
+850 MHz. The BIST results still need 260 ps outside the slice. Write-back data arrive
+530 + 34 ps into the cycle, rounded up to 580 ps, and operands must leave 590 + 37 ps
+before the edge, rounded up to 640 ps. The scan ports get a quarter of the period in func
+and capture. In shift the slice's timing is the release's, 8,600 ps for the scan ports.
+
+===========================================================  ====  ===========  =======
+Ports                                                        Dir   func, capt.  shift
+===========================================================  ====  ===========  =======
+``rst_n``, ``rd_*``, ``wr_*``, ``sel_opnd``, ``bist_start``  in    330 ps       2500 ps
+``bist_done``, ``bist_fail``                                 out   260 ps       2500 ps
+``wb_data0``, ``wb_data1``                                   in    580 ps       2500 ps
+``opnd_data0`` to ``opnd_data5``                             out   640 ps       2500 ps
+``scan_in``, ``scan_out``                                    both  250 ps       8600 ps
+``scan_en``                                                  in    case 0       8600 ps
+``test_mode``                                                in    case 0, 1    case 1
+===========================================================  ====  ===========  =======
+
+As for the release, these budgets stand in the slice's sign-off configuration as
+``[[timing.port]]`` entries.
+
+**Flow constraints of the top.** Sign-off times func and capture each with its own file,
+in which case analysis holds ``test_mode``. The top's synthesis and layout read
+``flow.sdc`` instead. It holds ``scan_en`` low and leaves ``test_mode`` free, so that every
+step times the functional and the capture paths together. At 1.0 ns the capture paths
+through the mask BIST's compare are among the longest of the top. The first run read the
+functional file in the flow, never saw them, and missed setup in capture by 86 ps at
+sign-off on a compare that no step had repaired (run record Speed grade 1). With
+``flow.sdc`` the top passes sign-off's slack check in every mode (run record Speed grade
+2).
+
+``test_mode`` gets no input delay in ``flow.sdc``, so no path starts at it. It is static
+while either mode runs, and sign-off holds it by case analysis in each. A first try gave
+it a quarter of the period, like the scan ports. The flow then timed paths from its pin
+across the die into the slices' ``test_mode`` arcs, which no mode has, and the run stopped
+at global route on them (run record Speed grade 2). The slice's flow already left
+``test_mode`` free (physical design derivations, Timing repair and hold), so its files
+needed no change. No exception was added for the grade. Like the release it has no false
+paths, multicycle paths, disabled arcs or clock groups, and the hand-off views are written
+from the functional file.
