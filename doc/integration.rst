@@ -328,3 +328,87 @@ and are estimates:
   1.2 mW (64x64) and 1.8 mW (128x64);
 - the shift power and its drop, in which the SRAMs draw what their typical view gives at
   the shift activity.
+
+1.0 GHz speed grade
+-------------------
+
+The 1.0 GHz grade (``prf_top_1ghz``) is release 1.2's function, the release RTL with ECO 1,
+built by the same flow with a core clock of 1.0 GHz. It is a drop-in for release 1.2. The
+outline (139.536 x 322.920 um), the position, shape and layer of every pin, the bump map,
+the 15 scan chains and their lengths, the test protocol and BIST are all release 1.2's, so
+the grade goes into the same place in the chip's floorplan. The grade's sign-off holds its
+ports, pins, pin order and outline to those of release 1.2's top and slice.
+``make g1-lef-compare`` compares the grade's LEF abstracts with release 1.2's, outline and
+every pin shape, and found them equal: 4,553 pins and 4,590 shapes at the top, and 1,109
+pins and 1,161 shapes in the slice (commit 4ca542a, on the layouts of run record Speed
+grade 1).
+
+What differs is the clocking, the power and the views made from the grade's own layout:
+
+=========================  =============================  ===================================
+Item                       Release 1.2                    1.0 GHz grade
+=========================  =============================  ===================================
+core clock ``clk``         850 MHz (1.176 ns)             1.0 GHz (1.000 ns)
+chip's AXI master clock    425 MHz                        500 MHz
+AXI budgets, in and out    940 ps on ``axi_clk``          800 ps on ``axi_clk``
+core port budgets          640, 530, 590 ps               640, 530, 590 ps (unchanged)
+SRAM power at full rate    1.2 mW (64x64),                1.412 mW (64x64),
+                           1.8 mW (128x64)                2.118 mW (128x64)
+Liberty models             from the ECO's database        from the grade's database
+chain definitions          ``eco/handoff/``               ``handoff/1ghz/``
+views                      build/handoff                  build/1ghz/handoff
+=========================  =============================  ===================================
+
+**AXI clock.** The chip's AXI4-Lite master runs at 500 MHz with the grade, the core clock
+divided by two. The block's AXI gate passes one core pulse in two, and the RTL and the
+testbench fix that ratio, so release 1.2's 425 MHz cannot be kept at a 1.0 GHz core clock.
+``clk_axi_en`` is driven as before, high in the core cycle before each rising edge of the
+500 MHz clock. The AXI ports have 800 ps outside the block on both sides, the same 40% of
+the AXI cycle as release 1.2's 940 ps, and the chip's master must meet that budget on its
+side too (timing constraints, Speed grade at 1.0 GHz). ``axi_rst_n`` is timed on
+``axi_clk`` at 800 ps, and its minimum length of 2 AXI cycles is now 4 ns.
+
+The core ports keep release 1.2's budgets, and the minimum length of ``rst_n`` is still
+16 core cycles. Capture runs at the core clock, 1.0 GHz. Shift is unchanged, with the
+tester at 500 MHz and every group shifting at 100 MHz.
+
+**Views.** ``make g1-handoff`` writes the same set of views as release 1.2 (Views above)
+into build/1ghz/handoff from the grade's final database and its slice's, by the same rules,
+and reads each one back once. The Liberty models are the grade's own and replace release
+1.2's. They have the same 4,551 pins and the same 32 ports without arcs as release 1.2's
+(Liberty models above, and ``make g1-handoff`` at commit 4ca542a). The AXI ports count
+from ``clk`` as before, so the chip times AXI paths over two core cycles of 1.0 ns (a
+multicycle of 2, hold 1) or on its own 500 MHz clock. The per-mode SDC files are written
+from the grade's constraints. The chain definitions have the same chains and lengths as
+release 1.2's, 14 of 729 flops and one of 730, but the order of cells follows the grade's
+placement. The tester's patterns must therefore be made from the definitions under
+``handoff/1ghz/``, which the grade's sign-off and hand-off check compare with the built
+ones.
+
+``make g1-handoff`` also places the models in a socket with the grade's budgets and
+compares them with the grade's sign-off. On the final layouts the largest difference is
+FIGURE ps. On the layouts of run record Speed grade 1 the comparison failed, since that
+run's sign-off had failed and the hold of ``axi_wdata[1]`` differed by 12.7 ps at SS
+against the limit of 5 ps (commit 4ca542a).
+
+**Clock insertion.** The grade's clock tree is built by the same rules as release 1.2's,
+but on its own placement, so the insertion delays in Clocks above do not apply to it.
+``make g1-clock-insertion`` measures them on the grade's final layout in the same way.
+
+**Power.** The specification gives the SRAMs' power at full rate at 850 MHz. The grade
+counts them at 1000/850 of it, 1.412 mW for each 64x64 and 2.118 mW for each 128x64 SRAM,
+and the top's drop estimate takes each slice at 32.9 mW, release 1.2's 28 mW scaled the
+same way. The grade's sign-off gives:
+
+=========================  ============  =====================================================
+Condition                  Figure        Basis
+=========================  ============  =====================================================
+workload, TT, 1.0 GHz      FIGURE mW     sign-off's power on the workload test
+static drop, top           FIGURE%       sign-off, bump to slice pin, against 1.8%
+static drop, slice         FIGURE%       sign-off, slice pin to cell, against 0.6%
+=========================  ============  =====================================================
+
+In shift the grade runs at release 1.2's clocks. The own check of the drop in shift gave
+release 1.2's figures on the grade's first build (checks document, 1.0 GHz speed grade).
+The figures that rest on the SRAMs' typical-only views or on their estimated power are
+estimates, as for release 1.2 (Estimates above).
