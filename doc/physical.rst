@@ -592,3 +592,99 @@ Taking up every net around the faults at once, as the release's hold stage does,
 1,385 nets; naming them first left 859. The router also reworks wires of neighbouring
 nets that the ECO did not touch, and the ECO's sign-off records how many nets were
 rerouted in all.
+
+1.0 GHz speed grade
+-------------------
+
+The 1.0 GHz grade is built by the same scripts as release 1.2. Its settings
+(``flow/prf_slice_1ghz.vars.tcl``, ``flow/prf_top_1ghz.vars.tcl``) read the
+release's and then change what the grade needs, which is the slice's route
+start limit and the SRAM and slice powers of the drop estimates. The top's
+synthesis and layout also read a constraint file that times func and capture
+together (timing constraints, Speed grade at 1.0 GHz). Figures come from the
+run records Speed grade 1 and Speed grade 2.
+
+**Floorplan.** The outline is release 1.2's. The slice's SRAM columns, pins
+and power grid and the top's slice places, port strips, broadcast band, mask
+SRAMs and grid are those of release 1.2 as well, since the same scripts place
+them from the same settings. The slice's netlist has 9,413 cells against the
+release's 9,411, and the floorplan stage puts it in the core at 48.00%, inside
+the 47% to 49% band (run record Speed grade 1):
+
+========================================  ===========================
+Slice core                                125.226 x 58.320 um
+Standard cells (scan flops in)            1,632.6 um2
+SRAM outlines                             1,872.6 um2
+Utilization at the floorplan              48.00%
+Cell area at 49%                          1,706.0 um2, 4.5% more
+========================================  ===========================
+
+The band leaves room for about 4.5% more cell area than release 1.2's, so the
+grade has to find its speed in placement and repair and not in a larger
+netlist (design review, row G3).
+
+**Clock tree.** The trees have the release's structure and settings, and none
+of them depends on the period. The slice's tree is built from LVT buffers with
+wires priced on M5, each SRAM hangs on a buffer of its own, and the top keeps
+its balancing of each slice's clock pin, with the slice's insertion from its
+view and a BUFx2 before the pin while the result side has 20 ps more hold than
+the operand side. The trees are built on the grade's own placement, so their
+insertion delays are its own (integration notes, 1.0 GHz speed grade).
+
+**Margins.** The flow repairs setup with 20 ps of margin in the slice and
+10 ps at the top. The margins cover the difference between the flow's
+estimated wires and the extracted ones, which does not shrink with the clock,
+so the grade keeps them. The hold margins are 15 ps in the slice, and 17 ps
+after the tree and 15 ps on the routed design at the top. They are made of the
+5 ps floor that flat timing must keep at FF, the 8.4 ps by which the mean
+clock arrival moves in flat timing, and about 1 ps for the flat check's
+two-corner session and for the clock arrivals that the repair itself moves
+(Hold margin across the hierarchy). None of these terms depends on the period
+either.
+
+The slice starts detailed routing only from global routes on which setup
+misses by at most 2% of the period and hold by at most 10 ps. 2% of 1,000 ps
+is 20 ps, so ``ROUTE_START_SETUP`` is -20 ps in the grade (-24 ps at
+1,176 ps). The top keeps its limit of 59 ps of negative setup slack at global
+route. It only stops a run that is far from closure, as the first try with an
+input delay on ``test_mode`` was (run record Speed grade 2, -265.3 ps).
+
+With these margins both levels pass sign-off's slack check, and the flat
+design keeps more hold than its floor (run record Speed grade 2):
+
+===========================  ===============  ===============
+Timing                       Setup at SS      Hold at FF
+===========================  ===============  ===============
+slice, sign-off              +86.5 ps         +12.2 ps
+top, sign-off                +87.8 ps         +14.9 ps
+flat, func                   +76.6 ps         +14.2 ps
+flat, capture                +41.7 ps         +14.2 ps
+flat, shift                  +122.3 ps        +14.2 ps
+===========================  ===============  ===============
+
+**Why nothing else changed.** ``make g1-path-classes`` sorts the worst setup
+path of every endpoint at SS into a class by its start and end and gives the
+period that each class reaches. In the first run every functional class
+fitted 1.0 ns, and the only miss on the routed layouts was the mask BIST's
+compare in capture, which the top's flow had never timed (run record Speed
+grade 1). Once the top's flow times capture, every class fits at both levels
+and in the flat design. The table gives the worse of func and capture for each
+class, from the routed layouts of run record Speed grade 2. The memory bypass
+and the SRAM read reach 705 ps and 493 ps at most and are left out.
+
+=================================  ==========  ==========  ==========
+Class                              Slice       Top         Flat
+=================================  ==========  ==========  ==========
+BIST compare (capture)             952 ps      899 ps      958 ps
+Grant in R+1                                   923 ps      923 ps
+Core ports, requests in            528 ps      913 ps      917 ps
+Core ports, results in             844 ps      897 ps      901 ps
+Core ports, operands out           864 ps      869 ps      863 ps
+AXI and its reset                              876 ps      876 ps
+Crossbar                           858 ps                  858 ps
+Broadcast to slice 3                           640 ps      641 ps
+=================================  ==========  ==========  ==========
+
+No path called for a change of the floorplan, the clock trees or the cells'
+threshold voltages, so none was made. The grant, at +76.6 ps in flat timing,
+is the path to watch (design review, row G5).
