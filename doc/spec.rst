@@ -487,6 +487,28 @@ results 530 ps, and operands, ``replay``, ``mask_replay`` and ``ready`` must lea
 before the next edge. AXI4-Lite ports have 940 ps on ``axi_clk``. Scan ports get 25% of their
 clock's period.
 
+1.0 GHz speed grade
+-------------------
+
+The design also comes as a 1.0 GHz speed grade (``prf_slice_1ghz``, ``prf_top_1ghz``). It
+is the same pipeline, the release RTL with ECO 1's patch as in release 1.2, timed at a core
+clock of 1.000 ns, and needs no RTL change of its own. Every latency is counted in cycles and stays as above. A
+request still reaches its operand in six cycles (6 ns), a result reaches a dependent
+operand in three, the tag still leads its data by one cycle, BIST still takes about 1,300
+cycles, and ``rst_n`` must still be low for 16 core cycles.
+
+The AXI clock gate still passes one core pulse in two, so the AXI domain runs at 500 MHz
+(2.000 ns), and ``clk_axi_en`` alternates as before. 425 MHz is not a whole fraction of
+1.0 GHz and cannot be kept. The AXI ports get 800 ps, 40% of the AXI cycle as at 850 MHz,
+and the core ports keep their budgets in picoseconds, so the shorter cycle comes out of
+the block's own share. The broadcast to slice 3 still takes about 330 ps, which leaves
+slice 3 about 635 ps for its own path. Shift, with the tester at 500 MHz, is unchanged.
+
+The grade keeps the outline, pins, floorplan and power grid. Its SRAMs are estimated at
+1.412 mW (64x64) and 2.118 mW (128x64), the full-rate figures scaled by 1000/850. The
+timing constraints, the physical design derivations and the integration notes each give
+the grade a section of its own.
+
 Verification
 ------------
 
