@@ -4,8 +4,9 @@ Svir-PRF design review
 The plan was reviewed before any design work, from the requirements and the plan alone, by
 working concrete cases through it. Only faults that a case could show were kept. The rows
 below are those faults, then three cases found later, which changed the interface and
-were checked the same way, and then the findings of the closure of the signed-off layouts. Each row gives the failing case, its severity, the fix or the
-reason for none, and the test or run that covers it.
+were checked the same way, and then the findings of the closure of the signed-off layouts. The
+last rows, G1 to G5, are the review of the 1.0 GHz speed grade. Each row gives the failing
+case, its severity, the fix or the reason for none, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -185,3 +186,46 @@ reason for none, and the test or run that covers it.
        reads 1 from H+655.
      - ``make tb-faults-mutants`` (own check ``check-faults``); run record Surviving
        mutants and the fault bench
+   * - G1: core port budgets scaled with the period (545, 451 and 502 ps) would be kinder to
+       the block than the specification's 640, 530 and 590 ps. A scheduler that delivers its
+       requests 640 ps into the cycle misses a top signed off at 545 ps by 95 ps, and lanes
+       that need their operands 590 ps before the edge get them 88 ps late. The same
+       scaling would have cut the budgets of ``rst_n`` and ``clk_axi_en``.
+     - serious
+     - The core ports keep 640, 530 and 590 ps, which leaves 325, 435 and 375 ps inside the
+       block (timing constraints, Speed grade at 1.0 GHz).
+     - sign-off's sdc check (port budgets) and slack check of ``prf_top_1ghz`` in func and
+       capture; the own flat timing on the grade's views (run record Speed grade 2)
+   * - G2: the AXI clock cannot stay at 425 MHz, since 1.0 GHz is not a whole multiple of it
+       and the RTL and the testbench fix the ratio at two. At 500 MHz, keeping 940 ps on both
+       sides leaves 2000 - 940 - 940 - 35 = 85 ps for the path from ``axi_rst_n`` straight to
+       the AXI ready and valid outputs, which takes about 170 ps.
+     - moderate
+     - The AXI clock runs at 500 MHz with 800 ps in and out, the specification's 40% of the
+       AXI cycle, and the integration notes state the 500 MHz clock and the budgets.
+     - sign-off's slack from ``axi_rst_n`` to ``axi_*ready`` and ``axi_bvalid`` (FIGURE ps);
+       integration notes, 1.0 GHz speed grade
+   * - G3: the outline stays fixed while the clock gets 15% shorter. The slice's band of 47%
+       to 49% allows only about 4.5% more cell area than release 1.2's 1,632 um2, so a
+       netlist grown for speed would leave the outline.
+     - moderate
+     - The grade takes its speed from placement and the flow, not from a larger netlist,
+       and the band is kept.
+     - the floorplan check; 48.00% at the slice's floorplan (run record Speed grade 1)
+   * - G4: an RTL parameter for the grade would change the files of release 1.1 and ECO 1,
+       and the locked testbench instantiates the top without parameters.
+     - moderate
+     - The grade's sources are a patched copy, the release RTL with ECO 1's patch. The grade
+       needed no RTL patch of its own.
+     - release 1.2's final DEFs rebuilt byte for byte (``make check-release-defs``);
+       sign-off's design and bench checks of both levels of the grade on its own sources
+       (``make g1-bench``)
+   * - G5: the starting point took release 1.2's top alone, whose func slack of +202 ps at
+       1,176 ps leaves 26 ps of room at 1.0 ns, while the flat design's func slack of
+       +195.2 ps leaves 19 ps (both from run record ECO 1).
+     - minor
+     - The grant and the broadcast to slice 3 are tracked against the flat figure, which the
+       flat timing check now reports for both.
+     - flat timing of each decisive run: grant +169.1 ps and broadcast +338.7 ps in the first
+       run (run record Speed grade 1), grant +76.6 ps and broadcast +358.8 ps with the
+       capture paths in the top's flow (run record Speed grade 2)
