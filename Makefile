@@ -91,12 +91,14 @@ picture-top-congestion: $(TOP_PNR)/2_place.odb
 	convert $(BUILD)/pictures/prf_top-congestion.full.png -resize 300x -colors 64 PNG8:runs/img/prf_top-congestion.png
 
 # Placed instances of both levels and of the whole block, fill left out, for the
-# release's top and for its ECO
+# release's top, for its ECO and for the 1.0 GHz grade
 .PHONY: instance-counts
 instance-counts: $(SLICE_FINAL)/prf_slice.def $(TOP_FINAL)/prf_top.def
 	python3 scripts/count_instances.py --block $(SLICE_FINAL)/prf_slice.def --top $(TOP_FINAL)/prf_top.def
 	[ ! -f $(ECO1_FINAL)/prf_top.def ] || \
 	  python3 scripts/count_instances.py --block $(SLICE_FINAL)/prf_slice.def --top $(ECO1_FINAL)/prf_top.def
+	[ ! -f $(G1_TOP_FINAL)/prf_top.def ] || \
+	  python3 scripts/count_instances.py --block $(G1_SLICE_FINAL)/prf_slice.def --top $(G1_TOP_FINAL)/prf_top.def
 
 # Early sign-off: constraints and taps on the placed slice, constraints on the synthesized top
 .PHONY: early-slice early-top
