@@ -100,7 +100,7 @@ $(HANDOFF)/prf_slice.chains: $(SLICE_VIEWS)/prf_slice.chains
 # Each view is read once by the tool that uses it. The Liberty models are timed in a
 # socket at the ports below, counted from the reference registers that the
 # constraints choose on the layout.
-COMPARED_PORTS := req_valid[0] req_tag[20] mask_req_tag[5] mask_wb_valid mask_wb_data[11] \
+COMPARED_PORTS ?= req_valid[0] req_tag[20] mask_req_tag[5] mask_wb_valid mask_wb_data[11] \
     wb_data0[5] wb_data1[300] rst_n clk_axi_en axi_bready:hold axi_rready:hold axi_awaddr[3]:hold \
     axi_wdata[1]:hold opnd_data0[5] opnd_data5[400] mask_opnd_data1[7] replay[2] ready \
     mask_replay[1] scan_out[3] axi_rdata[0] axi_rdata[17]

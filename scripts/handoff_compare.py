@@ -64,7 +64,8 @@ def main():
     parser.add_argument("--corner", action="append", required=True,
                         help="CORNER=TAG=LIBERTY=RESULT[,RESULT], as slow=SS=prf_top_slow.lib=inputs.result,outputs.result")
     parser.add_argument("--ports", nargs="+", required=True,
-                        help="ports compared, each PORT or PORT:setup or PORT:hold")
+                        help="ports compared, each PORT or PORT:setup or PORT:hold, and PORT:hold@TT+FF "
+                             "for some corners only")
     parser.add_argument("--untimed", default="^$", help="regular expression of the ports that may have no arcs")
     parser.add_argument("--tolerance-ps", type=float, default=0.0)
     parser.add_argument("--out", required=True)
@@ -96,6 +97,10 @@ def main():
         wanted = []
         for spec in args.ports:
             port, _, only = spec.partition(":")
+            only, _, corners = only.partition("@")
+            if corners and tag not in corners.split("+"):
+                lines.append(f"{port} {only} at {tag}: not compared at this corner")
+                continue
             wanted += [(port, side) for side in ("setup", "hold") if only in ("", side)]
         for port, side in wanted:
             if (port, side) not in model:
