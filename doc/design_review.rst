@@ -203,7 +203,9 @@ case, its severity, the fix or the reason for none, and the test or run that cov
      - moderate
      - The AXI clock runs at 500 MHz with 800 ps in and out, the specification's 40% of the
        AXI cycle, and the integration notes state the 500 MHz clock and the budgets.
-     - sign-off's slack from ``axi_rst_n`` to ``axi_*ready`` and ``axi_bvalid`` (FIGURE ps);
+     - sign-off's slack from ``axi_rst_n`` to ``axi_*ready`` and ``axi_bvalid`` at SS in func
+       and capture, +134.2 ps at worst (``axi_awready``) and +145.8 ps to ``axi_bvalid``
+       (run record Speed grade 3);
        integration notes, 1.0 GHz speed grade
    * - G3: the outline stays fixed while the clock gets 15% shorter. The slice's band of 47%
        to 49% allows only about 4.5% more cell area than release 1.2's 1,632 um2, so a

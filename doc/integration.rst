@@ -340,8 +340,7 @@ the grade goes into the same place in the chip's floorplan. The grade's sign-off
 ports, pins, pin order and outline to those of release 1.2's top and slice.
 ``make g1-lef-compare`` compares the grade's LEF abstracts with release 1.2's, outline and
 every pin shape, and found them equal: 4,553 pins and 4,590 shapes at the top, and 1,109
-pins and 1,161 shapes in the slice (commit 4ca542a, on the layouts of run record Speed
-grade 1).
+pins and 1,161 shapes in the slice (run record Speed grade 3).
 
 What differs is the clocking, the power and the views made from the grade's own layout:
 
@@ -386,14 +385,27 @@ placement. The tester's patterns must therefore be made from the definitions und
 ones.
 
 ``make g1-handoff`` also places the models in a socket with the grade's budgets and
-compares them with the grade's sign-off. On the final layouts the largest difference is
-FIGURE ps. On the layouts of run record Speed grade 1 the comparison failed, since that
-run's sign-off had failed and the hold of ``axi_wdata[1]`` differed by 12.7 ps at SS
-against the limit of 5 ps (commit 4ca542a).
+compares them with the grade's sign-off at 22 ports. The largest difference is 4.3 ps,
+within the limit of 5 ps (run record Speed grade 3). Sign-off lists a port's hold slack
+only where it is among its worst paths, and on the grade's layout it lists none for
+``axi_wdata[1]`` at SS, so that port is compared at TT and FF only (within 0.4 ps). On the
+layouts of run record Speed grade 1 the comparison failed, since that run's sign-off had
+failed and the hold of ``axi_wdata[1]`` differed by 12.7 ps at SS.
 
 **Clock insertion.** The grade's clock tree is built by the same rules as release 1.2's,
 but on its own placement, so the insertion delays in Clocks above do not apply to it.
-``make g1-clock-insertion`` measures them on the grade's final layout in the same way.
+``make g1-clock-insertion`` measured them on the grade's final layout (run record Speed
+grade 3), from the ``clk`` pin, in ps:
+
+====================  ======  ===============  ===============
+Sinks                 Count   SS, min to max   FF, min to max
+====================  ======  ===============  ===============
+top registers         1,324   279.3 to 342.8   168.2 to 207.2
+AXI gate's registers  52      286.1 to 335.1   173.6 to 202.4
+top SRAMs             4       304.1 to 370.4   184.5 to 220.6
+slice registers       9,560   276.4 to 359.0   166.7 to 226.7
+slice SRAMs           64      295.2 to 374.8   178.8 to 237.2
+====================  ======  ===============  ===============
 
 **Power.** The specification gives the SRAMs' power at full rate at 850 MHz. The grade
 counts them at 1000/850 of it, 1.412 mW for each 64x64 and 2.118 mW for each 128x64 SRAM,
@@ -403,12 +415,13 @@ same way. The grade's sign-off gives:
 =========================  ============  =====================================================
 Condition                  Figure        Basis
 =========================  ============  =====================================================
-workload, TT, 1.0 GHz      FIGURE mW     sign-off's power on the workload test
-static drop, top           FIGURE%       sign-off, bump to slice pin, against 1.8%
-static drop, slice         FIGURE%       sign-off, slice pin to cell, against 0.6%
+workload, TT, 1.0 GHz      108.3 mW      sign-off's power on the workload test, each slice at
+                                         its own run's 23.7 mW
+static drop, top           1.24%         sign-off, bump to slice pin, against 1.8%
+static drop, slice         0.32%         sign-off, slice pin to cell, against 0.6%
 =========================  ============  =====================================================
 
 In shift the grade runs at release 1.2's clocks. The own check of the drop in shift gave
-release 1.2's figures on the grade's first build (checks document, 1.0 GHz speed grade).
+0.23% in the slice and 0.99% at the top, against 0.6% and 1.8% (run record Speed grade 3).
 The figures that rest on the SRAMs' typical-only views or on their estimated power are
 estimates, as for release 1.2 (Estimates above).

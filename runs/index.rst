@@ -314,6 +314,30 @@ Area is the standard-cell area, or the die for the shape trials.
      - 0
      - 0 (sign-off deck 0)
      - SIGNOFF PASS at all three with the release bars; release 1.1's DEFs rebuilt byte for byte
+   * - grade-001 1.0 GHz, first run
+     - placement of both levels, then GDS and sign-off's timing checks
+     - -86.0 (top, capture)
+     - -86.0
+     - 12.2 (slice)
+     - 0
+     - 0
+     - the mask BIST compare in capture misses; every functional class fits
+   * - grade-002 1.0 GHz, capture in the top's flow
+     - GDS of both levels, sign-off's timing checks, own checks
+     - 86.5 (slice, capture)
+     - 0
+     - 12.2 (slice)
+     - 0
+     - 0
+     - flat timing +76.6 / +41.7 / +122.3 ps, hold +14.2 ps
+   * - grade-003 1.0 GHz, sign-off
+     - recorded sign-off of both levels, hand-off views, own checks
+     - 86.5 (slice, capture)
+     - 0
+     - 12.2 (slice)
+     - 0
+     - 0 (sign-off deck 0)
+     - SIGNOFF PASS prf_slice_1ghz and prf_top_1ghz; LEFs equal to release 1.2's
 
 Records:
 
@@ -343,3 +367,6 @@ Records:
 - release-003-v1-1: Release 1.1
 - eco-001-cnt-replay: ECO 1: CNT_REPLAY counts arbitration replays only
 - release-004-v1-2: Release 1.2
+- grade-001-first-run: Speed grade 1: the first run at 1.0 GHz
+- grade-002-capture-in-flow: Speed grade 2: the capture paths in the top's flow
+- grade-003-signoff: Speed grade 3: sign-off, hand-off and the two grades compared
