@@ -341,8 +341,14 @@ grade's slice SPEF
 
 Each of them failed as it must at commit 0892511, on the grade's first build.
 
-The grade's first build, from ``make g1-layout`` and not yet closed for timing, gave these
-figures in ``make g1-own-checks`` and ``make g1-own-checks-placed`` at commit 0892511:
+The grade's first build, from ``make g1-layout`` and not yet closed for timing, failed
+flat timing in capture (-120.9 ps at SS, inside the mask BIST from
+``u_mask.u_bist.active_q`` to ``u_mask.u_bist.fail_q``) and the floorplan check of its
+final top, which then followed only one buffer from a port to its slice pin, while the
+routed hold repair had put a second one behind 336 operand ports (run record Speed grade 1).
+The check now follows a line of up to four buffers, and the top's flow times the capture
+paths (run record Speed grade 2). On the layouts of run record Speed grade 3 every check
+passed:
 
 ====================  ========  ============================================================
 Check                 Result    Figures
@@ -354,26 +360,18 @@ chains, top           pass      14 chains of 729 and one of 730, spread 0.1%, 5 
 shift simulation      pass      15 chains, 10,936 cells, load, two-pulse and one-pulse
                                 capture with every cell known, unload
 BIST, netlists        pass      clean run without fail, all 34 stuck bits found
-hold buffers          pass      slice 3.28%, top 5.85% of cell area
-SLVT                  pass      slice 0.23%, top 2.94% of cells
-shift edges           pass      at least 1.87 ns apart
+hold buffers          pass      slice 3.28%, top 4.90% of cell area
+SLVT                  pass      slice 0.23%, top 0.08% of cells
+shift edges           pass      at least 1.91 ns apart
 IR drop in shift      pass      slice 0.20% VDD, 0.23% VSS, top 0.86% and 0.99%
-flat timing           fail      func: setup 66.6 ps at SS, hold 5.9 ps at FF; capture:
-                                setup -120.9 ps, hold 5.9 ps; shift: setup 67.1 ps, hold
-                                14.2 ps
-flat timing, placed   fail      func: setup 118.4 ps, hold 2.1 ps; capture: setup -119.3 ps,
-                                hold 2.1 ps; shift: setup 280.5 ps, hold 2.1 ps
+flat timing           pass      func: setup 76.6 ps at SS, hold 14.2 ps at FF; capture:
+                                setup 41.7 ps, hold 14.2 ps; shift: setup 122.3 ps, hold
+                                14.2 ps; grant +76.6 ps, broadcast into slice 3 +358.8 ps
 fault bench           pass      patched bench at 1.0 ns, 13,727 cycles, 583 AXI transfers;
                                 9 of 9 mutant patches caught on the grade's copy
-floorplan             fail      placed slice 24 items and placed top 16 passed; final top
-                                15 of 16, ``pins_beside_slices`` failed
+floorplan             pass      placed slice 24 of 24, placed top and final top 16 of 16
 ====================  ========  ============================================================
 
-In capture the worst setup path runs inside the mask BIST, from
-``u_mask.u_bist.active_q`` to ``u_mask.u_bist.fail_q``, on the placed and on the final
-views. On the placed views, whose clocks are ideal, the worst hold at FF is the port path
-from ``req_age[13]`` to ``u_arbiter.age_q[13]`` in every mode. The final top fails
-``pins_beside_slices`` for 336 operand outputs, each driven by a hold buffer of the routed
-hold repair after the port buffer (``opnd_data0[255]`` from ``hold8384``), where the check
-follows one buffer from the port to the slice pin. The placed top, before hold repair,
-passes it.
+The widened floorplan check was run on release 1.2's final top too, which passes it as
+before (4,096 ports level with their slice pins). No bad input was made for the longer
+buffer line itself.
