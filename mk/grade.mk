@@ -88,11 +88,11 @@ g1-layout: g1-synth
 # Sign-off of the grade: the slice first, since the top's check of its levels reads the
 # slice's run
 .PHONY: g1-signoff g1-signoff-slice g1-signoff-top g1-early-slice g1-early-top g1-bench
-g1-signoff-slice: g1-src $(SRAM_POWER_VIEWS)
+g1-signoff-slice: g1-synth-slice $(SRAM_POWER_VIEWS)
 	$(call g1_make,finish-slice views-slice chains-slice)
 	signoff run $(G1_SLICE_CONFIG) $(SIGNOFF_BARS) -j $(THREADS) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff-slice-1ghz.txt
 
-g1-signoff-top: g1-src $(SRAM_POWER_VIEWS)
+g1-signoff-top: g1-synth $(SRAM_POWER_VIEWS)
 	$(call g1_make,finish-top gds-top)
 	signoff run $(G1_TOP_CONFIG) $(SIGNOFF_BARS) -j $(THREADS) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff-top-1ghz.txt
 
