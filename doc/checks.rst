@@ -373,5 +373,6 @@ floorplan             pass      placed slice 24 of 24, placed top and final top 
 ====================  ========  ============================================================
 
 The widened floorplan check was run on release 1.2's final top too, which passes it as
-before (4,096 ports level with their slice pins). No bad input was made for the longer
-buffer line itself.
+before (4,096 ports level with their slice pins). ``make g1-check-cases`` also moves
+``opnd_data0[255]`` of the grade's final top 5 um north (``tests/cases/def_move_port.awk``),
+and the check fails on that port alone (5.0 um off).

@@ -118,6 +118,10 @@ g1-cases: $(VT_MODELS) $(STAND_INS)
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(G1_CASES)/floorplan.log 2>&1
 	grep '^FAIL' $(G1_CASES)/floorplan.log
 	grep -q '^FAIL  utilization_setting: 50% set, 48.0% specified' $(G1_CASES)/floorplan.log
+	awk -v port='opnd_data0[255]' -v dy=5000 -f tests/cases/def_move_port.awk $(TOP_FINAL)/prf_top.def \
+	  > $(G1_CASES)/moved_port.def
+	! $(call check_floorplan,prf_top,$(G1_CASES)/moved_port.def) > $(G1_CASES)/moved_port.log 2>&1
+	grep -q '^FAIL  pins_beside_slices: .* 1 not {opnd_data0\[255\] (5.0 um off)}' $(G1_CASES)/moved_port.log
 	! $(MAKE) --no-print-directory g1-check-faults G1_TB=$(G1_CASES)/tb \
 	  TB_MUTANT_PATCHES=tests/cases/mutant_slice_bist_done_reset.patch > $(G1_CASES)/mutants.log 2>&1
 	grep 'fault bench mutants not caught: mutant_slice_bist_done_reset' $(G1_CASES)/mutants.log
