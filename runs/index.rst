@@ -338,6 +338,14 @@ Area is the standard-cell area, or the die for the shape trials.
      - 0
      - 0 (sign-off deck 0)
      - SIGNOFF PASS prf_slice_1ghz and prf_top_1ghz; LEFs equal to release 1.2's
+   * - release-005 release 2.0
+     - GDS of release 1.1, ECO 1 and the 1.0 GHz grade, release sign-off of all five, hand-off views, own checks
+     - 79.0 (ECO top, shift)
+     - 0
+     - 12.2 (1.0 GHz slice)
+     - 0
+     - 0 (sign-off deck 0)
+     - SIGNOFF PASS at all five with the release bars; release 1.2's DEFs rebuilt byte for byte
 
 Records:
 
@@ -370,3 +378,4 @@ Records:
 - grade-001-first-run: Speed grade 1: the first run at 1.0 GHz
 - grade-002-capture-in-flow: Speed grade 2: the capture paths in the top's flow
 - grade-003-signoff: Speed grade 3: sign-off, hand-off and the two grades compared
+- release-005-v2-0: Release 2.0
