@@ -195,7 +195,9 @@ case, its severity, the fix or the reason for none, and the test or run that cov
      - The core ports keep 640, 530 and 590 ps, which leaves 325, 435 and 375 ps inside the
        block (timing constraints, Speed grade at 1.0 GHz).
      - sign-off's sdc check (port budgets) and slack check of ``prf_top_1ghz`` in func and
-       capture; the own flat timing on the grade's views (run record Speed grade 2)
+       capture: worst slack at SS +87.5 ps for the requests, +103.0 ps for the results and
+       +131.3 ps for the operands (run record Speed grade 3); the own flat timing on the
+       grade's views (run record Speed grade 2)
    * - G2: the AXI clock cannot stay at 425 MHz, since 1.0 GHz is not a whole multiple of it
        and the RTL and the testbench fix the ratio at two. At 500 MHz, keeping 940 ps on both
        sides leaves 2000 - 940 - 940 - 35 = 85 ps for the path from ``axi_rst_n`` straight to
@@ -230,4 +232,5 @@ case, its severity, the fix or the reason for none, and the test or run that cov
        flat timing check now reports for both.
      - flat timing of each decisive run: grant +169.1 ps and broadcast +338.7 ps in the first
        run (run record Speed grade 1), grant +76.6 ps and broadcast +358.8 ps with the
-       capture paths in the top's flow (run record Speed grade 2)
+       capture paths in the top's flow (run record Speed grade 2), the same in the release
+       run (run record Release 2.0)
