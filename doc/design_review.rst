@@ -195,9 +195,10 @@ case, its severity, the fix or the reason for none, and the test or run that cov
      - The core ports keep 640, 530 and 590 ps, which leaves 325, 435 and 375 ps inside the
        block (timing constraints, Speed grade at 1.0 GHz).
      - sign-off's sdc check (port budgets) and slack check of ``prf_top_1ghz`` in func and
-       capture: worst slack at SS +87.5 ps for the requests, +103.0 ps for the results and
-       +131.3 ps for the operands (run record Speed grade 3); the own flat timing on the
-       grade's views (run record Speed grade 2)
+       capture; the top's worst slack at SS by port group (``make g1-path-classes``),
+       +87.5 ps for the requests, +103.0 ps for the results and +131.3 ps for the operands
+       (run record Speed grade 3); the own flat timing on the grade's views (run record
+       Speed grade 2)
    * - G2: the AXI clock cannot stay at 425 MHz, since 1.0 GHz is not a whole multiple of it
        and the RTL and the testbench fix the ratio at two. At 500 MHz, keeping 940 ps on both
        sides leaves 2000 - 940 - 940 - 35 = 85 ps for the path from ``axi_rst_n`` straight to
