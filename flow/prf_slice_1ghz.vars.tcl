@@ -9,3 +9,14 @@ set ROUTE_START_SETUP -20
 
 # Supply drop estimate: each SRAM at its planned power at 1.0 GHz, in mW
 set SRAM_POWER_MW 1.412
+
+# Spare cells: every site within 20 um of a cluster, the flops on the slice clock
+source [file join [file dirname [info script]] spare.vars.tcl]
+set SPARE_LEVEL slice
+set SPARE_RADIUS {slice 20}
+set SPARE_CLOCKS {core {port clk}}
+
+# Chains of 740 balance the design's 15 chains with the spare flops in: four slices
+# of 2,390 scan flops and 36 spare flops each, and the top's 1,376 and 18 spare
+# flops, make 740 a chain, so each slice's partial chain holds 206.
+set SCAN_CHAIN_LENGTH 740

@@ -7,3 +7,11 @@ source [file join [file dirname [info script]] prf_top.vars.tcl]
 # the 850 MHz grade's figures scaled by 1000/850.
 set MASK_SRAM_POWER_MW 2.118
 set SLICE_POWER_MW 32.9
+
+# Spare cells: every site within 25 um of a cluster in the top region and 35 um in
+# the channels and port strips, whose clusters have no flops. Flops go on the top's
+# clock, and beside the AXI registers on the AXI clock.
+source [file join [file dirname [info script]] spare.vars.tcl]
+set SPARE_LEVEL top
+set SPARE_RADIUS {top 25 channel 35}
+set SPARE_CLOCKS {top {gate u_clocks.u_top_gate.u_icg} axi {gate u_clocks.u_axi_gate.u_icg}}

@@ -137,6 +137,11 @@ foreach {group from to} [list $PIN_NORTH_OVER_SRAMS $core_lx $north_split $PIN_N
 
 check_pins_placed
 
+# Spare cells, in a configuration that has them
+if {[info exists SPARE_CELLS]} {
+  source $flow_dir/spare_cells.tcl
+}
+
 # Power grid
 source $flow_dir/slice_pdn.tcl
 

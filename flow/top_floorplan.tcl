@@ -228,6 +228,11 @@ foreach port $PIN_NORTH_OVER_SLICES {
 place_edge_pins north $north $PIN_NORTH_LAYERS $core_lx $core_ux
 check_pins_placed
 
+# Spare cells, in a configuration that has them
+if {[info exists SPARE_CELLS]} {
+  source $flow_dir/spare_cells.tcl
+}
+
 # Power grid
 source $flow_dir/top_pdn.tcl
 

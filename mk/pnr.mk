@@ -23,6 +23,9 @@ SLICE_FLOW := flow/libraries.tcl flow/prf_slice.vars.tcl flow/slice_setup.tcl fl
 TOP_FLOW := flow/libraries.tcl flow/prf_top.vars.tcl $(TOP_SETTINGS) $(TOP_FLOW_INPUTS)
 SLICE_FINAL ?= build/prf_slice/final
 
+# Spare cells, placed by the floorplan stage of a configuration that has them
+SPARE_FLOW := flow/spare_cells.tcl flow/spare.vars.tcl scripts/spare_plan.py scripts/netlist.py
+
 .PHONY: floorplan-slice place-slice cts-slice route-slice finish-slice views-slice abstract-slice chains-slice \
     picture-slice floorplan-top place-top check-floorplan check-floorplan-top
 
@@ -38,7 +41,7 @@ floorplan-top: $(TOP_PNR)/1_floorplan.odb
 place-top: $(TOP_PNR)/2_place.odb
 
 $(SLICE_PNR)/1_floorplan.odb: $(SLICE_NETLIST) $(SLICE_FLOW) flow/slice_floorplan.tcl flow/slice_pdn.tcl \
-    flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl
+    flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl $(SPARE_FLOW)
 	mkdir -p $(SLICE_PNR)
 	$(call layout,flow/slice_floorplan.tcl,$(SLICE_PNR),$(SLICE_NETLIST),$(SLICE_SDC),1_floorplan)
 	grep -E '^(die|utilization)' $(SLICE_PNR)/1_floorplan.log
@@ -139,7 +142,7 @@ gds-top: $(TOP_FINAL)/prf_top.gds
 finish-top: $(TOP_FINAL)/prf_top.def $(if $(wildcard $(SLICE_FINAL)/prf_slice.gds),$(TOP_FINAL)/prf_top.gds)
 
 $(TOP_PNR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_STAGE) flow/top_floorplan.tcl \
-    flow/top_pdn.tcl flow/scan_swap.tcl $(SLICE_VIEWS)/prf_slice.lef
+    flow/top_pdn.tcl flow/scan_swap.tcl $(SLICE_VIEWS)/prf_slice.lef $(SPARE_FLOW)
 	mkdir -p $(TOP_PNR)
 	$(call layout,flow/top_floorplan.tcl,$(TOP_PNR),$(TOP_NETLIST),$(TOP_SDC),1_floorplan)
 	grep -E '^(die|top region|utilization|broadcast|bumps)' $(TOP_PNR)/1_floorplan.log
