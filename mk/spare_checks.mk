@@ -65,9 +65,9 @@ g1-spare-cases: g1-check-spares-placed
 	$(call spare_case,no_spare,slice,$(SLICE_PLACED),$(SLICE_PLAN),\
 	  awk -v cluster='[stc][0-9][0-9]' -f tests/cases/spares_remove_cluster.awk,input,^FAIL  input  no spare instance)
 	$(call spare_case,hole,slice,$(SLICE_PLACED),$(SLICE_PLAN),\
-	  awk -v cluster=$(SPARE_CASE_HOLE) -f tests/cases/spares_remove_cluster.awk,\
+	  awk -v cluster=s08 -f tests/cases/spares_remove_cluster.awk,\
 	  count coverage_slice,^FAIL  coverage_slice  .* sites beyond)
-	grep -q '^FAIL  count  [0-9]* of the floorplan.s spares are gone: spare_$(SPARE_CASE_HOLE)_' $(SPARE_CASES)/hole.log
+	grep -q '^FAIL  count  [0-9]* of the floorplan.s spares are gone: spare_s08_' $(SPARE_CASES)/hole.log
 	$(call spare_case,supply,slice,$(SLICE_PLACED),$(SLICE_PLAN),\
 	  awk -v 'pin=spare_s01_inv_0 A' -v 'onto=* VSS' -f tests/cases/spares_move_pin.awk,\
 	  ties,^FAIL  ties  spare_s01_inv_0.A is on supply net VSS)

@@ -46,8 +46,8 @@ TOP_GATES = {"top_clk": "u_clocks.u_top_gate.u_icg", "axi_clk": "u_clocks.u_axi_
 SLICE_GATE = re.compile(r"^u_clocks\.g_slice\[\d+\]\.u_gate\.u_icg$")
 
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
-CLOCK_STAGE = re.compile(r"^(BUF|HB|CKBUF|INV|CKINV)")
+STAGE = re.compile(r"^(BUF|HB|CKBUF|INV|CKINV)")
+INVERTER = re.compile(r"^(INV|CKINV)")
 
 SHOWN = 6
 
@@ -333,19 +333,20 @@ class Netlist:
         return None, f"no root within 200 stages of {net}"
 
     def forward(self, net):
-        """Nets reached from a net through buffers."""
-        reached = {net}
-        pending = [net]
+        """Nets reached from a net through buffers and inverters, with the inversions passed."""
+        reached = {(net, 0)}
+        pending = [(net, 0)]
         while pending:
-            current = pending.pop()
+            current, inverted = pending.pop()
             for instance, pin in self.loads(current):
-                through = self.one_way(instance, BUFFER) if instance is not None else None
+                through = self.one_way(instance, STAGE) if instance is not None else None
                 if through is None or through[0] != pin:
                     continue
                 out = self.net(instance, through[1])
-                if out is not None and out not in reached:
-                    reached.add(out)
-                    pending.append(out)
+                step = (out, inverted ^ bool(INVERTER.match(self.design.instances[instance])))
+                if out is not None and step not in reached:
+                    reached.add(step)
+                    pending.append(step)
         return reached
 
 
@@ -614,7 +615,10 @@ def check(args):
 
     # Scan enable and chain inputs of the flops
     problems = []
-    scan_enable = nets.forward(design.ports["scan_en"][1]) if "scan_en" in design.ports else set()
+    # The scan enable may pass pairs of inverters that the timing repair put in
+    scan_enable = set()
+    if "scan_en" in design.ports:
+        scan_enable = {n for n, inverted in nets.forward(design.ports["scan_en"][1]) if not inverted}
     if not scan_enable:
         problems.append("no port scan_en")
     flops = [(cluster, members[role]) for cluster, members in sorted(clusters.items())
@@ -627,7 +631,7 @@ def check(args):
             problems.append(why)
         why, net = placement_of_input(flop, "SI")
         if why is None:
-            root, trouble = nets.root(net, BUFFER)
+            root, trouble = nets.root(net, STAGE)
             if trouble:
                 why = f"{flop}.SI: {trouble}"
             elif not chain_source(nets, *root):
@@ -693,7 +697,7 @@ def check(args):
             flop = members[role]
             why, net = placement_of_input(flop, "CLK")
             if why is None:
-                root, trouble = nets.root(net, CLOCK_STAGE)
+                root, trouble = nets.root(net, STAGE)
                 if trouble:
                     why = f"{flop}.CLK: {trouble}"
                 elif root != wanted:
@@ -841,7 +845,7 @@ def chain_loads(nets, net, driver):
             if pin == "SI" and "SE" in master.pins:
                 reached += 1
                 continue
-            through = nets.one_way(instance, BUFFER)
+            through = nets.one_way(instance, STAGE)
             if through is not None and through[0] == pin:
                 out = nets.net(instance, through[1])
                 if out is None:
