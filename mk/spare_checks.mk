@@ -16,9 +16,9 @@ SPARE_SHARE_LIMIT := 3.0
 SPARE_LEFS_SLICE = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(SRAM_LEF_SLICE)
 SPARE_LEFS_TOP = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(SRAM_LEF_TOP) $(G1_SLICE_VIEWS)/prf_slice.lef
 
-# $(call spare_check,slice|top,DEF,floorplan DEF)
+# $(call spare_check,slice|top,DEF,floorplan DEF[,share limit])
 spare_check = $(PYTHON) scripts/check_spares.py --level $(1) --def $(2) --floorplan $(3) \
-    --share-limit $(SPARE_SHARE_LIMIT) \
+    --share-limit $(or $(4),$(SPARE_SHARE_LIMIT)) \
     $(if $(filter top,$(1)),--lef $(SPARE_LEFS_TOP) --radius top=$(SPARE_RADIUS_TOP) \
       --radius channel=$(SPARE_RADIUS_CHANNEL) --axi-reach $(SPARE_AXI_REACH),\
       --lef $(SPARE_LEFS_SLICE) --radius slice=$(SPARE_RADIUS_SLICE))
@@ -83,6 +83,14 @@ g1-spare-cases: g1-check-spares-placed
 	$(call spare_case,moved,slice,$(SLICE_PLACED),$(SLICE_PLAN),\
 	  awk -v instance=spare_s01_aoi22_0 -v dx=216 -f tests/cases/spares_shift.awk,\
 	  placement,^FAIL  placement  spare_s01_aoi22_0 moved from)
+	$(call spare_case,resized,slice,$(SLICE_PLACED),$(SLICE_PLAN),sed -f tests/cases/spares_resize.sed,\
+	  clusters placement,^FAIL  clusters  spare_s02_buf_0 is BUFx4_ASAP7_75t_L)
+	$(call spare_case,scan_enable,slice,$(SLICE_PLACED),$(SLICE_PLAN),\
+	  awk -v 'pin=spare_s00_flop_0 SE' -v 'onto=PIN rst_n' -f tests/cases/spares_move_pin.awk,\
+	  scan,^FAIL  scan  spare_s00_flop_0.SE is on rst_n)
+	scripts/run_check.sh --expect-fail "spare check, share limit of 1%" $(SPARE_TIMEOUT) $(SPARE_CASES)/share.log \
+	  $(SPARE_CASES)/share.log '^FAIL  share  .*% \(limit 1%\)' $(call spare_check,slice,$(SLICE_PLACED),$(SLICE_PLAN),1.0)
+	[ "$$(grep -c '^FAIL' $(SPARE_CASES)/share.log)" = 1 ]
 	if [ -f $(TOP_FINAL_DEF) ]; then \
 	  $(call spare_case,slice_gate,top,$(TOP_FINAL_DEF),$(TOP_PLAN),\
 	    awk -v 'pin=spare_t00_flop_0 CLK' -v 'onto=u_clocks.g_slice\\[1\\].u_gate.u_icg GCLK' -f tests/cases/spares_move_pin.awk,\

@@ -617,8 +617,10 @@ def check(args):
     problems = []
     # The scan enable may pass pairs of inverters that the timing repair put in
     scan_enable = set()
+    inverted_enable = set()
     if "scan_en" in design.ports:
-        scan_enable = {n for n, inverted in nets.forward(design.ports["scan_en"][1]) if not inverted}
+        for net, inverted in nets.forward(design.ports["scan_en"][1]):
+            (inverted_enable if inverted else scan_enable).add(net)
     if not scan_enable:
         problems.append("no port scan_en")
     flops = [(cluster, members[role]) for cluster, members in sorted(clusters.items())
@@ -626,7 +628,8 @@ def check(args):
     for cluster, flop in flops:
         why, net = placement_of_input(flop, "SE")
         if why is None and net not in scan_enable:
-            why = f"{flop}.SE is on {net}, not on the scan enable"
+            inverted = ", the scan enable inverted" if net in inverted_enable else ""
+            why = f"{flop}.SE is on {net}{inverted}, not on the scan enable"
         if why:
             problems.append(why)
         why, net = placement_of_input(flop, "SI")
