@@ -606,10 +606,11 @@ def check(args):
                 else:
                     tied += 1
     for (cluster, role), net in sorted(tie_net.items()):
-        strangers = [spot(i, p) for i, p in nets.loads(net)
-                     if i is None or not i.startswith(f"spare_{cluster}_")]
+        strangers = [spot(i, p) for i, p in nets.design.nets[net]
+                     if i is None or not i.startswith(f"spare_{cluster}_") or (i, p) in nets.drivers(net)
+                     and i != clusters[cluster][role]]
         if strangers:
-            problems.append(f"the {cluster} {role[:-2]} net {net} also reaches {summary(strangers, 3)}")
+            problems.append(f"the {cluster} {role[:-2]} net {net} also connects {summary(strangers, 3)}")
     report.item("ties", not problems,
                 summary(problems) if problems else f"{tied} spare inputs on their own cluster's tie nets")
 
@@ -829,6 +830,8 @@ def chain_loads(nets, net, driver):
     """Why a flop's output is not on a chain, or None."""
     if net is None:
         return "drives no chain"
+    if len(nets.drivers(net)) > 1:
+        return f"shares net {net} with {summary([spot(*d) for d in nets.drivers(net) if d != driver], 3)}"
     pending = [net]
     seen = set()
     reached = 0
