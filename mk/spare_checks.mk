@@ -95,7 +95,10 @@ g1-spare-cases: g1-check-spares-placed
 	  $(call spare_case,slice_gate,top,$(TOP_FINAL_DEF),$(TOP_PLAN),\
 	    awk -v 'pin=spare_t00_flop_0 CLK' -v 'onto=u_clocks.g_slice\\[1\\].u_gate.u_icg GCLK' -f tests/cases/spares_move_pin.awk,\
 	    flop_clocks,^FAIL  flop_clocks  spare_t00_flop_0.CLK is on u_clocks.g_slice\[1\].u_gate.u_icg.GCLK \(a slice.s gate\)) && \
-	  echo "spare check cases: every case failed as it must (the slice's on its placed DEF, the top's on its final DEF)"; \
+	  $(call spare_case,axi_clock,top,$(TOP_FINAL_DEF),$(TOP_PLAN),\
+	    awk -v 'pin=spare_t06_flop_1 CLK' -v 'onto=u_clocks.u_top_gate.u_icg GCLK' -f tests/cases/spares_move_pin.awk,\
+	    flop_clocks,^FAIL  flop_clocks  spare_t06_flop_1.CLK is on u_clocks.u_top_gate.u_icg.GCLK. not on axi_clk) && \
+	  echo "spare check cases: every case failed as it must (the slice's on its placed DEF, the top's two on its final DEF)"; \
 	else \
-	  echo "spare check cases: the slice's failed as they must; the top's case did not run, with no $(TOP_FINAL_DEF)"; \
+	  echo "spare check cases: the slice's failed as they must; the top's two did not run, with no $(TOP_FINAL_DEF)"; \
 	fi
