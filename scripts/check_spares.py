@@ -716,7 +716,7 @@ def check(args):
             problems.append(f"the flops of {cluster} are on different clocks")
         if roots:
             clocks_seen[expected] = clocks_seen.get(expected, 0) + 1
-    counted = ", ".join(f"{n} clusters on {c}" for c, n in sorted(clocks_seen.items()))
+    counted = ", ".join(f"{n} cluster{'s' if n != 1 else ''} on {c}" for c, n in sorted(clocks_seen.items()))
     if axi_centre is not None:
         counted += (f"; AXI pins' centroid at ({axi_centre[0] / units:.1f}, {axi_centre[1] / units:.1f}) um,"
                     f" reach {args.axi_reach:g} um")
