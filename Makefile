@@ -28,6 +28,7 @@ include tools/tools.mk
 -include mk/grade.mk
 -include mk/grade_handoff.mk
 -include mk/grade_checks.mk
+-include mk/spare_checks.mk
 
 LEVELS := prf_slice prf_top
 SIGNOFF_OUT := $(BUILD)/signoff-runs
@@ -208,3 +209,22 @@ picture-eco1: $(ECO1_FINAL)/prf_top.def
 	  || { tail -20 $(BUILD)/pictures/eco1-cells.log; exit 1; }
 	grep '^picture' $(BUILD)/pictures/eco1-cells.log
 	convert $(BUILD)/pictures/eco1-cells.full.png -resize 480x -colors 64 PNG8:runs/img/eco1-cells.png
+
+# The spare clusters of the 1.0 GHz grade over its final slice and top, side by side
+# (committed as runs/img/spares.png)
+.PHONY: picture-spares
+picture-spares: $(G1_SLICE_FINAL)/prf_slice.def $(G1_TOP_FINAL)/prf_top.def
+	mkdir -p $(BUILD)/pictures
+	DEF=$(G1_SLICE_FINAL)/prf_slice.def PNG=$(BUILD)/pictures/spares-slice.full.png RESOLUTION=0.1 PATTERN='spare_*' \
+	  CELLS= MARGIN=3 PLATFORM_DIR=$(KIT_DIR) EXTRA_LEFS="$(SRAM_LEF_SLICE)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/eco_picture.tcl > $(BUILD)/pictures/spares-slice.log 2>&1 \
+	  || { tail -20 $(BUILD)/pictures/spares-slice.log; exit 1; }
+	DEF=$(G1_TOP_FINAL)/prf_top.def PNG=$(BUILD)/pictures/spares-top.full.png RESOLUTION=0.2 PATTERN='spare_*' \
+	  CELLS= MARGIN=3 PLATFORM_DIR=$(KIT_DIR) EXTRA_LEFS="$(SRAM_LEF_TOP) $(G1_SLICE_VIEWS)/prf_slice.lef" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/eco_picture.tcl > $(BUILD)/pictures/spares-top.log 2>&1 \
+	  || { tail -20 $(BUILD)/pictures/spares-top.log; exit 1; }
+	grep -h '^picture' $(BUILD)/pictures/spares-slice.log $(BUILD)/pictures/spares-top.log
+	convert $(BUILD)/pictures/spares-slice.full.png -resize 560x $(BUILD)/pictures/spares-slice.png
+	convert $(BUILD)/pictures/spares-top.full.png -resize x640 $(BUILD)/pictures/spares-top.png
+	convert $(BUILD)/pictures/spares-top.png -size 12x1 xc:white $(BUILD)/pictures/spares-slice.png \
+	  -background white -gravity north +append -colors 64 PNG8:runs/img/spares.png

@@ -16,7 +16,7 @@ set SPARE_LEVEL slice
 set SPARE_RADIUS {slice 20}
 set SPARE_CLOCKS {core {port clk}}
 
-# Chains of 740 balance the design's 15 chains with the spare flops in: four slices
-# of 2,390 scan flops and 36 spare flops each, and the top's 1,376 and 18 spare
-# flops, make 740 a chain, so each slice's partial chain holds 206.
-set SCAN_CHAIN_LENGTH 740
+# Chains of 739 balance the design's 15 chains with the spare flops in: four slices
+# of 2,390 scan flops and 34 spare flops each, and the top's 1,376 and 18 spare
+# flops, make 739 a chain, so each slice's partial chain holds 207.
+set SCAN_CHAIN_LENGTH 739

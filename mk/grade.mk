@@ -157,8 +157,9 @@ g1-equiv-slice-placed: g1-place-slice
 	$(call prove,prf_slice,$(G1_SLICE_PNR)/2_place.v,$(G1_SYNTH)/prf_slice/stages,$(G1)/equiv/prf_slice,$(G1_RTL_FILES),$(SRAM_LIB_SLICE),held,)
 
 # CI: the grade's design and bench checks with the lock, its slice through global
-# placement with the equivalence, early and floorplan checks. The bench runs follow the
-# ECO's mutant runs, as those follow the release's (Makefile).
+# placement with the equivalence, early, floorplan and spare checks, and the spare
+# check's bad inputs. The bench runs follow the ECO's mutant runs, as those follow the
+# release's (Makefile).
 .PHONY: ci-g1-bench ci-g1-flow
 ci-g1-bench: ci-bench-eco1 g1-src $(SRAM_POWER_VIEWS)
 	for config in $(G1_SLICE_CONFIG) $(G1_TOP_CONFIG); do \
@@ -169,6 +170,7 @@ ci-g1-flow: g1-place-slice
 	$(MAKE) --no-print-directory g1-equiv-slice-placed
 	$(MAKE) --no-print-directory g1-early-slice
 	$(MAKE) --no-print-directory g1-check-floorplan
+	$(MAKE) --no-print-directory g1-spare-cases
 
 # The grades side by side: sign-off figures, own checks and Vt shares of release 1.2 (the
 # slice and ECO 1's top) and of the 1.0 GHz grade, once both are signed off and checked

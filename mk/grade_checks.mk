@@ -12,7 +12,7 @@ G1_CHECK_VARS = CHECKS=$(G1_CHECKS) SLICE_PNR=$(G1_SLICE_PNR) SLICE_FINAL=$(G1_S
     CHECK_SLICE_CONSTRAINTS=constraints/prf_slice_1ghz CHECK_TOP_CONSTRAINTS=constraints/prf_top_1ghz \
     CHECK_RTL_FILES="$(patsubst rtl/%,$(G1_SRC)/rtl/%,$(CHECK_RTL_FILES))"
 
-G1_OWN_CHECKS = $(subst check-faults,g1-check-faults,$(OWN_CHECKS)) check-floorplans
+G1_OWN_CHECKS = $(subst check-faults,g1-check-faults,$(OWN_CHECKS)) check-floorplans g1-check-spares
 
 .PHONY: g1-own-checks g1-own-checks-placed g1-check-cases g1-tb-faults g1-check-faults check-floorplans
 

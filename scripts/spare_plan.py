@@ -373,7 +373,29 @@ def plan_region(region, spots, radius):
                 score = (len(chosen), sum(s.shape.height for s in chosen))
                 if best is None or score < best[0]:
                     best = (score, chosen)
-    return sorted(best[1], key=lambda s: (round(s.cy, 3), round(s.cx, 3)))
+    return sorted(improve(region, best[1], grid, radius), key=lambda s: (round(s.cy, 3), round(s.cx, 3)))
+
+
+def improve(region, chosen, grid, radius):
+    """Replaces two neighbouring clusters by what repair then needs, while that saves one."""
+    chosen = list(chosen)
+    better = True
+    while better:
+        better = False
+        for first in range(len(chosen)):
+            for second in range(first + 1, len(chosen)):
+                a, b = chosen[first], chosen[second]
+                if abs(a.cx - b.cx) + abs(a.cy - b.cy) > 2 * radius:
+                    continue
+                rest = [s for s in chosen if s is not a and s is not b]
+                trial = prune(region, repair(region, rest, grid, radius), radius)
+                if len(trial) < len(chosen):
+                    chosen = trial
+                    better = True
+                    break
+            if better:
+                break
+    return chosen
 
 
 def main():
