@@ -15,3 +15,10 @@ source [file join [file dirname [info script]] spare.vars.tcl]
 set SPARE_LEVEL top
 set SPARE_RADIUS {top 25 channel 35}
 set SPARE_CLOCKS {top {gate u_clocks.u_top_gate.u_icg} axi {gate u_clocks.u_axi_gate.u_icg}}
+
+# Hold repair 4 ps deeper than the release's. On the base with spare cells, flat timing
+# read the top's port paths 12.6 ps worse than the top's timing on the slices' views
+# (req_tag[36]: 3.1 ps flat at FF against 15.7 ps at the top), where the release's
+# margins allow for 8.4 ps (run record Spare cells 1).
+set HOLD_MARGIN 21
+set HOLD_MARGIN_ECO 19
