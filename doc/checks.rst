@@ -347,32 +347,100 @@ flat timing in capture (-120.9 ps at SS, inside the mask BIST from
 final top, which then followed only one buffer from a port to its slice pin, while the
 routed hold repair had put a second one behind 336 operand ports (run record Speed grade 1).
 The check now follows a line of up to four buffers, and the top's flow times the capture
-paths (run record Speed grade 2). On the layouts of run record Speed grade 3 every check
-passed:
+paths (run record Speed grade 2). Every check passed on the layouts of run record Speed
+grade 3, and again on the grade's base with spare cells (run record Spare cells 1), whose
+figures the table gives:
 
 ====================  ========  ============================================================
 Check                 Result    Figures
 ====================  ========  ============================================================
 X, RTL and netlists   pass      both AXI phases, 134 and 136 cycle checks each
-chains, slice         pass      chains of 729, 729, 729 and 203 flops, no synchronizers
-chains, top           pass      14 chains of 729 and one of 730, spread 0.1%, 5 ring flops
-                                unscanned
-shift simulation      pass      15 chains, 10,936 cells, load, two-pulse and one-pulse
+chains, slice         pass      chains of 739, 739, 739 and 207 flops, no synchronizers
+chains, top           pass      12 chains of 739, one of 740 and two of 741, spread 0.3%,
+                                5 ring flops unscanned
+shift simulation      pass      15 chains, 11,090 cells, load, two-pulse and one-pulse
                                 capture with every cell known, unload
 BIST, netlists        pass      clean run without fail, all 34 stuck bits found
-hold buffers          pass      slice 3.28%, top 4.90% of cell area
-SLVT                  pass      slice 0.23%, top 0.08% of cells
+hold buffers          pass      slice 3.08%, top 7.15% of cell area
+SLVT                  pass      slice 0.10%, top 3.10% of cells
 shift edges           pass      at least 1.91 ns apart
-IR drop in shift      pass      slice 0.20% VDD, 0.23% VSS, top 0.86% and 0.99%
-flat timing           pass      func: setup 76.6 ps at SS, hold 14.2 ps at FF; capture:
-                                setup 41.7 ps, hold 14.2 ps; shift: setup 122.3 ps, hold
-                                14.2 ps; grant +76.6 ps, broadcast into slice 3 +358.8 ps
+IR drop in shift      pass      slice 0.20% VDD, 0.23% VSS, top 0.87% and 0.99%
+flat timing           pass      func: setup 77.3 ps at SS, hold 7.0 ps at FF; capture:
+                                setup 21.9 ps, hold 7.0 ps; shift: setup 118.8 ps, hold
+                                13.3 ps; grant +81.4 ps, broadcast into slice 3 +350.7 ps
 fault bench           pass      patched bench at 1.0 ns, 13,727 cycles, 583 AXI transfers;
                                 9 of 9 mutant patches caught on the grade's copy
 floorplan             pass      placed slice 24 of 24, placed top and final top 16 of 16
+spare check           pass      slice 17 clusters, 1.91%; top 25 clusters, 2.51%; every
+                                spare where the floorplan put it (Spare check below)
 ====================  ========  ============================================================
+
+With release 2.0's hold margins at the top, the base with spare cells first failed flat
+timing in func and capture (3.1 ps at FF, from ``req_tag[36]``), which the deeper hold
+repair of run record Spare cells 1 mended.
 
 The widened floorplan check was run on release 1.2's final top too, which passes it as
 before (4,096 ports level with their slice pins). ``make g1-check-cases`` also moves
 ``opnd_data0[255]`` of the grade's final top 5 um north (``tests/cases/def_move_port.awk``),
 and the check fails on that port alone (5.0 um off).
+
+Spare check
+-----------
+
+``make g1-check-spares`` checks the spare cells of the grade's final slice and top
+(``scripts/check_spares.py``), each against its floorplan DEF. It reads the DEFs and the
+LEFs only, and writes its logs to ``build/1ghz/checks/spares``. The radii, the reach of the
+AXI clock and the share limit are variables of ``mk/spare_checks.mk``, kept apart from the
+flow's settings so that the check doesn't take its rules from what it checks.
+
+==============  ==========================================================================
+Item            Passes when
+==============  ==========================================================================
+clusters        every cluster has all its roles on the planned cells, in its region
+ties            every spare input is on its own cluster's TIEHI or TIELO net (NAND2,
+                AOI22 and AO22 high, the rest low), each tie net has one driver and serves
+                its cluster only, and no spare pin is on a supply net
+scan            each spare flop has SE on the scan enable (an even number of inversions)
+                and SI on a chain
+outputs         every spare output is open, but for the flops' QN, whose net leads only to
+                scan inputs or a scan output
+flop_clocks     each spare flop's clock traces back to ``clk`` in the slice; at the top to
+                the top's gate, or to the AXI gate for a cluster within 25 um of the AXI
+                pins' centroid; both flops of a cluster on one clock
+coverage        every site of each region within its radius of a complete cluster's centre
+                (20, 25 and 35 um), computed exactly row by row
+share           spare cell area at most 3% of the level's standard-cell area (fill and taps
+                left out)
+count           the same spares as the floorplan DEF, by name
+placement       each spare FIXED on the cell, place and orientation of the floorplan
+==============  ==========================================================================
+
+Anything that can't be read, a level without a spare, or a region without a cluster
+fails the check. ``make g1-check-spares-placed`` runs it on the placed slice, where the
+flops still hang on the clock port's net, and ``make g1-spare-cases`` runs it on bad
+inputs, each a small edit of a real DEF, and passes only when each fails on the item
+named and on no other. CI runs both on the placed slice.
+
+===================================  ====================================  ====================
+Case                                 Edit                                  Fails on
+===================================  ====================================  ====================
+no_spare                             every spare removed                   input
+hole                                 cluster s08 removed                   count, coverage
+supply                               an inverter input moved to VSS        ties
+other_tie                            a NAND2 input on another cluster's    ties
+                                     TIEHI
+clock                                a flop's CLK on ``rst_n``             flop_clocks
+output                               an XOR2 output on ``rd_en[0]``        outputs
+moved                                an AOI22 moved by four sites          placement
+resized                              the BUFx2 swapped for a BUFx4         clusters, placement
+scan_enable                          a flop's SE on ``rst_n``              scan
+share                                the placed slice against a 1% limit   share
+slice_gate (top)                     a top-region flop on slice 1's gate   flop_clocks
+axi_clock (top)                      the AXI cluster's flop on the top's   flop_clocks
+                                     clock
+===================================  ====================================  ====================
+
+The two top cases edit the final top and run only where it exists, so CI runs the slice's.
+The check lets the scan enable pass pairs of inverters, which the placed slice's repair
+put into its tree, and lets chains pass buffers and inverters without tracking their
+polarity.

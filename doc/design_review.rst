@@ -5,7 +5,8 @@ The plan was reviewed before any design work, from the requirements and the plan
 working concrete cases through it. Only faults that a case could show were kept. The rows
 below are those faults, then three cases found later, which changed the interface and
 were checked the same way, and then the findings of the closure of the signed-off layouts. The
-last rows, G1 to G5, are the review of the 1.0 GHz speed grade. Each row gives the failing
+rows G1 to G5 are the review of the 1.0 GHz speed grade, and S1 to S4 that of its spare
+cells. Each row gives the failing
 case, its severity, the fix or the reason for none, and the test or run that covers it.
 
 .. list-table::
@@ -235,3 +236,41 @@ case, its severity, the fix or the reason for none, and the test or run that cov
        run (run record Speed grade 1), grant +76.6 ps and broadcast +358.8 ps with the
        capture paths in the top's flow (run record Speed grade 2), the same in the release
        run (run record Release 2.0)
+   * - S1: plain D flops as spares fail the chain check (a slice's 17 clusters would leave
+       34 plain flops out of scan), and a register that a later metal-only change builds on
+       one could not be scanned, since a cluster has only one mux function for two flops.
+     - serious
+     - The spare flops are the kit's scan flop (SDFHx1), D tied low, SE on ``scan_en``,
+       stitched into the chains by placement like every other flop.
+     - the own chain check and the shift simulation on the grade's final views: 15 chains
+       of 739 to 741 flops, 11,090 cells loaded, captured known and unloaded, the spare
+       flops among them (run record Spare cells 1)
+   * - S2: the top's coverage rule needs more area than a 1 to 2% share. Each 135 um channel
+       needs several clusters and the port strips beside the slices more, so a share of
+       about 2% and the coverage could not both be met.
+     - serious
+     - The cluster count follows from the coverage (20 um in the slice, 25 um in the top
+       region, 35 um in the channels and port strips, whose clusters have no flops), and the
+       share is reported against the 3% limit.
+     - the own spare check on both final levels: slice 17 clusters, worst site 19.95 um,
+       1.91%; top 9 clusters in the top region (24.11 um) and 16 in the channels and strips
+       (34.99 um), 2.60% (run record Spare cells 1)
+   * - S3: the nearest ungated leaf would give top spare flops a wrong clock. The top's only
+       ungated net is the root, which has no shift group, a channel flop on a slice's clock
+       would drive a slice pin short of hold at FF, and a configuration bit on ``top_clk``
+       fed from ``axi_wdata`` would have a tenth of its cycle.
+     - serious
+     - Slice spare flops hang on the clock port's net (no gate in the slice). Top spare
+       flops hang on ``top_clk``, or on ``axi_clk`` for the cluster beside the AXI registers
+       (within 25 um of the AXI pins' centroid), and channel clusters have no flops.
+     - the own spare check's flop clocks (slice: 17 clusters on ``clk``; top: t06 on
+       ``axi_clk``, 8 clusters on ``top_clk``), the chain check, and sign-off's timing of
+       ``prf_top_1ghz`` (run record Spare cells 1)
+   * - S4: the slice's floorplan band check sums the netlist before any spare is placed, so a
+       netlist at 48.6% would pass and sit at 49.1% once the spares are in.
+     - minor
+     - The floorplan stage checks the band again once the spares are placed, with their
+       area counted.
+     - the slice's floorplan stage: 48.00% for the netlist, 48.49% with the spares, against
+       47 to 49% (run record Spare cells 1)
+

@@ -340,7 +340,7 @@ the grade goes into the same place in the chip's floorplan. The grade's sign-off
 ports, pins, pin order and outline to those of release 1.2's top and slice.
 ``make g1-lef-compare`` compares the grade's LEF abstracts with release 1.2's, outline and
 every pin shape, and found them equal: 4,553 pins and 4,590 shapes at the top, and 1,109
-pins and 1,161 shapes in the slice (run record Speed grade 3).
+pins and 1,161 shapes in the slice (run records Speed grade 3 and Spare cells 1).
 
 What differs is the clocking, the power and the views made from the grade's own layout:
 
@@ -378,33 +378,37 @@ and reads each one back once. The Liberty models are the grade's own and replace
 (Liberty models above, and ``make g1-handoff`` at commit 4ca542a). The AXI ports count
 from ``clk`` as before, so the chip times AXI paths over two core cycles of 1.0 ns (a
 multicycle of 2, hold 1) or on its own 500 MHz clock. The per-mode SDC files are written
-from the grade's constraints. The chain definitions have the same chains and lengths as
-release 1.2's, 14 of 729 flops and one of 730, but the order of cells follows the grade's
-placement. The tester's patterns must therefore be made from the definitions under
-``handoff/1ghz/``, which the grade's sign-off and hand-off check compare with the built
-ones.
+from the grade's constraints. The chain definitions have release 1.2's 15 chains on the
+same scan ports, but the spare flops (Spare cells below) make them longer, 12 of 739
+flops, one of 740 and two of 741 against release 1.2's 14 of 729 and one of 730, and the
+order of cells follows the grade's placement. The definitions under ``handoff/1ghz/`` come
+from the grade's flow again at every layout. The tester's patterns must be made from
+them, and the grade's sign-off and hand-off check compare them with the built ones.
 
 ``make g1-handoff`` also places the models in a socket with the grade's budgets and
-compares them with the grade's sign-off at 22 ports. The largest difference is 4.3 ps,
-within the limit of 5 ps (run record Speed grade 3). Sign-off lists a port's hold slack
-only where it is among its worst paths, and on the grade's layout it lists none for
-``axi_wdata[1]`` at SS, so that port is compared at TT and FF only (within 0.4 ps). On the
-layouts of run record Speed grade 1 the comparison failed, since that run's sign-off had
-failed and the hold of ``axi_wdata[1]`` differed by 12.7 ps at SS.
+compares them with the grade's sign-off at 22 ports. The largest difference is 4.8 ps,
+within the limit of 5 ps (run record Spare cells 1). Sign-off lists a port's hold slack
+only where it is among its worst paths. On the grade's base with spare cells it lists
+none for ``axi_awaddr[3]`` at SS and none for ``axi_wdata[1]`` at any corner, so
+``axi_awaddr[4]`` (every corner, within 4.7 ps) and ``axi_wdata[0]`` (FF only, within
+0.2 ps) stand in for them. On the layouts of run record Speed grade 1 the comparison
+failed, since that run's sign-off had failed and the hold of ``axi_wdata[1]`` differed by
+12.7 ps at SS.
 
 **Clock insertion.** The grade's clock tree is built by the same rules as release 1.2's,
 but on its own placement, so the insertion delays in Clocks above do not apply to it.
-``make g1-clock-insertion`` measured them on the grade's final layout (run record Speed
-grade 3), from the ``clk`` pin, in ps:
+``make g1-clock-insertion`` measured them on the grade's final layout with spare cells
+(run record Spare cells 1), from the ``clk`` pin, in ps. The registers include the spare
+flops.
 
 ====================  ======  ===============  ===============
 Sinks                 Count   SS, min to max   FF, min to max
 ====================  ======  ===============  ===============
-top registers         1,324   279.3 to 342.8   168.2 to 207.2
-AXI gate's registers  52      286.1 to 335.1   173.6 to 202.4
-top SRAMs             4       304.1 to 370.4   184.5 to 220.6
-slice registers       9,560   276.4 to 359.0   166.7 to 226.7
-slice SRAMs           64      295.2 to 374.8   178.8 to 237.2
+top registers         1,340   311.9 to 370.8   187.7 to 222.1
+AXI gate's registers  54      313.9 to 365.9   188.6 to 218.4
+top SRAMs             4       375.3 to 433.7   218.0 to 251.7
+slice registers       9,696   274.6 to 347.9   166.8 to 217.5
+slice SRAMs           64      297.0 to 360.9   179.7 to 224.3
 ====================  ======  ===============  ===============
 
 **Power.** The specification gives the SRAMs' power at full rate at 850 MHz. The grade
@@ -415,13 +419,33 @@ same way. The grade's sign-off gives:
 =========================  ============  =====================================================
 Condition                  Figure        Basis
 =========================  ============  =====================================================
-workload, TT, 1.0 GHz      108.3 mW      sign-off's power on the workload test, each slice at
+workload, TT, 1.0 GHz      108.8 mW      sign-off's power on the workload test, each slice at
                                          its own run's 23.7 mW
 static drop, top           1.24%         sign-off, bump to slice pin, against 1.8%
-static drop, slice         0.32%         sign-off, slice pin to cell, against 0.6%
+static drop, slice         0.31%         sign-off, slice pin to cell, against 0.6%
 =========================  ============  =====================================================
 
 In shift the grade runs at release 1.2's clocks. The own check of the drop in shift gave
-0.23% in the slice and 0.99% at the top, against 0.6% and 1.8% (run record Speed grade 3).
+0.23% in the slice and 0.99% at the top, against 0.6% and 1.8% (run record Spare cells 1).
 The figures that rest on the SRAMs' typical-only views or on their estimated power are
 estimates, as for release 1.2 (Estimates above).
+
+Spare cells
+-----------
+
+The 1.0 GHz grade's base (release 2.1) has spare cells for metal-only changes, 17
+clusters in each slice and 25 in the top. Release 1.2 has none, and neither has release
+2.0's grade (tag v2.0). A metal-only change on release 1.2 can therefore only rewire the
+cells that it has, while one on the grade's base can also use the spares.
+
+The spares change nothing at the ports. The outline, the pins, the bump map and the LEF
+abstracts are those of release 1.2 (``make g1-lef-compare``), and the Liberty models and
+the SDC files are written from the grade's database as before. The scan chains take the
+spare flops by placement, so they are 10 to 12 flops longer than release 1.2's (Views
+above), and the chain definitions in ``handoff/1ghz/`` are written again by the flow. A
+spare flop takes its clock like the registers around it (the slice clock, the top's clock,
+or the AXI clock beside the AXI registers), so the insertion delays above include them.
+The spares draw leakage only. With them and the deeper hold repair that the base needed,
+the top's leakage at the workload came to 7 uW and the slice's to 2.2 uW (run record Spare
+cells 1).
+

@@ -635,7 +635,8 @@ insertion delays are its own (integration notes, 1.0 GHz speed grade).
 10 ps at the top. The margins cover the difference between the flow's
 estimated wires and the extracted ones, which does not shrink with the clock,
 so the grade keeps them. The hold margins are 15 ps in the slice, and 17 ps
-after the tree and 15 ps on the routed design at the top. They are made of the
+after the tree and 15 ps on the routed design at the top (21 and 19 ps on the base with
+spare cells, Spare cells below). They are made of the
 5 ps floor that flat timing must keep at FF, the 8.4 ps by which the mean
 clock arrival moves in flat timing, and about 1 ps for the flat check's
 two-corner session and for the clock arrivals that the repair itself moves
@@ -688,3 +689,121 @@ Broadcast to slice 3                           640 ps      641 ps
 No path called for a change of the floorplan, the clock trees or the cells'
 threshold voltages, so none was made. The grant, at +76.6 ps in flat timing,
 is the path to watch (design review, row G5).
+
+Spare cells
+-----------
+
+The 1.0 GHz grade's base carries spare cells, so that a later functional change can be
+made in metal only, by cutting and adding wires and vias between cells that are already
+in place. Release 1.2 has none (integration notes, Spare cells).
+
+**Cluster.** The spares come in clusters, each a small set of cells for the changes that
+this design is most likely to need. Counter and register fields (the four counters,
+CONFIG, STATUS and ERROR) take an XOR2 and a NAND2 for a carry or a toggle and a scan flop
+for each new bit. Select decodes (read and write selects, operand selects) take NAND2,
+NOR2 and inverters. Status and error flags take AOI22 and OAI22 for a set or a clear term.
+BIST control takes a two-input mux, which the kit lacks, so an AO22 with one of the
+inverters stands in for it. Two buffers, one of them a BUFx4, drive a new net or repeat a
+long one.
+
+=============  ========================  =====  ===============
+Role           Cell                      Count  Area (um2)
+=============  ========================  =====  ===============
+inverter       INVx1_ASAP7_75t_L         4      0.175
+NAND2          NAND2x1_ASAP7_75t_L       2      0.175
+NOR2           NOR2x1_ASAP7_75t_L        2      0.175
+AOI22          AOI22x1_ASAP7_75t_L       1      0.146
+OAI22          OAI22x1_ASAP7_75t_L       1      0.146
+XOR2           XOR2x1_ASAP7_75t_L        1      0.175
+mux (AO22)     AO22x1_ASAP7_75t_L        1      0.131
+buffer         BUFx2_ASAP7_75t_L         1      0.073
+repeater       BUFx4_ASAP7_75t_L         1      0.102
+scan flop      SDFHx1_ASAP7_75t_L        2      0.729
+ties           TIELOx1, TIEHIx1          2      0.087
+cluster                                  18     2.114
+=============  ========================  =====  ===============
+
+The cells are the kit's x1 sizes (BUFx2 is its smallest buffer), since the smaller xp
+sizes are dont_use in this flow. The scan flop is SDFH, as every register of the design
+is after the scan swap. Everything is LVT, like the rest of the logic. A metal-only change
+can't change a cell's threshold voltage, and at 1.0 GHz a new gate is more likely to need
+speed than to save leakage. A cluster in a channel of the top has no flops (16 cells,
+1.385 um2), because a flop there would be clocked far from every register group.
+
+**Insertion.** The floorplan stage inserts the spares (``flow/spare_cells.tcl``), in a
+configuration whose settings name them (``flow/spare.vars.tcl``, sourced by the grade's
+settings). We chose the floorplan over a kit-cell wrapper in an RTL patch because the
+number and the places of the clusters follow from the rows, the macros and the taps,
+which exist only once the floorplan is drawn. The RTL keeps to the function, synthesis
+would remove cells and registers with constant inputs unless each were kept by hand, and
+the grade's copy of the sources needs no patch. After the taps and pins, the stage writes
+its DEF, ``scripts/spare_plan.py`` plans the clusters on the free sites, and the stage
+creates the cells under names ``spare_<cluster>_<role>``, places them FIRM and connects
+them. The gates and ties get a dont-touch so that repair leaves them alone. The flops can't
+have one, because the chains, the clock tree and hold repair must connect them later. The
+own spare check compares every spare of the final DEF with the floorplan's (name, cell,
+place and orientation).
+
+**Coverage and count.** Every standard-cell site must lie within a set Manhattan distance
+of the centre of a complete cluster: 20 um in the slice, 25 um in the top region (the
+rows above slice 0) and 35 um in the top's channel area (the rows between the slices and
+the port strips beside them). A Manhattan circle is a square turned by 45 degrees, and
+such squares tile the plane on a lattice whose pitch is the radius. The plan lays that
+lattice at two pitches (the radius and 0.9 of it) and 96 offsets, moves each point to the
+nearest free place where a cluster fits, adds clusters where sites are left uncovered,
+drops any cluster that the others make redundant, and keeps the offset with the fewest.
+It then replaces pairs of neighbouring clusters wherever one cluster covers their sites.
+A cluster takes two to twelve rows, narrower where the rows are narrow, so that one fits
+the 0.76 um of free row in the port strip west of the slices.
+
+=========================  ======  ========  =====  =========  ===========
+Region                     Radius  Clusters  Cells  Area       Worst site
+=========================  ======  ========  =====  =========  ===========
+slice                      20 um   17        306    35.9 um2   19.95 um
+top region                 25 um   9         162    19.0 um2   24.11 um
+channels and port strips   35 um   16        256    22.2 um2   34.99 um
+=========================  ======  ========  =====  =========  ===========
+
+The plan expected about 16 clusters in a slice and about 20 in the top. The slice's
+height of 58.3 um is just short of three lattice pitches, so its corners take an extra
+row of clusters. At the top the port strips set the count. A strip is 1 um (west) or
+2.5 um (east) wide and as tall as a slice (62.6 um), and the middle of a strip lies 31 um
+from the nearest channel, so most strips need a cluster of their own.
+
+**Share.** The spares take 1.9% of the slice's standard-cell area and 2.5% of the top's,
+against a limit of 3% (own spare check on the final layouts, run record Spare cells 1).
+The slice's floorplan stage checks its utilization band again with the spares counted,
+48.49% against 47 to 49% (48.00% for the netlist alone).
+
+**Ties.** Each cluster has its own TIELO and TIEHI, and no spare input is tied straight
+to a rail, so a change cuts and adds only wires and vias. The inputs of the NAND2s, the
+AOI22 and the AO22 are tied high, every other input low, the flops' D included (12 pins
+high, 18 low in a full cluster). The router reports that it would split ties with that
+many pins and leaves them, which the dont-touch asks for. Liberty sets no
+fanout limit, and sign-off's electrical check passed.
+
+**Flops.** A spare flop has D tied low and SE on ``scan_en``, and the chains take it by
+placement like every other flop, so a register built on it later is already scanned and
+no chain definition changes. The 34 spare flops of each slice and the 18 of the top
+lengthen the chains to 739 flops in every slice chain and 739 to 741 at the top. In the
+slice the flops hang on the clock port's net, which has no gate. At the top a cluster of
+the top region takes ``top_clk`` (the top's stagger gate), except where its centre lies
+within 25 um of the centroid of the AXI pins, where the AXI registers stand. That cluster
+(t06, 4.5 um from it) takes ``axi_clk``, so that a new configuration bit is timed like the
+others. The clocks are connected before the tree is built, so the tree balances them with
+the rest.
+
+**Hold at the top.** With release 2.0's hold margins (17 ps after the tree, 15 ps on the
+routed design) the base with spares kept sign-off's hold, but flat timing read the top's
+input ports 12.6 ps worse than the top's own timing (``req_tag[36]``, 3.1 ps against
+15.7 ps at FF), where the margins allow for 8.4 ps (Hold margin across the hierarchy). The
+slices' registers now get the clock 7.3 ps earlier than in release 2.0's grade, which
+moves the mean arrival of flat timing earlier. The grade's top therefore repairs hold to
+21 ps after the tree and 19 ps on the routed design, and flat hold is 7.0 ps at FF. It
+costs hold buffers, 7.15% of the top's cell area against 4.90% in release 2.0's grade and
+the limit of 8%, and setup repair then took 3.1% of the top's cells to SLVT (run record
+Spare cells 1).
+
+The picture shows the clusters (green) over the final top and slice.
+
+.. image:: ../runs/img/spares.png

@@ -509,6 +509,22 @@ The grade keeps the outline, pins, floorplan and power grid. Its SRAMs are estim
 timing constraints, the physical design derivations and the integration notes each give
 the grade a section of its own.
 
+Spare cells
+-----------
+
+The 1.0 GHz grade's layout holds spare cells for metal-only changes: clusters of 18
+cells (inverters, NAND2, NOR2, AOI22, OAI22, XOR2, AO22, two buffers, two scan flops and
+their tie cells) spread so that every cell site is within 20 um of a cluster in a slice,
+25 um in the top region and 35 um in the top's channels and port strips, whose clusters
+have no flops. A slice has 17 clusters and the top 25. Every spare input is tied low or
+high through its cluster's own tie cell, and every output but a flop's is open. The spares
+therefore carry no function, and the ports, registers and cycle behaviour above are those
+of the grade without them. A spare flop holds 0 after its first clock with ``scan_en``
+low, and in shift it is one more cell of its chain, so the chains of the grade are longer
+than release 1.2's (739 to 741 flops). A spare takes on a function only when a later
+change wires it into the logic, and that change then comes with its own specification.
+Release 1.2 has no spare cells.
+
 Verification
 ------------
 

@@ -184,3 +184,21 @@ grade-comparison:
 	  --grade-name 1ghz --grade-slice-report $(BUILD)/signoff/prf_slice_1ghz/report.json \
 	  --grade-top-report $(BUILD)/signoff/prf_top_1ghz/report.json --grade-slice-def $(G1_SLICE_FINAL)/prf_slice.def \
 	  --grade-top-def $(G1_TOP_FINAL)/prf_top.def --grade-checks $(G1)/checks | tee $(G1)/comparison.txt
+
+# Release 2.0's grade, which has no spare cells, against the grade's base with them, once
+# both are signed off and checked. BASE_BUILD is the build folder of a checkout of tag v2.0
+# after its make g1-signoff-slice g1-signoff-top g1-own-checks.
+BASE_BUILD ?=
+
+.PHONY: spare-comparison
+spare-comparison:
+	@test -n "$(BASE_BUILD)" || { echo "BASE_BUILD names no build of release 2.0's grade"; exit 1; }
+	mkdir -p $(G1)
+	python3 scripts/compare_grades.py \
+	  --base-name 2.0 --base-slice-report $(BASE_BUILD)/signoff/prf_slice_1ghz/report.json \
+	  --base-top-report $(BASE_BUILD)/signoff/prf_top_1ghz/report.json \
+	  --base-slice-def $(BASE_BUILD)/1ghz/prf_slice/final/prf_slice.def \
+	  --base-top-def $(BASE_BUILD)/1ghz/prf_top/final/prf_top.def --base-checks $(BASE_BUILD)/1ghz/checks \
+	  --grade-name 2.1 --grade-slice-report $(BUILD)/signoff/prf_slice_1ghz/report.json \
+	  --grade-top-report $(BUILD)/signoff/prf_top_1ghz/report.json --grade-slice-def $(G1_SLICE_FINAL)/prf_slice.def \
+	  --grade-top-def $(G1_TOP_FINAL)/prf_top.def --grade-checks $(G1)/checks | tee $(G1)/spare-comparison.txt

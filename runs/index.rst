@@ -379,3 +379,4 @@ Records:
 - grade-002-capture-in-flow: Speed grade 2: the capture paths in the top's flow
 - grade-003-signoff: Speed grade 3: sign-off, hand-off and the two grades compared
 - release-005-v2-0: Release 2.0
+- spares-001-base: Spare cells 1: the 1.0 GHz grade's base with spare cells

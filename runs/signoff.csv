@@ -23,18 +23,18 @@ prf_slice_1ghz,bench_read_latency_cycles,6
 prf_slice_1ghz,bench_workload_end_ns,3183.4
 prf_slice_1ghz,bench_workload_start_ns,183.4
 prf_slice_1ghz,bench_writebacks_per_cycle,2
-prf_slice_1ghz,cell_area_um2,1841.6
+prf_slice_1ghz,cell_area_um2,1877.77
 prf_slice_1ghz,core_area_um2,7303.18
 prf_slice_1ghz,die_area_um2,8114.76
 prf_slice_1ghz,excepted_endpoints,0
 prf_slice_1ghz,exceptions,5
-prf_slice_1ghz,hold_slack_ns,0.012216
+prf_slice_1ghz,hold_slack_ns,0.0126
 prf_slice_1ghz,period_ns,1
-prf_slice_1ghz,power_mw,23.6743
-prf_slice_1ghz,setup_slack_ns,0.086526
+prf_slice_1ghz,power_mw,23.7369
+prf_slice_1ghz,setup_slack_ns,0.064765
 prf_slice_1ghz,synth_cells,9405
-prf_slice_1ghz,timed_endpoints,20924
-prf_slice_1ghz,wire_length_um,160284
+prf_slice_1ghz,timed_endpoints,21060
+prf_slice_1ghz,wire_length_um,161137
 prf_top,bench_bypass_latency_cycles,3
 prf_top,bench_operands_per_cycle,6
 prf_top,bench_read_latency_cycles,6
@@ -59,18 +59,18 @@ prf_top_1ghz,bench_read_latency_cycles,6
 prf_top_1ghz,bench_workload_end_ns,3183.4
 prf_top_1ghz,bench_workload_start_ns,183.4
 prf_top_1ghz,bench_writebacks_per_cycle,2
-prf_top_1ghz,cell_area_um2,1535.67
+prf_top_1ghz,cell_area_um2,1639.65
 prf_top_1ghz,core_area_um2,43079.8
 prf_top_1ghz,die_area_um2,45059
 prf_top_1ghz,excepted_endpoints,0
 prf_top_1ghz,exceptions,5
-prf_top_1ghz,hold_slack_ns,0.01485
+prf_top_1ghz,hold_slack_ns,0.019731
 prf_top_1ghz,period_ns,1
-prf_top_1ghz,power_mw,108.272
-prf_top_1ghz,setup_slack_ns,0.087782
+prf_top_1ghz,power_mw,108.813
+prf_top_1ghz,setup_slack_ns,0.072277
 prf_top_1ghz,synth_cells,5366
-prf_top_1ghz,timed_endpoints,23885
-prf_top_1ghz,wire_length_um,123187
+prf_top_1ghz,timed_endpoints,23957
+prf_top_1ghz,wire_length_um,123533
 prf_top_eco1,bench_bypass_latency_cycles,3
 prf_top_eco1,bench_operands_per_cycle,6
 prf_top_eco1,bench_read_latency_cycles,6

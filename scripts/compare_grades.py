@@ -88,6 +88,24 @@ def vt_shares(def_path):
     return 100.0 * counts["L"] / total, 100.0 * counts["SL"] / total, total
 
 
+def spare_count(def_path):
+    """Spare cells among the placed instances (names spare_*)."""
+    text = Path(def_path).read_text()
+    components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not components:
+        fail(f"{def_path}: no COMPONENTS section")
+    return len(re.findall(r"^\s*-\s+spare_\S+\s", components.group(1), re.M))
+
+
+def chain_lengths(checks, level):
+    path = Path(checks) / "chains" / f"{level}.chains"
+    lengths = [int(match.group(1)) for match in
+               re.finditer(r"^chain \d+ \S+ \S+ (\d+)$", path.read_text(), re.M)] if path.is_file() else []
+    if not lengths:
+        fail(f"{path}: no chain lengths")
+    return min(lengths), max(lengths)
+
+
 def level_rows(report, checks, level, def_path):
     rows = []
     for mode in MODES:
@@ -96,12 +114,15 @@ def level_rows(report, checks, level, def_path):
         rows.append((f"hold at FF, {mode} (ps)", figure(report, f"hold_slack_{mode}_FF_ns", 1000), 1))
     rows.append(("power at the workload (mW)", figure(report, "power_mw"), 2))
     rows.append(("of it SRAMs (mW)", figure(report, "macro_power_mw"), 2))
+    rows.append(("leakage at the workload (uW)", figure(report, "leakage_power_mw", 1000), 2))
     rows.append(("drop at the workload (%)", figure(report, "ir_drop_pct"), 2))
     rows.append(("drop in shift (%, own check)", shift_drop(checks, level), 3))
     rows.append(("cell area (um2)", figure(report, "cell_area_um2"), 1))
     rows.append(("utilization (%)", figure(report, "utilisation_pct"), 1))
     rows.append(("synthesized cells", figure(report, "synth_cells"), 0))
-    rows.append(("placed cells", figure(report, "placed_cells"), 0))
+    spares = spare_count(def_path)
+    rows.append(("placed cells, spare cells apart", figure(report, "placed_cells") - spares, 0))
+    rows.append(("spare cells", spares, 0))
     lvt, slvt, logic = vt_shares(def_path)
     rows.append(("LVT share of logic cells (%)", lvt, 1))
     rows.append(("SLVT share of logic cells (%)", slvt, 2))
@@ -109,6 +130,9 @@ def level_rows(report, checks, level, def_path):
     rows.append(("wirelength (um)", figure(report, "wire_length_um"), 0))
     rows.append(("clock latency (ps)", figure(report, "clock_latency_ns", 1000), 1))
     rows.append(("clock skew (ps)", figure(report, "clock_skew_ns", 1000), 1))
+    shortest, longest = chain_lengths(checks, level)
+    rows.append(("shortest scan chain (flops)", shortest, 0))
+    rows.append(("longest scan chain (flops)", longest, 0))
     return rows
 
 
