@@ -724,8 +724,10 @@ cluster                                  18     2.114
 =============  ========================  =====  ===============
 
 The cells are the kit's x1 sizes (BUFx2 is its smallest buffer), since the smaller xp
-sizes are dont_use in this flow. The scan flop is SDFH, as every register of the design
-is after the scan swap. Everything is LVT, like the rest of the logic. A metal-only change
+sizes are dont_use in this flow. The scan flop is SDFHx1, as every register of the design
+is after the scan swap. The flow lists SDF* as dont_use only so that synthesis and repair
+never pick a scan flop themselves, since the scan swap and the spare cells place them by
+script. Everything is LVT, like the rest of the logic. A metal-only change
 can't change a cell's threshold voltage, and at 1.0 GHz a new gate is more likely to need
 speed than to save leakage. A cluster in a channel of the top has no flops (16 cells,
 1.385 um2), because a flop there would be clocked far from every register group.
@@ -749,7 +751,7 @@ of the centre of a complete cluster: 20 um in the slice, 25 um in the top region
 rows above slice 0) and 35 um in the top's channel area (the rows between the slices and
 the port strips beside them). A Manhattan circle is a square turned by 45 degrees, and
 such squares tile the plane on a lattice whose pitch is the radius. The plan lays that
-lattice at two pitches (the radius and 0.9 of it) and 96 offsets, moves each point to the
+lattice at two pitches (the radius and 0.9 of it) and 72 offsets each, moves each point to the
 nearest free place where a cluster fits, adds clusters where sites are left uncovered,
 drops any cluster that the others make redundant, and keeps the offset with the fewest.
 It then replaces pairs of neighbouring clusters wherever one cluster covers their sites.

@@ -380,3 +380,4 @@ Records:
 - grade-003-signoff: Speed grade 3: sign-off, hand-off and the two grades compared
 - release-005-v2-0: Release 2.0
 - spares-001-base: Spare cells 1: the 1.0 GHz grade's base with spare cells
+- release-006-v2-1: Release 2.1
