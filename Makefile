@@ -29,6 +29,7 @@ include tools/tools.mk
 -include mk/grade_handoff.mk
 -include mk/grade_checks.mk
 -include mk/spare_checks.mk
+-include mk/eco2.mk
 
 LEVELS := prf_slice prf_top
 SIGNOFF_OUT := $(BUILD)/signoff-runs

@@ -110,7 +110,7 @@ OKAY and changes nothing. Bits not listed read 0.
 =======  ===================  ===============  ======  ===================================================
 Address  Register             Access           Reset   Fields
 =======  ===================  ===============  ======  ===================================================
-0x000    ID                   RO               fixed   0x5052_4601
+0x000    ID                   RO               fixed   0x5052_46RR, bits 7 to 0 the revision RR (see below)
 0x004    CONFIG               RW, byte 0 by    0x1     bit 0 CNT_EN, bit 1 FORCE_REPLAY; AXI domain,
                               ``wstrb[0]``             reset by ``axi_rst_n`` only
 0x008    STATUS               RO               0x1     bit 0 READY, bit 1 BIST_BUSY, bit 2 BIST_DONE,
@@ -122,8 +122,9 @@ Address  Register             Access           Reset   Fields
 0x018    CNT_WB_CONFLICT      RW, clear        0x0     cycles with two write-backs to one bank
 0x01C    CNT_WB_DROP          RW, clear        0x0     write-backs, vector and mask, dropped in BIST
 0x020    BIST_CTRL            WO, reads 0      0x0     bit 0 START, by ``wstrb[0]``; ignored while busy
-0x024    BIST_STATUS          RO               0x0     bit 0 BUSY, bit 1 DONE, bit 2 FAIL, bits 7 to 4
-                                                       slice 0 to 3 failed, bit 8 mask SRAMs failed
+0x024    BIST_STATUS          RO               0x0     bit 0 BUSY, bit 1 DONE, bit 2 FAIL, bit 3
+                                                       REFUSED (revision 0x02), bits 7 to 4 slice 0 to 3
+                                                       failed, bit 8 mask SRAMs failed
 =======  ===================  ===============  ======  ===================================================
 
 CONFIG resets to CNT_EN = 1 and FORCE_REPLAY = 0. ERROR, the counters and the BIST state and
@@ -131,8 +132,19 @@ results are in the core domain and are cleared by the core reset. A counter is 3
 saturates at 0xFFFF_FFFF, counts only while CNT_EN is 1, and is cleared by any write to it
 with a ``wstrb`` bit set, whatever the data. A write of ERROR clears the bits written as 1.
 STATUS.READY reads 1 whenever the port is open, because the port is closed while ``ready``
-is low. BIST_STATUS.DONE, FAIL and the unit bits hold until the next START; while BUSY is
-high a slice's unit bit can already read 1 (see BIST).
+is low. BIST_STATUS.DONE, FAIL, REFUSED and the unit bits hold until the next START; while
+BUSY is high a slice's unit bit can already read 1 (see BIST).
+
+The revision tells the builds apart. Two of them are current, and software reads the ID to
+learn whether BIST_STATUS.REFUSED exists:
+
+========  ====================================================  ========================
+Revision  Builds                                                BIST_STATUS bit 3
+========  ====================================================  ========================
+0x01      releases 1.0 to 1.2, the 1.0 GHz grade of releases    reads 0
+          2.0 and 2.1, and release 2.2's 850 MHz top
+0x02      release 2.2's 1.0 GHz grade (ECO 2)                   REFUSED
+========  ====================================================  ========================
 
 Requests and replay
 -------------------
@@ -304,7 +316,25 @@ With H the handshake of a START written while BIST is idle:
 - After BIST every vector and mask register reads 0 until written, including those written
   just before START.
 
-A START while BUSY is high is ignored and answered with OKAY. BIST is a func-mode operation:
+BIST_STATUS.REFUSED (revision 0x02) tells the BIST software whether the scheduler kept
+sending requests during the run, each of which was replayed:
+
+- It is set at the edge that ends cycle R+1 of every request and every mask request that
+  BIST refused, that is, one taken in R with BUSY high in R+1. The first read that sees it
+  is one handshaked at a later AXI edge; a read handshaked at that very edge still samples
+  the old value.
+- It is cleared with DONE, FAIL and the unit bits at edge H+2 by an accepted START, and by
+  the core reset. The AXI reset leaves it alone.
+- The clear needs BIST idle in cycle H+1 and a set needs BUSY high in R+1, so no set falls on
+  the clearing edge. The first request that can set it is one of R = H+1, at edge H+3.
+- Refusals by FORCE_REPLAY alone never set it. A request that both refuse (FORCE_REPLAY in
+  force while BUSY is high) sets it.
+- It is final no later than DONE. The last request that can set it is refused in the last
+  busy cycle F-1 and sets it at edge F, where DONE is set, so a read that returns DONE = 1
+  also returns the final REFUSED.
+
+A START while BUSY is high is ignored and answered with OKAY. It neither clears REFUSED nor
+counts as a refusal. BIST is a func-mode operation:
 with ``test_mode`` high the engines compare the memory bypass data (Test mode), not the SRAM
 outputs, so a march that runs in test mode reports failures that mean nothing about the
 SRAMs. ``test_mode`` must be low from the start of the march, eight cycles after BUSY rises,

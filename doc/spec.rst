@@ -213,10 +213,17 @@ Register map
 A 32-bit AXI4-Lite slave with a 12-bit address, on ``axi_clk``, holds ten registers. The
 fields, reset values and access rules are in the interface specification.
 
+The ID's low byte is a revision. Releases 1.0 to 1.2 and the 1.0 GHz grade of releases 2.0
+and 2.1 read 0x01. Release 2.2's 1.0 GHz grade carries ECO 2, a change made in metal only on
+the grade's spare cells, and reads 0x02. Its BIST_STATUS bit 3 is REFUSED, a sticky flag set
+when BIST refuses a request or a mask request, so that BIST software can tell whether the
+scheduler kept issuing during a run. Release 2.2's 850 MHz top is release 1.2's, which
+reads revision 0x01 and BIST_STATUS bit 3 as 0.
+
 =======  ===================  =====================================================
 Address  Register             Purpose
 =======  ===================  =====================================================
-0x000    ID                   0x5052_4601
+0x000    ID                   0x5052_4601, or 0x5052_4602 with ECO 2 (revision)
 0x004    CONFIG               counter enable and forced replay (AXI domain)
 0x008    STATUS               ready and BIST state
 0x00C    ERROR                sticky write-back conflict and drop
@@ -225,7 +232,7 @@ Address  Register             Purpose
 0x018    CNT_WB_CONFLICT      cycles with two write-backs to one bank
 0x01C    CNT_WB_DROP          write-backs dropped during BIST
 0x020    BIST_CTRL            START
-0x024    BIST_STATUS          BIST state and failing units
+0x024    BIST_STATUS          BIST state, failing units, and REFUSED with ECO 2
 =======  ===================  =====================================================
 
 Clocking
