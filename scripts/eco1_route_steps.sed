@@ -1,0 +1,4 @@
+s|^source \[file join \[file dirname \[info script\]\] top_setup.tcl\]|source flow/top_setup.tcl|
+/^global_route -start_incremental$/i proc write_guides {path} {\n  set file [open $path w]\n  foreach net [[ord::get_db_block] getNets] {\n    foreach guide [$net getGuides] {\n      set box [$guide getBox]\n      puts $file "[$net getName] [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"\n    }\n  }\n  close $file\n}\nwrite_guides $results_dir/5_route_guides_start.txt
+/^global_route -end_incremental$/a write_guides $results_dir/5_route_guides_step0.txt\nset ::route_step 0\nwrite_def $results_dir/5_route_step0.def
+/^ *detailed_route .*-output_drc \$drc_report/a incr ::route_step\nwrite_def $results_dir/5_route_step$::route_step.def\nfile copy -force $drc_report $results_dir/5_route_step$::route_step.drc.rpt
