@@ -36,7 +36,7 @@ $(ECO1)/reroute_causes.txt: $(E1_STEPS)/5_route.def $(ECO1_FINAL)/prf_top.def sc
 	  --step finish=$(ECO1_FINAL)/prf_top.def \
 	  --guides $(E1_STEPS)/5_route_guides_start.txt $(E1_STEPS)/5_route_guides_step0.txt \
 	  --tech-lef $(KIT_TECH_LEF) --lef $(E1_CAUSE_LEFS) \
-	  --faults $(E1_STEPS)/5_route_step1.drc.rpt $(E1_STEPS)/5_route_step2.drc.rpt \
+	  --named route2=$(E1_STEPS)/5_route_step1.drc.rpt --around route3=$(E1_STEPS)/5_route_step2.drc.rpt \
 	  --reach 1.0 --window $(E1_FAULT_WINDOW) --out $@.part
 	mv $@.part $@
 
@@ -81,7 +81,15 @@ $(E2_TRIAL)/incremental_route.def: $(E2_TRIAL_START) $(E2_TRIAL_EDITS) flow/eco_
 	$(call seconds,$$start) > $(E2_TRIAL)/incremental_route.time
 	grep -E '^(edit|route round|routing faults|incremental)' $(E2_TRIAL)/incremental_route.log
 
-$(E2_TRIAL)/summary.txt: $(E2_TRIAL)/held_route.def $(E2_TRIAL)/incremental_route.def scripts/def_wiring_diff.py
+# Each result read back in a fresh session, extracted and timed
+$(E2_TRIAL)/%_check.log: $(E2_TRIAL)/%.def flow/eco_route_check.tcl
+	ECO_ROUTED_DEF=$< $(call layout,flow/eco_route_check.tcl,$(E2_TRIAL),$(G1_TOP_NETLIST),$(G1_TOP_SDC),$*_check.part)
+	mv $(E2_TRIAL)/$*_check.part.log $@
+$(E2_TRIAL)/held_route_check.log $(E2_TRIAL)/incremental_route_check.log: TOP_SETTINGS := $(G1_TOP_SETTINGS)
+$(E2_TRIAL)/held_route_check.log $(E2_TRIAL)/incremental_route_check.log: SLICE_VIEWS := $(G1_SLICE_VIEWS)
+
+$(E2_TRIAL)/summary.txt: $(E2_TRIAL)/held_route_check.log $(E2_TRIAL)/incremental_route_check.log \
+    scripts/def_wiring_diff.py
 	for method in held_route incremental_route; do \
 	  python3 scripts/def_wiring_diff.py --before $(E2_TRIAL_START_DEF) --after $(E2_TRIAL)/$$method.def \
 	    --tech-lef $(KIT_TECH_LEF) --changed $(E2_TRIAL)/changed_nets.txt --out $(E2_TRIAL)/$$method.diff.txt \
@@ -95,4 +103,19 @@ $(E2_TRIAL)/summary.txt: $(E2_TRIAL)/held_route.def $(E2_TRIAL)/incremental_rout
 	      $$(sed -n 's/^routing faults after the .* route: //p' $(E2_TRIAL)/$$method.log) \
 	      $$(cat $(E2_TRIAL)/$$method.time); \
 	  done; } > $@
+	grep -H -E '^(nets with pins and no wire|worst slack|tns)|ERROR' $(E2_TRIAL)/*_route_check.log >> $@
 	cat $@
+
+# Bad inputs of the trial's own checks: the comparison with a bound under the trial's
+# count, and a splice into a DEF whose other nets were rerouted
+.PHONY: eco2-route-cases
+eco2-route-cases: $(E2_TRIAL)/summary.txt
+	mkdir -p $(E2_TRIAL)/cases
+	! python3 scripts/def_wiring_diff.py --before $(E2_TRIAL_START_DEF) --after $(E2_TRIAL)/held_route.def \
+	  --tech-lef $(KIT_TECH_LEF) --max $$(($$(wc -l < $(E2_TRIAL)/changed_nets.txt) - 1)) > $(E2_TRIAL)/cases/diff.log 2>&1
+	grep 'nets rerouted, more than' $(E2_TRIAL)/cases/diff.log
+	! python3 scripts/eco_splice.py splice --edited $(E2_TRIAL)/incremental_route.def \
+	  --routed $(E2_TRIAL)/eco_routed.def --start $(E2_TRIAL_START_DEF) --changed $(E2_TRIAL)/eco_route_nets.txt \
+	  --out $(E2_TRIAL)/cases/spliced.def > $(E2_TRIAL)/cases/splice.log 2>&1
+	grep 'statements differ from the start outside the changed nets' $(E2_TRIAL)/cases/splice.log
+	echo "eco2 route cases: each check failed on its bad input"

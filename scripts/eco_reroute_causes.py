@@ -14,6 +14,7 @@ CLASSES = [
     ("connections", "its pins changed (new, removed or reconnected)"),
     ("cells", "a cell on it was added, moved or resized"),
     ("taken up", "taken up at a fault: named there, or on a cell within the reach of one"),
+    ("re-planned", "the incremental global route changed its guides"),
     ("neighbours", "changed shapes share a gcell with, or lie within the tracks of, a requested net's new wires"),
     ("fault windows", "changed shapes lie within the window of a fault"),
     ("clock", "a clock net, none of the above"),
@@ -34,6 +35,17 @@ def read_faults(path):
             elif line.strip() and not line.startswith("violation type:"):
                 raise netlist.ParseError(f"{path}: line not understood: {line.strip()[:80]}")
     return boxes, nets
+
+
+def read_guides(path):
+    guides = defaultdict(set)
+    with open(path) as lines:
+        for line in lines:
+            words = line.split()
+            if len(words) != 6:
+                raise netlist.ParseError(f"{path}: guide line not understood: {line.strip()[:80]}")
+            guides[netlist.plain_name(words[0])].add(tuple(words[1:]))
+    return guides
 
 
 def shape_box(shape):
@@ -96,7 +108,13 @@ def main():
                         help="DEF after each step of the ECO, in order; the last is the ECO's result")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
-    parser.add_argument("--faults", nargs="*", default=[], help="the router's fault reports of the ECO's rounds")
+    parser.add_argument("--named", action="append", default=[], metavar="LABEL=REPORT",
+                        help="a fault report whose named nets were taken up before step LABEL")
+    parser.add_argument("--around", action="append", default=[], metavar="LABEL=REPORT",
+                        help="a fault report around whose faults every net of the cells within --reach "
+                             "was taken up before step LABEL")
+    parser.add_argument("--guides", nargs=2, metavar=("BEFORE", "AFTER"),
+                        help="each net's guides before the edits and after the incremental global route")
     parser.add_argument("--reach", type=float, default=1.0, help="um around a fault whose cells' nets were taken up")
     parser.add_argument("--tracks", type=int, default=2, help="tracks from a requested net's new wire")
     parser.add_argument("--window", type=int, default=25, help="tracks from a fault")
@@ -136,20 +154,29 @@ def main():
     # Requested nets: pins or cells changed, or taken up at a fault by the ECO's own rounds
     moved_cells = {name for name, cell in final.cells.items() if start.cells.get(name) != cell}
     moved_cells |= start.cells.keys() - final.cells.keys()
-    fault_boxes, named = [], set()
-    for path in args.faults:
+    labels = [label for label, _ in steps]
+    boxes_of = {}
+    fault_boxes = []
+    for item in args.named + args.around:
+        label, _, path = item.partition("=")
+        if label not in labels or not path:
+            parser.error(f"{item}: LABEL=REPORT with a step's label expected")
         boxes, nets = read_faults(path)
-        fault_boxes += [tuple(round(value * units) for value in box) for box in boxes]
-        named |= nets
+        boxes_of[item] = ([tuple(round(value * units) for value in box) for box in boxes], nets)
+        fault_boxes += boxes_of[item][0]
     reach = args.reach * units
-    near_faults = set()
-    for cell, box in cell_boxes(final, macros).items():
-        if any(box_distance(box, fault) <= reach for fault in fault_boxes):
-            near_faults.add(cell)
-    taken_up = set(named)
-    for name, pins in final.connections.items():
-        if name not in final.special and any(cell in near_faults for cell, _ in pins):
-            taken_up.add(name)
+    places = cell_boxes(final, macros)
+    taken_up = {}
+    for item in args.named + args.around:
+        label = item.partition("=")[0]
+        boxes, nets = boxes_of[item]
+        found = set(nets) if item in args.named else set()
+        if item in args.around:
+            near = {cell for cell, box in places.items() if any(box_distance(box, fault) <= reach for fault in boxes)}
+            found |= {name for name, pins in final.connections.items()
+                      if name not in final.special and any(cell in near for cell, _ in pins)}
+        for name in found:
+            taken_up.setdefault(name, labels.index(label))
 
     classes = {}
     for name in changed:
@@ -158,9 +185,16 @@ def main():
             classes[name] = "connections"
         elif any(cell in moved_cells for cell, _ in pins_after):
             classes[name] = "cells"
-        elif name in taken_up:
+        elif name in taken_up and labels.index(first[name]) >= taken_up[name]:
             classes[name] = "taken up"
     requested = set(classes)
+    replanned = set()
+    if args.guides:
+        before, after = (read_guides(path) for path in args.guides)
+        replanned = {name for name in before.keys() | after.keys() if before.get(name) != after.get(name)}
+    for name in changed:
+        if name not in classes and name in replanned:
+            classes[name] = "re-planned"
 
     # Neighbours: distance of each other net's changed shapes from the requested nets' new wires
     index = Index(max(final.gcell))
@@ -170,6 +204,7 @@ def main():
             for shape in items:
                 box = shape_box(shape)
                 index.add(layer, box)
+                index.add("any", box)
                 requested_gcells |= gcells(final, box)
     faults = Index(max(final.gcell))
     for box in fault_boxes:
@@ -177,17 +212,18 @@ def main():
             faults.add(layer, box)
     distances = {}
     for name in changed:
-        if name in requested:
+        if name in classes:
             continue
-        nearest, window, shared = math.inf, math.inf, False
+        nearest, window, shared, anywhere = math.inf, math.inf, False, math.inf
         for layer, items in shapes[name].items():
             for shape in items:
                 box = shape_box(shape)
                 shared = shared or bool(gcells(final, box) & requested_gcells)
+                anywhere = min(anywhere, index.nearest("any", box, 30 * units) / units)
                 if layer in pitch:
                     nearest = min(nearest, index.nearest(layer, box, 20 * pitch[layer]) / pitch[layer])
                     window = min(window, faults.nearest(layer, box, args.window * pitch[layer]) / pitch[layer])
-        distances[name] = nearest
+        distances[name] = anywhere
         if shared or nearest <= args.tracks:
             classes[name] = "neighbours"
         elif window <= args.window:
@@ -198,11 +234,10 @@ def main():
             classes[name] = "others"
 
     # Tables
-    labels = [label for label, _ in steps]
     width = max(12, *(len(label) + 2 for label in labels))
     lines = [f"start {args.start}", f"result {steps[-1][0]}", f"nets whose wiring differs: {len(changed)}",
-             f"requested: {len(requested)} nets; fault boxes: {len(fault_boxes)}, nets named at them: {len(named)}, "
-             f"cells within {args.reach:g} um of them: {len(near_faults)}",
+             f"requested: {len(requested)} nets; guides re-planned: {len(replanned)} nets; fault boxes: {len(fault_boxes)}, "
+             f"nets taken up at them: {len(taken_up)} (around a fault: the nets of cells within {args.reach:g} um)",
              f"neighbours: a shared gcell, or within {args.tracks} tracks; fault windows: within {args.window} tracks",
              "", "Nets by class and by the step that first changed them", ""]
     header = f"{'class':16s}{'nets':>7s}{'patches':>9s}" + "".join(f"{label:>{width}s}" for label in labels)
@@ -218,13 +253,15 @@ def main():
               f"{'all':16s}{len(changed):7d}{patches:9d}" + "".join(f"{total[label]:{width}d}" for label in labels),
               f"{'changed in step':32s}" + "".join(f"{per_step[label]:{width}d}" for label in labels), ""]
     lines += ["Classes, each net in the first that fits:"] + [f"  {key}: {text}" for key, text in CLASSES]
-    lines += ["", "Nets not requested, by the distance of their changed shapes from a requested net's new wire "
-              "on the same layer (tracks of that layer)", ""]
-    bands = [(0, 0), (1, 1), (2, 2), (3, 5), (6, 10), (11, 20)]
+    lines += ["", "Nets outside the requested ones, by the distance of their changed shapes from the nearest new",
+              "wire of a requested net on any layer (um; 30 or more also for none within 30), and their class", ""]
+    bands = [(0, 0.5), (0.5, 1), (1, 2), (2, 5), (5, 10), (10, 20), (20, 30), (30, math.inf)]
+    keys = [key for key, _ in CLASSES[3:]]
+    lines.append(f"{'um':>14s}" + "".join(f"{key:>15s}" for key in keys))
     for low, high in bands:
-        count = sum(value <= 20 and low <= math.ceil(value) <= high for value in distances.values())
-        lines.append(f"  {low:2d} to {high:2d}: {count:5d}" if low != high else f"  {low:8d}: {count:5d}")
-    lines.append(f"  over 20 or on no shared layer: {sum(value > 20 for value in distances.values()):5d}")
+        counts = Counter(classes[name] for name, value in distances.items() if low <= value < high or value >= low == 30)
+        span = f"{low:g} to {high:g}" if high != math.inf else f"{low:g} or more"
+        lines.append(f"{span:>14s}" + "".join(f"{counts[key]:15d}" for key in keys))
     lines += ["", "Nets by class"]
     for name in changed:
         lines.append(f"net {name} {classes[name].replace(' ', '_')} {first[name]}")
