@@ -134,9 +134,11 @@ signoff-top: finish-top gds-top $(SRAM_POWER_VIEWS)
 # Every part runs whatever an earlier one gave; the target fails if any of them failed.
 # Release 1.2: the release's top is built and signed off as it stands, then its ECO
 # (mk/eco.mk), from whose database the hand-off views and the own checks come, and its
-# final DEFs are compared with the release record's checksums. Then the 1.0 GHz grade
-# (mk/grade.mk), whose sign-off compares its pins and outline with release 1.2's. The
-# views follow each top's run, since their comparison reads its report.
+# final DEFs are compared with the release record's checksums. Then the 1.0 GHz grade's
+# base (mk/grade.mk), whose sign-off compares its pins and outline with release 1.2's and
+# whose DEFs must be release 2.1's, and ECO 2 on it (mk/eco2.mk), from whose database the
+# grade's views and own checks come. The views follow each top's run, since their
+# comparison reads its report.
 signoff:
 	status=0; \
 	$(MAKE) signoff-slice || status=1; \
@@ -147,11 +149,13 @@ signoff:
 	$(MAKE) check-release-defs || status=1; \
 	$(MAKE) g1-signoff-slice || status=1; \
 	$(MAKE) g1-signoff-top || status=1; \
-	$(MAKE) g1-handoff || status=1; \
-	$(MAKE) g1-lef-compare || status=1; \
-	$(MAKE) g1-own-checks || status=1; \
+	$(MAKE) check-grade-defs || status=1; \
+	$(MAKE) signoff-eco2 || status=1; \
+	$(MAKE) handoff-eco2 || status=1; \
+	$(MAKE) eco2-lef-compare || status=1; \
+	$(MAKE) own-checks-eco2 || status=1; \
 	grep -h '^SIGNOFF' $(BUILD)/signoff-slice.txt $(BUILD)/signoff-top.txt $(BUILD)/signoff-eco1.txt \
-	  $(BUILD)/signoff-slice-1ghz.txt $(BUILD)/signoff-top-1ghz.txt || status=1; \
+	  $(BUILD)/signoff-slice-1ghz.txt $(BUILD)/signoff-top-1ghz.txt $(BUILD)/signoff-eco2.txt || status=1; \
 	exit $$status
 
 # Release 1.2's final DEFs against the checksums of its release record
@@ -159,6 +163,12 @@ RELEASE_DEFS := runs/release-1.2-defs.sha256
 .PHONY: check-release-defs check-release-defs-case
 check-release-defs:
 	sha256sum --check --strict $(RELEASE_DEFS)
+
+# The grade's base: its final DEFs against release 2.1's record
+GRADE_DEFS := runs/release-2.1-defs.sha256
+.PHONY: check-grade-defs
+check-grade-defs:
+	sha256sum --check --strict $(GRADE_DEFS)
 
 # The same comparison must fail on a list with one digit of the slice's checksum changed
 check-release-defs-case:
@@ -198,7 +208,7 @@ early-eco1: eco1-synth $(SRAM_POWER_VIEWS)
 	signoff run signoff/prf_top_eco1.toml --early $(ECO1_SYNTH)/prf_top.v --out $(SIGNOFF_OUT)/prf_top_eco1-early
 
 ci: ci-bench-top ci-bench-slice ci-flow early-top tb-faults ci-bench-eco1 early-eco1 eco1-tb eco1-tb-base \
-    ci-g1-bench ci-g1-flow
+    ci-g1-bench ci-g1-flow ci-bench-eco2 early-eco2 eco2-tb-base
 
 # The place of ECO 1 in the top, its new cells highlighted (committed as runs/img/eco1-cells.png)
 .PHONY: picture-eco1

@@ -47,7 +47,7 @@ E2_TRIAL := $(BUILD)/eco2-trial
 E2_TRIAL_EDITS ?= tests/eco/eco2_route_trial.tcl
 E2_TRIAL_START_DEF := $(G1_TOP_FINAL)/prf_top.def
 E2_TRIAL_START := $(G1_TOP_PNR)/6_final.odb
-E2_ROUTE_STAGE = flow/top_setup.tcl flow/eco_edit_procs.tcl $(G1_TOP_SETTINGS) flow/prf_top.vars.tcl
+E2_ROUTE_STAGE = flow/top_setup.tcl flow/top_eco2_trial_procs.tcl $(G1_TOP_SETTINGS) flow/prf_top.vars.tcl
 now = date +%s.%N
 seconds = awk "BEGIN { printf \"%.1f\", $$($(now)) - $(1) }"
 
@@ -57,33 +57,33 @@ $(E2_TRIAL)/edited.def $(E2_TRIAL)/held_route.def $(E2_TRIAL)/incremental_route.
 .PHONY: eco2-route-trial
 eco2-route-trial: $(E2_TRIAL)/summary.txt
 
-$(E2_TRIAL)/edited.def $(E2_TRIAL)/changed_nets.txt &: $(E2_TRIAL_START_DEF) $(E2_TRIAL_EDITS) flow/eco_edit.tcl \
+$(E2_TRIAL)/edited.def $(E2_TRIAL)/changed_nets.txt &: $(E2_TRIAL_START_DEF) $(E2_TRIAL_EDITS) flow/top_eco2_trial_edit.tcl \
     $(E2_ROUTE_STAGE)
 	mkdir -p $(E2_TRIAL)
 	ECO_START_DEF=$(E2_TRIAL_START_DEF) ECO_EDITS=$(E2_TRIAL_EDITS) ECO_EDITED_DEF=$(E2_TRIAL)/edited.def \
 	  ECO_CHANGED_NETS=$(E2_TRIAL)/changed_nets.txt \
-	  $(call layout,flow/eco_edit.tcl,$(E2_TRIAL),$(G1_TOP_NETLIST),$(G1_TOP_SDC),edit)
+	  $(call layout,flow/top_eco2_trial_edit.tcl,$(E2_TRIAL),$(G1_TOP_NETLIST),$(G1_TOP_SDC),edit)
 	grep '^edit:' $(E2_TRIAL)/edit.log
 
-$(E2_TRIAL)/held_route.def: $(E2_TRIAL)/edited.def flow/eco_route.tcl scripts/eco_splice.py $(E2_ROUTE_STAGE)
+$(E2_TRIAL)/held_route.def: $(E2_TRIAL)/edited.def flow/top_eco2_route.tcl scripts/eco_splice.py $(E2_ROUTE_STAGE)
 	start=$$($(now)); \
 	ECO_START_DEF=$(E2_TRIAL_START_DEF) ECO_EDITED_DEF=$(E2_TRIAL)/edited.def \
 	  ECO_CHANGED_NETS=$(E2_TRIAL)/changed_nets.txt ECO_ROUTED_DEF=$@ \
-	  $(call layout,flow/eco_route.tcl,$(E2_TRIAL),$(G1_TOP_NETLIST),$(G1_TOP_SDC),held_route); \
+	  $(call layout,flow/top_eco2_route.tcl,$(E2_TRIAL),$(G1_TOP_NETLIST),$(G1_TOP_SDC),held_route); \
 	$(call seconds,$$start) > $(E2_TRIAL)/held_route.time
 	grep -E '^(held|global route|detailed route|route round|routing faults|spliced)' $(E2_TRIAL)/held_route.log
 
-$(E2_TRIAL)/incremental_route.def: $(E2_TRIAL_START) $(E2_TRIAL_EDITS) flow/eco_route_incremental.tcl $(E2_ROUTE_STAGE)
+$(E2_TRIAL)/incremental_route.def: $(E2_TRIAL_START) $(E2_TRIAL_EDITS) flow/top_eco2_trial_incremental.tcl $(E2_ROUTE_STAGE)
 	mkdir -p $(E2_TRIAL)
 	start=$$($(now)); \
 	ECO_START=$(E2_TRIAL_START) ECO_EDITS=$(E2_TRIAL_EDITS) ECO_ROUTED_DEF=$@ \
-	  $(call layout,flow/eco_route_incremental.tcl,$(E2_TRIAL),$(G1_TOP_NETLIST),$(G1_TOP_SDC),incremental_route); \
+	  $(call layout,flow/top_eco2_trial_incremental.tcl,$(E2_TRIAL),$(G1_TOP_NETLIST),$(G1_TOP_SDC),incremental_route); \
 	$(call seconds,$$start) > $(E2_TRIAL)/incremental_route.time
 	grep -E '^(edit|route round|routing faults|incremental)' $(E2_TRIAL)/incremental_route.log
 
 # Each result read back in a fresh session, extracted and timed
-$(E2_TRIAL)/%_check.log: $(E2_TRIAL)/%.def flow/eco_route_check.tcl
-	ECO_ROUTED_DEF=$< $(call layout,flow/eco_route_check.tcl,$(E2_TRIAL),$(G1_TOP_NETLIST),$(G1_TOP_SDC),$*_check.part)
+$(E2_TRIAL)/%_check.log: $(E2_TRIAL)/%.def flow/top_eco2_trial_check.tcl
+	ECO_ROUTED_DEF=$< $(call layout,flow/top_eco2_trial_check.tcl,$(E2_TRIAL),$(G1_TOP_NETLIST),$(G1_TOP_SDC),$*_check.part)
 	mv $(E2_TRIAL)/$*_check.part.log $@
 $(E2_TRIAL)/held_route_check.log $(E2_TRIAL)/incremental_route_check.log: TOP_SETTINGS := $(G1_TOP_SETTINGS)
 $(E2_TRIAL)/held_route_check.log $(E2_TRIAL)/incremental_route_check.log: SLICE_VIEWS := $(G1_SLICE_VIEWS)

@@ -10,11 +10,10 @@ TOP_SDC ?= constraints/prf_top/func.sdc
 
 # Runs one layout stage: $(call layout,script,results folder,netlist,SDC,log name).
 # SLICE_SETTINGS and TOP_SETTINGS name another configuration's settings (the speed
-# grade's, mk/grade.mk) for the slice's and the top's stages (the top's ECO stages too);
-# both are empty here.
+# grade's, mk/grade.mk) for the slice's and the top's stages; both are empty here.
 SLICE_SETTINGS ?=
 TOP_SETTINGS ?=
-layout_settings = $(if $(filter flow/top_% flow/eco_%,$(1)),$(if $(TOP_SETTINGS),SETTINGS=$(TOP_SETTINGS)),$(if $(SLICE_SETTINGS),SETTINGS=$(SLICE_SETTINGS)))
+layout_settings = $(if $(filter flow/top_%,$(1)),$(if $(TOP_SETTINGS),SETTINGS=$(TOP_SETTINGS)),$(if $(SLICE_SETTINGS),SETTINGS=$(SLICE_SETTINGS)))
 layout = $(call layout_settings,$(1)) PLATFORM_DIR=$(KIT_DIR) RESULTS_DIR=$(2) NETLIST=$(3) SDC=$(4) \
     SLICE_VIEWS=$(SLICE_VIEWS) $(PNR) -threads $(THREADS) -exit $(1) > $(2)/$(5).log 2>&1 \
     || { tail -30 $(2)/$(5).log; exit 1; }

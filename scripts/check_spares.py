@@ -461,6 +461,7 @@ def main():
     parser.add_argument("--axi-reach", type=float, help="um from the AXI pins' centroid to an axi_clk cluster")
     parser.add_argument("--share-limit", type=float, required=True, help="percent of the standard-cell area")
     parser.add_argument("--master", action="append", default=[], help="ROLE=CELL in place of the table's")
+    parser.add_argument("--used", help="file naming the spares that a change has put to use, one a line")
     args = parser.parse_args()
     try:
         return check(args)
@@ -509,6 +510,15 @@ def check(args):
     spares = {n: c for n, c in layout.components.items() if n.startswith("spare_")}
     if not spares:
         raise InputError(f"no spare instance (spare_*) in {args.final}")
+    used = set()
+    if args.used:
+        with open(args.used) as listing:
+            used = {line.strip() for line in listing if line.strip()}
+        if not used:
+            raise InputError(f"{args.used} names no spare")
+        strangers = sorted(used - set(spares))
+        if strangers:
+            raise InputError(f"{args.used} names cells that are not spares: {summary(strangers, 3)}")
 
     # Names, masters and complete clusters
     clusters = {}
@@ -584,11 +594,27 @@ def check(args):
         return None, net
 
     tied = 0
+    off_ties = 0
     for cluster, members in sorted(clusters.items()):
         for role, instance in sorted(members.items()):
             if role in TIE_ROLES:
                 continue
             pins = macros[spares[instance].master].pins
+            # A used spare's inputs may leave the ties, but one left on none of them is
+            # not in use
+            if instance in used:
+                inputs = [p for p, d in pins.items() if d == "INPUT" and (role not in FLOP_ROLES or p == "D")]
+                moved = 0
+                for pin in sorted(inputs):
+                    why, net = placement_of_input(instance, pin)
+                    if why:
+                        problems.append(why)
+                    elif net not in tie_owner:
+                        moved += 1
+                if moved == 0:
+                    problems.append(f"{instance} is listed as used, but every input is on a tie net")
+                off_ties += moved
+                continue
             for pin in sorted(p for p, d in pins.items() if d == "INPUT"):
                 if role in FLOP_ROLES and pin != "D":
                     continue
@@ -611,8 +637,9 @@ def check(args):
                      and i != clusters[cluster][role]]
         if strangers:
             problems.append(f"the {cluster} {role[:-2]} net {net} also connects {summary(strangers, 3)}")
+    in_use = f", {off_ties} inputs of used spares off the ties" if used else ""
     report.item("ties", not problems,
-                summary(problems) if problems else f"{tied} spare inputs on their own cluster's tie nets")
+                summary(problems) if problems else f"{tied} spare inputs on their own cluster's tie nets{in_use}")
 
     # Scan enable and chain inputs of the flops
     problems = []
@@ -659,9 +686,13 @@ def check(args):
                     problems.append(f"{instance}.{pin} is on supply net {on_supply[(instance, pin)]}")
                     continue
                 if role in FLOP_ROLES:
-                    trouble = chain_loads(nets, net, (instance, pin))
+                    trouble = chain_loads(nets, net, (instance, pin), logic=instance in used)
                     if trouble:
                         problems.append(f"{instance}.{pin}: {trouble}")
+                    continue
+                if instance in used:
+                    if net is None or not [1 for i, p in nets.design.nets[net] if (i, p) != (instance, pin)]:
+                        problems.append(f"{instance} is listed as used, but its {pin} drives nothing")
                     continue
                 if net is None:
                     opened += 1
@@ -672,8 +703,10 @@ def check(args):
                     problems.append(f"{instance}.{pin} is on {net}, which also connects {summary(others, 3)}")
                 else:
                     opened += 1
+    driving = f", {len(used)} used spares driving their nets" if used else ""
     report.item("outputs", not problems,
-                summary(problems) if problems else f"{opened} spare outputs open, {len(flops)} flop outputs on their chains")
+                summary(problems) if problems else
+                f"{opened} spare outputs open, {len(flops)} flop outputs on their chains{driving}")
 
     # Clock of each flop
     problems = []
@@ -759,6 +792,29 @@ def check(args):
             detail = f"{uncovered:,} of {total:,} sites beyond {radii[region]:g} um ({summary(holes, 4)}); " + detail
         report.item(item, uncovered == 0, detail)
 
+    # The spares in use, and the coverage left by the clusters that no change has touched
+    if used:
+        by_cluster = {}
+        for name in sorted(used):
+            by_cluster.setdefault(SPARE_NAME.match(name).group(1), []).append(name)
+        report.item("used", True, f"{len(used)} spares in {len(by_cluster)} clusters: " + "; ".join(
+            f"{cluster} {', '.join(SPARE_NAME.match(n).group(2) for n in names)}" for cluster, names in sorted(by_cluster.items())))
+        for kind, region in level["kinds"].items():
+            untouched = [centres[c] for c in complete if c[0] == kind and c not in by_cluster]
+            radius = radii[region] * units
+            total = uncovered = 0
+            for row in regions[region]:
+                width, height = (round(v * units) for v in sites[row["site"]])
+                for line in range(row["ny"]):
+                    y = row["y"] + line * row["sy"] + height / 2
+                    lost, _gaps, _far = row_cover((row["x"] + width / 2, row["sx"] or width, row["nx"], y),
+                                                  untouched, radius) if untouched else (row["nx"], [], (0, 0))
+                    total += row["nx"]
+                    uncovered += lost
+            print(f"note  coverage_left_{region}  {len(untouched)} untouched complete clusters reach "
+                  f"{total - uncovered:,} of {total:,} sites within {radii[region]:g} um "
+                  f"({100 * (total - uncovered) / total:.1f}%)")
+
     # Share of the standard-cell area
     cell_area = 0.0
     spare_area = 0.0
@@ -826,8 +882,8 @@ def chain_source(nets, instance, pin):
     return "SI" in master.pins
 
 
-def chain_loads(nets, net, driver):
-    """Why a flop's output is not on a chain, or None."""
+def chain_loads(nets, net, driver, logic=False):
+    """Why a flop's output is not on a chain, or None. With logic, it may also drive gates."""
     if net is None:
         return "drives no chain"
     if len(nets.drivers(net)) > 1:
@@ -858,6 +914,8 @@ def chain_loads(nets, net, driver):
                     return f"reaches {instance}, whose output is open"
                 if out not in seen:
                     pending.append(out)
+                continue
+            if logic:
                 continue
             return f"reaches {instance}.{pin}, not a scan input"
     if not reached:

@@ -8,7 +8,7 @@ foreach lef [concat [cell_lefs] $MACRO_LEFS] {
 }
 read_def $::env(ECO_START_DEF)
 set block [ord::get_db_block]
-source $flow_dir/eco_edit_procs.tcl
+source $flow_dir/top_eco2_trial_procs.tcl
 
 proc cell_places {} {
   global block

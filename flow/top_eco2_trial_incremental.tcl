@@ -12,7 +12,7 @@ set_wire_values
 set block [ord::get_db_block]
 
 global_route -start_incremental
-source $flow_dir/eco_edit_procs.tcl
+source $flow_dir/top_eco2_trial_procs.tcl
 source $::env(ECO_EDITS)
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
