@@ -20,6 +20,9 @@ import netlist
 SPARE_TYPES = ["NAND2x1", "NOR2x1", "AOI22x1", "OAI22x1", "AO22x1", "XOR2x1", "INVx1", "BUFx2"]
 SPARE_FLOP = "SDFHx1"
 SIGNATURE_BITS = 2048
+PATTERN_LIMIT = 1024
+# SAT calls for one net's resubstitution; past it the net is left to the cone
+TEMPLATE_TRIES = 40
 
 
 class Failure(Exception):
@@ -244,6 +247,9 @@ class Graph:
         self.keys = {}
         self.values = [0]
         self.words = Words(SIGNATURE_BITS)
+        self.patterns = {}
+        self.pattern_count = 0
+        self.pattern_values = [0]
 
     def input(self, key):
         if key not in self.keys:
@@ -291,6 +297,35 @@ class Graph:
                 value_b = self.values[b >> 1] ^ (mask if b & 1 else 0)
                 self.values.append(value_a & value_b)
         return self.values[lit >> 1] ^ (mask if lit & 1 else 0)
+
+
+    def add_pattern(self, model):
+        """A SAT counterexample as one more simulation pattern."""
+        if self.pattern_count >= PATTERN_LIMIT:
+            return
+        true = set(value - 1 for value in model if value > 0)
+        for node in self.keys.values():
+            node >>= 1
+            self.patterns[node] = self.patterns.get(node, 0) | ((node in true) << self.pattern_count)
+        self.pattern_count += 1
+        self.pattern_values = [0]
+
+    def pattern(self, lit):
+        """Value of a literal on the counterexamples seen so far."""
+        mask = (1 << self.pattern_count) - 1
+        for node in range(len(self.pattern_values), len(self.nodes)):
+            entry = self.nodes[node]
+            if isinstance(entry, str):
+                self.pattern_values.append(self.patterns.get(node, 0))
+            else:
+                a, b = entry
+                value_a = self.pattern_values[a >> 1] ^ (mask if a & 1 else 0)
+                value_b = self.pattern_values[b >> 1] ^ (mask if b & 1 else 0)
+                self.pattern_values.append(value_a & value_b)
+        return self.pattern_values[lit >> 1] ^ (mask if lit & 1 else 0)
+
+    def may_equal(self, a, b):
+        return self.signature(a) == self.signature(b) and self.pattern(a) == self.pattern(b)
 
 
 class Prover:
@@ -348,6 +383,7 @@ class Prover:
             self.solver.add_clause([-self.variable(a), self.variable(b)])
             self.solver.add_clause([self.variable(a), -self.variable(b)])
             return "equal", True
+        self.graph.add_pattern(self.solver.get_model())
         return "changed", True
 
 
@@ -542,7 +578,7 @@ class Level:
 
 # Sinks
 
-def compare_sinks(base, new, prover, unchecked, allowed_removed):
+def compare_sinks(base, new, prover, unchecked):
     base_sinks = base.sinks()
     new_sinks = new.sinks()
     results = {}
@@ -634,6 +670,9 @@ class Taps:
                         continue
                     relation = equal if graph.signature(base_lit) == signature else complement
                     target = base_lit if relation is equal else base_lit ^ 1
+                    if not graph.may_equal(lit, target):
+                        self.proofs["candidate refuted by a counterexample"] += 1
+                        continue
                     answer, _ = self.prover.compare(lit, target)
                     self.proofs[f"candidate {answer}"] += 1
                     if answer == "undecided":
@@ -646,10 +685,152 @@ class Taps:
         return result
 
 
-def find_cone(new, taps, roots, register_leaves):
+# Resubstitution: a net of the new netlist as one spare cell over nets that the base carries
+
+class Divisors:
+    """Base nets near the change, and the templates of one spare cell over them.
+
+    A template is tried on simulation signatures first and used only once SAT proves it.
+    Anchors (the base's own nets at the changed sinks) may go to two pins of an AO22,
+    AOI22 or OAI22, so that a sink can be patched as its old value with one term more."""
+
+    PAIR_LIMIT = 400
+
+    def __init__(self, base, library, taps, nets, extra, anchors):
+        self.base = base
+        self.library = library
+        self.taps = taps
+        self.graph = base.graph
+        self.names = dict(extra)
+        for net in sorted(nets, key=taps.score):
+            try:
+                lit = base.lit(net)
+            except Failure:
+                continue
+            if lit not in (0, 1) and lit not in self.names and not taps.score(net)[0]:
+                self.names[lit] = net
+        self.anchors = [lit ^ phase for lit in anchors for phase in (0, 1)]
+        self.choices = []
+        for lit in self.names:
+            for phase in (0, 1):
+                if phase == 0 or lit ^ 1 not in self.names:
+                    self.choices.append((lit ^ phase, phase, self.graph.signature(lit ^ phase)))
+        self.by_signature = {}
+        for choice in self.choices:
+            self.by_signature.setdefault(choice[2], choice)
+        self.proofs = Counter()
+
+    def describe(self, lit):
+        return self.names[lit] if lit in self.names else f"!{self.names[lit ^ 1]}"
+
+    def cost(self, lit):
+        return 0 if lit in self.names else 1
+
+    def candidates(self, target):
+        """(inverters, cell type, pins as literals) for target's signature."""
+        mask = self.graph.words.mask
+        graph = self.graph
+        found = []
+        inverse = target ^ mask
+
+        def pairs(pool, test):
+            pool = sorted(pool, key=lambda choice: choice[1])[:self.PAIR_LIMIT]
+            for index, first in enumerate(pool):
+                for second in pool[index:]:
+                    if test(first[2], second[2]):
+                        yield first, second
+
+        covering = [c for c in self.choices if c[2] & inverse == inverse]
+        for x, y in pairs(covering, lambda a, b: a & b == inverse):
+            found.append((x[1] + y[1], "NAND2x1", {"A": x[0], "B": y[0]}))
+        inside = [c for c in self.choices if c[2] & target == 0]
+        for x, y in pairs(inside, lambda a, b: a | b == inverse):
+            found.append((x[1] + y[1], "NOR2x1", {"A": x[0], "B": y[0]}))
+        for x in self.choices:
+            y = self.by_signature.get(target ^ x[2])
+            if y is not None:
+                found.append((x[1] + y[1], "XOR2x1", {"A": x[0], "B": y[0]}))
+        for anchor in self.anchors:
+            signature = graph.signature(anchor)
+            inverted = self.cost(anchor)
+            for kind, goal in (("AO22x1", target), ("AOI22x1", inverse)):
+                if signature & goal == signature:
+                    rest = goal & ~signature & mask
+                    pool = [c for c in self.choices if c[2] & rest == rest]
+                    for x, y in pairs(pool, lambda a, b: (a & b) | signature == goal):
+                        found.append((inverted + x[1] + y[1], kind,
+                                      {"A1": anchor, "A2": anchor, "B1": x[0], "B2": y[0]}))
+            for kind, goal in (("AO22x1", target), ("OAI22x1", inverse)):
+                if goal & signature == goal:
+                    pool = [c for c in self.choices if c[2] & signature & ~goal == 0]
+                    for x, y in pairs(pool, lambda a, b: (a | b) & signature == goal):
+                        pins = ({"A1": anchor, "A2": x[0], "B1": anchor, "B2": y[0]} if kind == "AO22x1"
+                                else {"A1": anchor, "A2": anchor, "B1": x[0], "B2": y[0]})
+                        found.append((inverted + x[1] + y[1], kind, pins))
+        return sorted(found, key=lambda item: (item[0], item[1], sorted(item[2].values())))
+
+    def resubstitute(self, lit, prover, limit):
+        """One proven cell for lit, or None; inverters on its inputs are counted against limit."""
+        tries = 0
+        for inverters, kind, pins in self.candidates(self.graph.signature(lit)):
+            if inverters > limit:
+                break
+            kind = f"{kind}_ASAP7_75t_L"
+            cell = self.library[kind]
+            cell_lit = evaluate(parse_expression(cell.functions[cell.outputs()[0]]), pins, self.graph)
+            if not self.graph.may_equal(lit, cell_lit):
+                self.proofs["template refuted by a counterexample"] += 1
+                continue
+            tries += 1
+            if tries > TEMPLATE_TRIES:
+                self.proofs["templates left untried"] += 1
+                break
+            answer, _ = prover.compare(lit, cell_lit)
+            self.proofs[f"template {answer}"] += 1
+            if answer == "undecided":
+                raise Failure(f"resubstitution proof undecided (budget {prover.budget} conflicts)")
+            if answer == "equal":
+                return kind, pins
+        return None
+
+
+def nearby_nets(base, starts, back, forward, limit):
+    """Base nets up to `back` cells behind and `forward` cells ahead of the start nets."""
+    loads = defaultdict(list)
+    for instance, pins in base.design.pins.items():
+        if base.kinds[instance] == "logic":
+            for pin, net in pins.items():
+                if base.direction(instance, pin) == "input":
+                    loads[net].append(instance)
+    found = set(starts)
+    for steps, forward_step in ((back, False), (forward, True)):
+        frontier = set(starts)
+        for _ in range(steps):
+            following = set()
+            for net in frontier:
+                if forward_step:
+                    instances = loads.get(net, ())
+                else:
+                    source = base.driver.get(net)
+                    instances = [source[0]] if source and source[0] and base.kinds[source[0]] == "logic" else []
+                for instance in instances:
+                    for pin, other in base.design.pins[instance].items():
+                        is_output = base.direction(instance, pin) == "output"
+                        if is_output == forward_step:
+                            following.add(other)
+            following -= found
+            found |= following
+            frontier = following
+            if len(found) > limit:
+                break
+    return found
+
+
+def find_cone(new, taps, roots, register_leaves, divisors=None, prover=None):
     """Cells of the new netlist behind the roots, down to nets that the base carries.
 
-    register_leaves gives the literal of each new register's output net."""
+    register_leaves gives the literal of each new register's output net. With divisors,
+    a net that one spare cell over them gives is cut there too."""
     cut = {}
     cells = set()
     stack = list(roots)
@@ -669,6 +850,11 @@ def find_cone(new, taps, roots, register_leaves):
         if equal or complement:
             cut[net] = (equal, complement)
             continue
+        if divisors is not None:
+            found = divisors.resubstitute(lit, prover, limit=1)
+            if found is not None:
+                cut[net] = ("resub", *found)
+                continue
         instance, pin = new.driver.get(net, (None, None))
         if instance is None or new.kinds[instance] != "logic":
             raise Failure(f"new netlist net {net} has no counterpart in the base and no logic driver")
@@ -813,7 +999,7 @@ class Mapper:
         return False
 
 
-def map_cone(new, library, cells, cut, roots, prefix, tap_order):
+def map_cone(new, library, cells, cut, roots, prefix, tap_order, divisors):
     """Spare cells for the roots: {root net: NET}, the cells, and the cut nets used."""
     graph = Graph()
     local = {}
@@ -846,7 +1032,13 @@ def map_cone(new, library, cells, cut, roots, prefix, tap_order):
     # Leaves: each phase a base net, else an inverter
     sources = {}
     leaf_cost = {}
-    for net, (equal, complement) in cut.items():
+    for net, entry in cut.items():
+        if entry[0] == "resub":
+            inverters = sum(divisors.cost(lit) for lit in set(entry[2].values()))
+            sources[(net, 0)], sources[(net, 1)] = entry, None
+            leaf_cost[(net, 0)], leaf_cost[(net, 1)] = 1 + inverters, 2 + inverters
+            continue
+        equal, complement = entry
         equal = [choice for choice in equal if not tap_order(choice)[0]] or (equal if not complement else [])
         complement = [choice for choice in complement if not tap_order(choice)[0]] or (complement if not equal else [])
         for phase, choices in ((0, equal), (1, complement)):
@@ -874,13 +1066,23 @@ def map_cone(new, library, cells, cut, roots, prefix, tap_order):
         made.append({"name": name, "type": kind, "pins": pins})
         return output
 
+    def divisor(lit):
+        if ("divisor", lit) not in nets:
+            if lit in divisors.names:
+                nets[("divisor", lit)] = net_name(divisors.names[lit])
+            else:
+                nets[("divisor", lit)] = emit(types[SPARE_TYPES.index("INVx1")], {"A": divisor(lit ^ 1)})
+        return nets[("divisor", lit)]
+
     def realize(node, phase):
         if (node, phase) in nets:
             return nets[(node, phase)]
         entry = graph.nodes[node]
         if isinstance(entry, str):
             source = sources[(entry, phase)]
-            if source is not None:
+            if isinstance(source, tuple):
+                result = emit(source[1], {pin: divisor(lit) for pin, lit in source[2].items()})
+            elif source is not None:
                 result = net_name(source)
             else:
                 result = emit(types[SPARE_TYPES.index("INVx1")], {"A": realize(node, phase ^ 1)})
@@ -953,6 +1155,9 @@ def main():
     parser.add_argument("--unchecked", nargs="*", default=[], help="sinks not compared, as name patterns")
     parser.add_argument("--allow-removed", nargs="*", default=[], help="base registers the new netlist may lack")
     parser.add_argument("--avoid-tap", nargs="*", default=[], help="sources whose nets are tapped last")
+    parser.add_argument("--resub-back", type=int, default=6, help="cells behind the old sinks")
+    parser.add_argument("--resub-forward", type=int, default=3, help="cells ahead of the first cut")
+    parser.add_argument("--resub-nets", type=int, default=3000)
     parser.add_argument("--budget", type=int, default=200000, help="conflicts per SAT call")
     parser.add_argument("--prefix", default="eco2")
     parser.add_argument("--json", required=True)
@@ -1019,7 +1224,7 @@ def run(args, report):
     # Sinks
     prover = Prover(graph, args.budget)
     base_sinks, new_sinks, results, skipped, new_registers, removed, missing = compare_sinks(
-        base, new, prover, args.unchecked, args.allow_removed)
+        base, new, prover, args.unchecked)
     lap("sinks")
     equal = sorted(name for name, (answer, _) in results.items() if answer == "equal")
     changed = sorted(name for name, (answer, _) in results.items() if answer == "changed")
@@ -1095,6 +1300,17 @@ def run(args, report):
     # Cone, cut at proven equivalent base nets
     taps = Taps(base, prover, args.avoid_tap)
     cells, cut = find_cone(new, taps, list(roots.values()), register_leaves)
+
+    # Again with one-cell resubstitutions over the base nets around the first cut and
+    # behind the old sinks
+    anchors = {name: base.design.pins[instance]["D"] for name, instance, pin in reconnect if instance
+               and base.kinds[instance] == "register"}
+    taps_found = {net for entry in cut.values() for net in entry[0] + entry[1] if not net.startswith("new:")}
+    pool = (nearby_nets(base, set(anchors.values()), args.resub_back, 0, args.resub_nets)
+            | nearby_nets(base, taps_found, 0, args.resub_forward, args.resub_nets))
+    divisors = Divisors(base, library, taps, pool, register_leaves,
+                        [base.lit(net) for net in anchors.values()])
+    cells, cut = find_cone(new, taps, list(roots.values()), register_leaves, divisors, prover)
     lap("cone")
     report.append("")
     report.append("Cone (cells of the new netlist behind each changed sink, down to the cut)")
@@ -1105,13 +1321,21 @@ def run(args, report):
             pins = new.design.pins[instance]
             report.append(f"    {instance} {new.design.instances[instance]} "
                           + " ".join(f"{pin}={net}" for pin, net in sorted(pins.items())))
-    for net, (equal, complement) in sorted(cut.items()):
-        report.append(f"    cut {net}: equal {' '.join(equal[:3]) or '-'}; complement {' '.join(complement[:3]) or '-'}")
+    for net, entry in sorted(cut.items()):
+        if entry[0] == "resub":
+            pins = " ".join(f"{pin}={divisors.describe(lit)}" for pin, lit in entry[2].items())
+            report.append(f"    cut {net}: {entry[1]} {pins}")
+        else:
+            report.append(f"    cut {net}: equal {' '.join(entry[0][:3]) or '-'}; "
+                          f"complement {' '.join(entry[1][:3]) or '-'}")
     report.append(f"  all sinks together: {len(cells)} cells, {len(cut)} cut nets")
-    report.append(f"  cut point proofs: " + ", ".join(f"{key} {count}" for key, count in sorted(taps.proofs.items())))
+    report.append(f"  resubstitution pool: {len(divisors.names)} base nets ({len(pool)} near the change)")
+    report.append("  cut point proofs: " + ", ".join(f"{key} {count}" for key, count in
+                                                     sorted((taps.proofs + divisors.proofs).items())))
 
     # Mapping
-    outputs, made, used = map_cone(new, library, cells, cut, list(roots.values()), args.prefix, taps.score)
+    outputs, made, used = map_cone(new, library, cells, cut, list(roots.values()), args.prefix, taps.score,
+                                   divisors)
     lap("mapping")
 
     registers = [{"name": re.sub(r"\$_\w*_$", "", instance), "type": flop,
