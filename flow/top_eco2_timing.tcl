@@ -47,8 +47,9 @@ foreach net $taps {
       lappend loads $pin
     }
   }
+  # An old next value that only the patch reads now is timed through the patch's cells
   if {[llength $loads] == 0} {
-    error "tapped net $net has no load of its own"
+    continue
   }
   set drivers [get_pins -of_objects [get_nets $net] -filter "direction == output"]
   set driver [expr {[llength $drivers] == 1 ? [get_full_name [lindex $drivers 0]] : "port"}]

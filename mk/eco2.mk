@@ -53,20 +53,20 @@ E2_STAGE := $(TOP_FLOW) flow/top_setup.tcl flow/macros.tcl flow/pins.tcl flow/pr
 # takes a flop on the top's clock gate.
 E2_START := $(G1_TOP_PNR)/6_final.odb
 E2_START_DEF := $(G1_TOP_FINAL)/prf_top.def
-E2_CONE ?= $(E2)/cone/eco2_cone.json
+E2_CONE_JSON := $(E2)/cone/eco2_cone.json
 E2_LEFS = $(KIT_CELL_LEFS) $(SRAM_LEF_TOP) $(G1_SLICE_VIEWS)/prf_slice.lef
-E2_TAP_BUDGET ?= 8
+E2_TAP_BUDGET ?= 10
 E2_WIRE_CAP := 0.173
-E2_GRANT_NETS := 'u_arbiter\..*' 'u_mask\.request_valid.*'
+E2_GRANT_NETS := 'u_arbiter\..*'
 
 .PHONY: eco2-assign eco2-patch eco2-preroute
 eco2-assign: $(E2_PNR)/eco2_edits.tcl
 eco2-patch: $(E2_PNR)/5_eco2_patch.odb
 
-$(E2_PNR)/eco2_edits.tcl $(E2_PNR)/eco2_nets.txt $(E2_PNR)/eco2_used.txt &: $(E2_CONE) $(call content,eco2-start-def,$(E2_START_DEF)) \
+$(E2_PNR)/eco2_edits.tcl $(E2_PNR)/eco2_nets.txt $(E2_PNR)/eco2_used.txt &: $(E2_CONE_JSON) $(call content,eco2-start-def,$(wildcard $(E2_START_DEF))) \
     scripts/eco_spare_assign.py scripts/netlist.py scripts/eco_wiring.py
 	mkdir -p $(E2_PNR)
-	python3 scripts/eco_spare_assign.py --cone $(E2_CONE) --def $(E2_START_DEF) --lef $(E2_LEFS) \
+	python3 scripts/eco_spare_assign.py --cone $(E2_CONE_JSON) --def $(E2_START_DEF) --lef $(E2_LEFS) \
 	  --liberty $(LIBS_SS) --wire-cap $(E2_WIRE_CAP) --flop-gate u_clocks.u_top_gate.u_icg \
 	  --tap-budget $(E2_TAP_BUDGET) --watched $(E2_GRANT_NETS) --prefix eco2 \
 	  --tcl $(E2_PNR)/eco2_edits.part --nets $(E2_PNR)/eco2_nets.txt --used $(E2_PNR)/eco2_used.txt --report $(E2_PNR)/eco2_assign.txt \
@@ -74,7 +74,7 @@ $(E2_PNR)/eco2_edits.tcl $(E2_PNR)/eco2_nets.txt $(E2_PNR)/eco2_used.txt &: $(E2
 	mv $(E2_PNR)/eco2_edits.part $(E2_PNR)/eco2_edits.tcl
 	cat $(E2_PNR)/eco2_assign.txt
 
-$(E2_PNR)/5_eco2_patch.odb: $(E2_PNR)/eco2_edits.tcl $(call content,eco2-start,$(E2_START)) $(E2_STAGE) flow/top_eco2.tcl
+$(E2_PNR)/5_eco2_patch.odb: $(E2_PNR)/eco2_edits.tcl $(call content,eco2-start,$(wildcard $(E2_START))) $(E2_STAGE) flow/top_eco2.tcl
 	ECO_START=$(E2_START) ECO_EDITS=$(E2_PNR)/eco2_edits.tcl ECO_NETS=$(E2_PNR)/eco2_nets.txt \
 	  $(call e2_stage,flow/top_eco2.tcl,$(G1_TOP_SDC),5_eco2_patch)
 	grep -E '^patch' $(E2_PNR)/5_eco2_patch.log

@@ -9,7 +9,7 @@ E2_BASE := $(G1_TOP_FINAL)/prf_top.v
 
 # Scan outputs and the slices' scan inputs follow the chains that the layout stitched, so
 # they are not compared. Taps on the arbiter's valid flops load the one-cycle grant path.
-E2_PROOF_OPTIONS := --top prf_top --constant scan_en=0 --ignore 'spare_*' \
+E2_PROOF_OPTIONS := --top prf_top --patch eco/prf_top_1ghz_eco2.patch --constant scan_en=0 --ignore 'spare_*' \
     --unchecked 'scan_out*' '*/scan_in*' --avoid-tap 'u_arbiter.valid_q*' --prefix eco2
 
 # $(call eco2_proof,base netlist,new netlist,output stem,more options)
@@ -22,7 +22,7 @@ eco2-cone: $(E2_CONE)/eco2_cone.json
 $(E2_BASE):
 	@echo "$@ is missing: make g1-layout builds it"; exit 1
 
-$(E2_CONE)/eco2_cone.json: $(E2_NETLIST) $(E2_BASE) scripts/eco_proof.py scripts/netlist.py
+$(E2_CONE)/eco2_cone.json: $(E2_NETLIST) $(E2_BASE) scripts/eco_proof.py scripts/netlist.py eco/prf_top_1ghz_eco2.patch
 	mkdir -p $(E2_CONE)
 	rm -f $@
 	scripts/run_check.sh "ECO 2 cone" $(E2_CONE_SECONDS) $(E2_CONE)/eco2_cone.log $(E2_CONE)/eco2_cone.txt \

@@ -18,6 +18,11 @@ from pysat.solvers import Solver
 import netlist
 
 SPARE_TYPES = ["NAND2x1", "NOR2x1", "AOI22x1", "OAI22x1", "AO22x1", "XOR2x1", "INVx1", "BUFx2"]
+
+# A cluster has four inverters, two NAND2 and two NOR2, but one each of the four-input
+# cells and the XOR2, so the cover counts those as 2.5 cells: it takes one only where it
+# stands for three or more of the others, and the patch can stay within the nearest clusters
+SCARCE_TYPES = {"AOI22x1": 2.5, "OAI22x1": 2.5, "AO22x1": 2.5, "XOR2x1": 2.5}
 SPARE_FLOP = "SDFHx1"
 SIGNATURE_BITS = 2048
 PATTERN_LIMIT = 1024
@@ -916,6 +921,10 @@ class Mapper:
                     self.matches[(leaves, table)].append((rank, name, dict(zip(inputs, assignment))))
 
     @staticmethod
+    def weight(name):
+        return SCARCE_TYPES.get(name.split("_")[0], 1.0)
+
+    @staticmethod
     def variable(index, leaves):
         width = 1 << leaves
         return sum(1 << row for row in range(width) if row >> index & 1)
@@ -981,7 +990,7 @@ class Mapper:
                 for phase in (0, 1):
                     for rank, name, assignment in self.matches.get((len(cut), table ^ (mask if phase else 0)), ()):
                         used = {(cut[leaf], leaf_phase) for leaf, leaf_phase in assignment.values()}
-                        cost = 1 + sum(best[item][0] for item in used)
+                        cost = self.weight(name) + sum(best[item][0] for item in used)
                         if (cost, rank) < (best[(node, phase)][0], rank_of[phase]):
                             best[(node, phase)] = (cost, ("cell", name, cut, assignment))
                             rank_of[phase] = rank
@@ -1110,6 +1119,88 @@ def map_cone(new, library, cells, cut, roots, prefix, tap_order, divisors):
     return outputs, made, used
 
 
+def read_patch(path):
+    """Written functions of the changed sinks: {sink: (text, tree, {placeholder: net})}."""
+    functions = {}
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            line = line.split("#", 1)[0].strip()
+            if not line:
+                continue
+            sink, equals, body = line.partition(" = ")
+            if not equals or not sink.strip() or not body.strip():
+                raise Failure(f"{path}:{number}: expected 'SINK = FUNCTION'")
+            names = {}
+
+            def placeholder(match):
+                name = match.group(0)
+                if name in "01":
+                    return name
+                names.setdefault(name, f"v{len(names)}")
+                return names[name]
+            tree = parse_expression(re.sub(r"[^\s!&|^()']+", placeholder, body))
+            if sink.strip() in functions:
+                raise Failure(f"{path}:{number}: {sink.strip()} is given twice")
+            functions[sink.strip()] = (body.strip(), tree, {value: key for key, value in names.items()})
+    if not functions:
+        raise Failure(f"{path}: no function")
+    return functions
+
+
+def map_patch(library, functions, prefix, register_nets):
+    """Spare cells for functions written over base nets and the new registers' outputs:
+    {sink: NET}, the cells, and the base nets read."""
+    graph = Graph()
+    roots = {}
+    for sink, (_text, tree, names) in functions.items():
+        roots[sink] = evaluate(tree, {key: graph.input(net) for key, net in names.items()}, graph)
+    leaf_cost = {}
+    for node in range(1, len(graph.nodes)):
+        if isinstance(graph.nodes[node], str):
+            leaf_cost[(graph.nodes[node], 0)], leaf_cost[(graph.nodes[node], 1)] = 0, 1
+    types = [f"{name}_ASAP7_75t_L" for name in SPARE_TYPES]
+    inverter = types[SPARE_TYPES.index("INVx1")]
+    best = Mapper(library, types).cover(graph, leaf_cost)
+
+    made = []
+    nets = {}
+
+    def emit(kind, inputs):
+        output = f"new:{prefix}_n{len(made) + 1}"
+        pins = dict(inputs)
+        pins[library[kind].outputs()[0]] = output
+        made.append({"name": f"{prefix}_g{len(made) + 1}", "type": kind, "pins": pins})
+        return output
+
+    def realize(node, phase):
+        if (node, phase) in nets:
+            return nets[(node, phase)]
+        entry = graph.nodes[node]
+        if isinstance(entry, str):
+            source = entry if entry in register_nets else f"base:{entry}"
+            result = source if phase == 0 else emit(inverter, {"A": realize(node, 0)})
+        else:
+            choice = best[(node, phase)][1]
+            if choice is None:
+                raise Failure(f"patch node {node} has no cover by the spare types")
+            if choice[0] == "invert":
+                result = emit(inverter, {"A": realize(node, phase ^ 1)})
+            else:
+                _, kind, leaves, assignment = choice
+                result = emit(kind, {pin: realize(leaves[leaf], leaf_phase)
+                                     for pin, (leaf, leaf_phase) in assignment.items()})
+        nets[(node, phase)] = result
+        return result
+
+    outputs = {}
+    for sink, lit in roots.items():
+        if lit in (0, 1):
+            raise Failure(f"the function of {sink} is constant, which needs a tie cell")
+        outputs[sink] = realize(lit >> 1, lit & 1)
+    read = {net for cell in made for net in cell["pins"].values()} | set(outputs.values())
+    return outputs, made, sorted(net[5:] for net in read if net.startswith("base:"))
+
+
 # The base with the mapped cells, proven against the new netlist
 
 def patched_lits(base, library, made, register_outputs):
@@ -1160,6 +1251,8 @@ def main():
     parser.add_argument("--resub-nets", type=int, default=3000)
     parser.add_argument("--budget", type=int, default=200000, help="conflicts per SAT call")
     parser.add_argument("--prefix", default="eco2")
+    parser.add_argument("--patch", help="functions of the changed sinks written over base nets, "
+                        "mapped in place of the cone found")
     parser.add_argument("--json", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -1336,6 +1429,30 @@ def run(args, report):
     # Mapping
     outputs, made, used = map_cone(new, library, cells, cut, list(roots.values()), args.prefix, taps.score,
                                    divisors)
+
+    # Functions written over the base's nets take the place of the cone found, for every
+    # changed sink at once. Each is proven below like the cone.
+    if args.patch:
+        functions = read_patch(args.patch)
+        strays = sorted(set(functions) - set(roots))
+        if strays:
+            raise Failure(f"{args.patch} gives functions of sinks that did not change: {', '.join(strays)}")
+        absent = sorted(set(roots) - set(functions))
+        if absent:
+            raise Failure(f"{args.patch} gives no function of {', '.join(absent)}")
+        qn_names = {f"{instance}/QN": qn for instance, qn in zip(new_registers, register_outputs)}
+        for sink, (_text, _tree, names) in functions.items():
+            for net in names.values():
+                if net not in qn_names and net not in base.design.nets:
+                    raise Failure(f"{args.patch}: {sink} reads {net}, which is no net of the base")
+        renamed = {sink: (text, tree, {key: qn_names.get(net, net) for key, net in names.items()})
+                   for sink, (text, tree, names) in functions.items()}
+        report.append("")
+        report.append(f"Cone found: {len(made)} spare cells; functions of {args.patch} mapped in its place")
+        for sink, (text, _tree, _names) in functions.items():
+            report.append(f"  {sink} = {text}")
+        by_sink, made, used = map_patch(library, renamed, args.prefix, set(qn_names.values()))
+        outputs = {roots[sink]: net for sink, net in by_sink.items()}
     lap("mapping")
 
     registers = [{"name": re.sub(r"\$_\w*_$", "", instance), "type": flop,

@@ -78,8 +78,22 @@ def read_wire_points(path, units):
     points = defaultdict(list)
     for net, elements in eco_wiring.read_wiring(path).items():
         for element in elements:
-            for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)", element):
-                points[net].append((float(x) / units, float(y) / units))
+            # A path's points, where '*' repeats the previous coordinate; a RECT holds
+            # offsets from the last point, not a point
+            words = element.replace("(", " ( ").replace(")", " ) ").split()
+            x = y = None
+            index = 0
+            while index < len(words):
+                if words[index] == "RECT":
+                    index = words.index(")", index) + 1
+                    continue
+                if words[index] == "(":
+                    x = x if words[index + 1] == "*" else float(words[index + 1])
+                    y = y if words[index + 2] == "*" else float(words[index + 2])
+                    points[net].append((x / units, y / units))
+                    index = words.index(")", index) + 1
+                    continue
+                index += 1
     return points
 
 
