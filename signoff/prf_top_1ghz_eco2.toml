@@ -293,3 +293,11 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# Rerouted nets: at most the nets whose pins the patch changes (build/eco2/pnr/eco2_nets.txt,
+# 53). The held-net route rewired exactly its 27 changed nets in a trial edit of 23 spare
+# inputs on a scratch copy of this base (make eco2-route-trial), where the router's
+# incremental route of the whole database rewired 494.
+[[goal]]
+figure = "nets_rerouted"
+max = 53
