@@ -30,6 +30,7 @@ include tools/tools.mk
 -include mk/grade_checks.mk
 -include mk/spare_checks.mk
 -include mk/eco2.mk
+-include mk/eco2_tb.mk
 -include mk/eco2_route.mk
 
 LEVELS := prf_slice prf_top
