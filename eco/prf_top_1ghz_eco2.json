@@ -70,8 +70,7 @@
       "+test=mask +seed=1 +period_ns=1.000",
       "+test=protocol +seed=1 +period_ns=1.000",
       "+test=capture +seed=1 +period_ns=1.000",
-      "+test=capture_mask +seed=1 +period_ns=1.000",
-      "+test=refused +seed=1 +period_ns=1.000"
+      "+test=capture_mask +seed=1 +period_ns=1.000"
     ],
     "timescale": "1ns/1ps"
   },

@@ -276,7 +276,17 @@
      if (model.n_test_mode_opnd_checks != 0)
        $display("CHECKS test_mode operands from the memory bypass %0d", model.n_test_mode_opnd_checks);
      if (model.n_test_mode_mask_checks.sum() != 0)
-@@ -1695,7 +1727,8 @@
+@@ -1200,6 +1232,9 @@
+     idle(10);
+     read_expect(A_CNT_WB_CONFLICT, 32'd4, "CNT_WB_CONFLICT after a bank 1 conflict");
+     check_counters("after the directed cases");
++
++    // The REFUSED cases, so that sign-off's runs include them
++    check_refused();
+     finish_test(300, 0, 12);
+   endtask
+ 
+@@ -1695,7 +1730,8 @@
          end
          else begin
            not_busy = axi.result[id].accept_cycle;
@@ -286,7 +296,7 @@
            model.bist_ended(last_busy, not_busy);
          end
        end
-@@ -1720,7 +1753,7 @@
+@@ -1720,7 +1756,7 @@
                      served_from, served_from + 1, last_busy, not_busy));
      sweep_check_replay(0, served_from - 1, "F", served_from + 1, "end of BUSY");
      expect_replay_count(sweep_losers_in(served_from, NEVER), "CNT_REPLAY after the end of BUSY");
@@ -295,7 +305,7 @@
      $display("CHECKS replay_count: START at %0d, BUSY read 1 in cycle %0d and 0 in cycle %0d after %0d polls, requests served from R = %0d",
               start, last_busy, not_busy, polls, served_from);
  
-@@ -1744,6 +1777,478 @@
+@@ -1744,6 +1780,483 @@
      finish_test(1000, 500, 300);
    endtask
  
@@ -526,7 +536,7 @@
 +    set_force_replay(1'b0);
 +  endtask
 +
-+  task automatic test_refused();
++  task automatic check_refused();
 +    longint h;
 +    longint f;
 +    longint busy_cycles;
@@ -538,14 +548,13 @@
 +    longint edges [$];
 +    string line;
 +
-+    power_up();
-+    init_registers();
++    idle(10);
 +    measure_leads();
 +
-+    // ID and the reset value
++    // ID, and BIST_STATUS before any BIST
 +    for (int k = 0; k < 3; k++)
 +      refused_expect("id", A_ID, 32'h5052_4602, "ID with revision 0x02");
-+    read_expect(A_BIST_STATUS, 32'h0, "BIST_STATUS reset value");
++    read_expect(A_BIST_STATUS, 32'h0, "BIST_STATUS before any BIST");
 +
 +    // FORCE_REPLAY alone before any BIST, and after a run without requests
 +    force_alone_traffic();
@@ -768,13 +777,19 @@
 +    $display("CHECKS refused model: BIST_STATUS reads judged with REFUSED 0 %0d, with REFUSED 1 %0d, left open by REFUSED %0d; BUSY from H+2 to F = H+%0d",
 +             model.n_refused_reads[0], model.n_refused_reads[1], model.n_refused_open, busy_cycles);
 +    check(model.n_refused_reads[0] >= 10 && model.n_refused_reads[1] >= 10, "too few reads of REFUSED judged by the model");
++  endtask
++
++  task automatic test_refused();
++    power_up();
++    init_registers();
++    check_refused();
 +    finish_test(500, 200, 60);
 +  endtask
 +
    // Register map and AXI4-Lite protocol
    task automatic test_axi();
      bit [11:0] unmapped [7];
-@@ -1971,8 +2476,10 @@
+@@ -1971,8 +2484,10 @@
          run(gap);
      end
      check(!status[0], "BIST did not finish");
@@ -786,7 +801,7 @@
      $display("BIST finished after %0d polls, cycle %0d", polls, cycle);
    endtask
  
-@@ -2039,7 +2546,7 @@
+@@ -2039,7 +2554,7 @@
      check(obs.opnd[3] === old_value, "request of cycle H lost the value of its register");
      check(obs.mask_opnd[0] === mask_value, "mask request of cycle H missed the write-back tagged in H+1");
  
@@ -795,7 +810,7 @@
      read_expect(A_CNT_WB_DROP, 32'd2, "CNT_WB_DROP after write-backs tagged in H+1 and H+2");
      read_expect(A_ERROR, 32'h2, "ERROR.WB_DROPPED after a drop in H+2");
      read_expect(A_CNT_REPLAY, 32'd0, "CNT_REPLAY after a refused request, which is not counted");
-@@ -2070,9 +2577,9 @@
+@@ -2070,9 +2585,9 @@
      check(model.regs.count[C_WB_DROP] - dropped_before > 50, "bench dropped too few write-backs during BIST");
      check(model.n_opnd_checks > granted_before, "no granted read around START");
      read_expect(A_STATUS, 32'h3, "STATUS during BIST");
@@ -807,7 +822,7 @@
      read_expect(A_STATUS, 32'h5, "STATUS after BIST");
      read_expect(A_ERROR, 32'h2 | (model.regs.error & 32'h1), "ERROR.WB_DROPPED after BIST");
      check_counters("after BIST");
-@@ -2080,7 +2587,7 @@
+@@ -2080,7 +2595,7 @@
  
      // START while busy was ignored: nothing runs now
      for (int k = 0; k < 4; k++)
@@ -816,7 +831,7 @@
      write_expect(A_ERROR, 32'h2, 4'h1, "clear ERROR.WB_DROPPED");
      read_expect(A_ERROR, 32'h0 | (model.regs.error & 32'h1), "ERROR after clearing WB_DROPPED");
  
-@@ -2576,7 +3083,7 @@
+@@ -2576,7 +3091,7 @@
      end
      idle(8);
      read_expect(A_CNT_REPLAY, 32'hFFFF_FFFE, "CNT_REPLAY near its top after requests refused by BIST");
@@ -825,7 +840,7 @@
      check_counters("after the counter loads");
  
      // The slice faults' unit bits were polled while BUSY was high, before and after H+655
-@@ -2670,7 +3177,7 @@
+@@ -2670,7 +3185,7 @@
      check(model.n_test_mode_mask_checks[MASK_TM_BIST_PENDING] == 6,
            $sformatf("%0d mask operands judged with BIST pending in R+4, expected 6",
                      model.n_test_mode_mask_checks[MASK_TM_BIST_PENDING]));
@@ -834,7 +849,7 @@
      test_mode_next = 1'b1;
      run(4);
  
-@@ -2875,6 +3382,7 @@
+@@ -2875,6 +3390,7 @@
        "capture_mask": test_capture_mask();
        "faults": test_faults();
        "replay_count": test_replay_count();

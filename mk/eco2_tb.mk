@@ -32,9 +32,10 @@ $(E2_TB)/verilator/$(TB_TOP): $(E2_SRC)/applied $(TB_MACROS)
 	$(TB_VERILATOR) -Mdir $(E2_TB)/verilator -o $(TB_TOP) $(E2_TB_SOURCES) > $(E2_TB)/verilator.log 2>&1 \
 	  || { grep '%Error' $(E2_TB)/verilator.log | head -20; exit 1; }
 
-# The REFUSED run and the fault bench in the simulator, then every run of the design
-# description in Verilator with its time against the description's limit. The runs must be
-# the grade's twelve and the REFUSED run. Every part runs; any failure fails the target.
+# The REFUSED run and the fault bench in the simulator, then the runs of the design
+# description and the REFUSED run in Verilator, with their time against the description's
+# limit. Sign-off takes at most twelve runs, so the description keeps the grade's twelve and
+# its directed run includes the REFUSED cases. Every part runs; any failure fails the target.
 eco2-tb: $(E2_SRC)/applied $(E2_TB)/verilator/$(TB_TOP)
 	$(if $(value sim_bench),,$(error tools/tools.mk gives no sim_bench))
 	@test -n "$(E2_TB_RUNS)" && test -n "$(E2_TB_LIMIT)" && test -n "$(E2_PERIOD_NS)" \
@@ -52,11 +53,11 @@ eco2-tb: $(E2_SRC)/applied $(E2_TB)/verilator/$(TB_TOP)
 	  $(E2_TB)/sim/faults.log '^BENCH PASS$$' \
 	  $(call sim_bench,$(E2_TB)/sim/faults.f,$(TB_FAULTS_TOP),1,$(E2_FAULTS_PLUSARGS)) || status=1; \
 	grep '^CHECKS' $(E2_TB)/sim/faults.log || true; \
-	if [ "$(strip $(E2_TB_RUNS))" != "$(strip $(G1_TB_RUNS) $(E2_REFUSED_RUN))" ]; then \
-	  echo "the runs of $(E2_DESIGN) are not those of $(G1_DESIGN) and the REFUSED run"; status=1; \
+	if [ "$(strip $(E2_TB_RUNS))" != "$(strip $(G1_TB_RUNS))" ]; then \
+	  echo "the runs of $(E2_DESIGN) are not those of $(G1_DESIGN)"; status=1; \
 	fi; \
 	total=0; count=0; \
-	for run in $(E2_TB_RUNS); do \
+	for run in $(E2_TB_RUNS) $(E2_REFUSED_RUN); do \
 	  log=$(E2_TB)/runs/$$run.log; \
 	  start=$$(date +%s.%N); \
 	  $(E2_TB)/verilator/$(TB_TOP) $$(echo +$$run | sed 's/,/ +/g') > $$log 2>&1 || true; \
@@ -64,7 +65,7 @@ eco2-tb: $(E2_SRC)/applied $(E2_TB)/verilator/$(TB_TOP)
 	  result=$$($(call tb_judge,$$log)); [ $$result = pass ] || status=1; count=$$((count + 1)); \
 	  printf '%-36s %-5s %6.2f s\n' $$run $$result $$seconds; \
 	done; \
-	grep -h '^CHECKS refused' $(E2_TB)/runs/test=refused,*.log || status=1; \
+	grep -h '^CHECKS refused' $(E2_TB)/runs/test=refused,*.log $(E2_TB)/runs/test=directed,*.log || status=1; \
 	printf 'total of %d runs %.2f s, limit %s s\n' $$count $$total $(E2_TB_LIMIT); \
 	if [ $$(echo "$$total >= $(E2_TB_LIMIT)" | bc) = 1 ]; then echo "the runs take longer than the limit"; status=1; fi; \
 	if [ $$status = 0 ]; then echo "eco2-tb: PASS"; else echo "eco2-tb: FAIL"; fi; \
