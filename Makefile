@@ -47,6 +47,7 @@ help:
 	@echo "make eco1-gds    the release's top with ECO 1 applied (mk/eco.mk)"
 	@echo "make g1-layout   the 1.0 GHz grade's slice and top to GDS in build/1ghz (mk/grade.mk)"
 	@echo "make g1-handoff  the 1.0 GHz grade's hand-off views in build/1ghz/handoff, read back (mk/grade_handoff.mk)"
+	@echo "make eco2-gds    ECO 2 on the grade's routed top (mk/eco2.mk); signoff-eco2, handoff-eco2, own-checks-eco2"
 	@echo "make model       protocol models (outside CI)"
 
 lock:

@@ -5,8 +5,8 @@ The plan was reviewed before any design work, from the requirements and the plan
 working concrete cases through it. Only faults that a case could show were kept. The rows
 below are those faults, then three cases found later, which changed the interface and
 were checked the same way, and then the findings of the closure of the signed-off layouts. The
-rows G1 to G5 are the review of the 1.0 GHz speed grade, and S1 to S4 that of its spare
-cells. Each row gives the failing
+rows G1 to G5 are the review of the 1.0 GHz speed grade, S1 to S4 that of its spare
+cells, and E1 to E5 that of ECO 2, the first change made on those spares. Each row gives the failing
 case, its severity, the fix or the reason for none, and the test or run that covers it.
 
 .. list-table::
@@ -273,4 +273,47 @@ case, its severity, the fix or the reason for none, and the test or run that cov
        area counted.
      - the slice's floorplan stage: 48.00% for the netlist, 48.49% with the spares, against
        47 to 49% (run record Spare cells 1)
-
+   * - E1: a bound of twice the changed nets on ``nets_rerouted`` can't be met with the
+       router used as in ECO 1, which rewired 858 nets for 37 changed ones. Its first
+       detailed route of the 37 nets rewired 464 other nets, mostly 5 to 30 um from any new
+       wire, and its fault rounds 361 more. Global routing re-planned only the changed nets.
+     - serious
+     - The cause was found first (``make eco1-reroute-causes``). ECO 2 routes only its
+       changed nets, in a scratch copy where every other net is held as special wiring, and
+       splices their wires back. The bound is the count of changed nets, set after a trial
+       edit of 23 spare inputs on a scratch copy rerouted its 27 changed nets and no other
+       (494 with the whole-database route).
+     - the reroute table of run record ECO 2; sign-off's frozen item and its
+       ``nets_rerouted`` goal on ``prf_top_1ghz_eco2`` (53 of at most 53)
+   * - E2: a cone finder that compares random samples misses the ID and REFUSED read bits,
+       which differ from the base only when a read of one address is in flight.
+     - serious
+     - The changed sinks are decided by SAT, one proof per sink, and an undecided proof
+       fails the step. The patched base is proven equal to the new netlist at every changed
+       sink.
+     - ``make eco2-cone`` (6,257 sinks, 3 changed, 1 new register, none undecided) and
+       ``make eco2-cone-cases``; sign-off's equiv and rtl items on ``prf_top_1ghz_eco2``
+   * - E3: a tap can't get a buffer beside its driver, since no cell moves, and 25 um of wire
+       on a grant-path request valid costs about 25 ps at SS against a flat slack of 77 ps.
+     - serious
+     - Each tap is measured to its spare and budgeted (at most 10 fF). Five arbiter valids
+       are tapped by a NAND2 or an inverter of the cluster beside the arbiter, 3.6 to 6.9 um
+       away, and the sixth from its buffered copy, 17.6 um away. The mapped database is
+       timed with estimated wires against the start before any routing.
+     - ``make eco2-preroute`` (grant taps cost at most 19 ps, every new path met in every
+       mode); sign-off's slack and the flat setup at SS on the ECO's views
+   * - E4: a clear built from BUSY alone lands at H+3 and meets the set of a request of H+1,
+       which must survive.
+     - minor
+     - The clear takes the condition that clears DONE, an accepted START with BIST idle in
+       H+1, so it acts at edge H+2 together with DONE, and no set can fall on that edge.
+     - the ECO bench's cases around START (requests in H, H+1 and H+2, the read at H+2)
+       and at DONE (a lone request in the last busy cycle, read at DONE)
+   * - E5: the read decode is a new port path at FF (``axi_araddr`` comes straight from the
+       ports), and no hold buffer can be added to it.
+     - minor
+     - The decode taps the address after its existing port buffers and the base's decode
+       nets, and hold at FF is timed before routing, with spare buffers for delay where
+       needed (none was).
+     - ``make eco2-preroute`` (hold at FF); sign-off's hold at FF and the flat hold at FF on
+       the ECO's views

@@ -449,3 +449,28 @@ The spares draw leakage only. With them and the deeper hold repair that the base
 the top's leakage at the workload came to 7 uW and the slice's to 2.2 uW (run record Spare
 cells 1).
 
+
+ECO 2 and the ID revision
+-------------------------
+
+Release 2.2's 1.0 GHz grade carries ECO 2, a change made in metal only on release 2.1's
+grade top with 24 of its spare cells. It adds BIST_STATUS bit 3, REFUSED, a sticky flag
+that tells the BIST software whether requests or mask requests came in while a march ran
+(interface specification, BIST), and makes the ID register's low byte a revision:
+
+============================================  ===========  ======================
+Release and grade                             ID           BIST_STATUS bit 3
+============================================  ===========  ======================
+releases 1.0 to 1.2 (850 MHz), release 2.2's  0x5052_4601  reads 0
+850 MHz top
+grades of releases 2.0 and 2.1 (1.0 GHz)      0x5052_4601  reads 0
+release 2.2's 1.0 GHz grade (ECO 2)           0x5052_4602  REFUSED
+============================================  ===========  ======================
+
+Software must read ID before it trusts bit 3, since release 1.2 and the older grades read
+revision 0x01 and bit 3 as 0 whatever was refused. The ports, pins, outline, bump map, LEF
+abstracts and scan chains of the grade are unchanged by the ECO: its LEF equals release
+1.2's (``make eco2-lef-compare``), and its chain definitions equal release 2.1's
+(``handoff/1ghz/``). The grade's Liberty models, SDC, SPEF and netlists are written from the
+ECO's database (``make handoff-eco2``). The ECO's register is a spare flop that was already
+on its chain and on the top's clock, so the insertion delays above still hold.

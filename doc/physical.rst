@@ -809,3 +809,104 @@ Spare cells 1).
 The picture shows the clusters (green) over the final top and slice.
 
 .. image:: ../runs/img/spares.png
+
+ECO 2
+-----
+
+ECO 2 adds BIST_STATUS.REFUSED and the ID revision to the 1.0 GHz grade (interface
+specification, BIST and Register map). It is the first change made on the grade's spare
+cells, and it is made in metal only on release 2.1's routed top: no cell is added, removed,
+moved or resized, the slices and their views are release 2.1's, and so are the top's
+ports, pins, outline, chains and clock tree. ``eco/prf_top_1ghz_eco2.rtl.patch`` and the
+bench's patch are applied to a copy of the grade's sources after ECO 1's (``make
+eco2-src``), and the copy's top is synthesized by the grade's script.
+
+**Cone.** ``scripts/eco_proof.py`` builds one logic graph of the grade's final netlist and
+the new netlist over their common cut (ports, register outputs and the slices' and SRAMs'
+outputs, matched by name, with ``scan_en`` low and the spare cells left out) and decides
+every register input, macro input and output port by a SAT proof. Of 6,257 sinks 6,254 are
+equal, ``rdata_q[0]``, ``rdata_q[1]`` and ``rdata_q[3]`` of ``u_axi`` changed, and
+``u_bist.refused_q`` is new, with no proof undecided. Random samples would most likely have
+missed the three read bits, since they differ only when a read of ID or BIST_STATUS is in
+flight. The new netlist's cone, cut at nets proven equal to base nets, maps onto 46 spare
+cells, because synthesis rebuilt the read multiplexer around the new bits. Its taps reached
+174 um and the REFUSED path missed setup by 1.0 ns on estimated wires. The patch is therefore
+written over the base's own nets (``eco/prf_top_1ghz_eco2.patch``): the old next value of
+each read bit with one term for ID or BIST_STATUS, from the base's decode of a taken read,
+and the REFUSED register's next value from the core reset, the clear of DONE, BUSY and the
+eight request valids. The same script maps these functions onto the spare types and proves
+the patched base equal to the new netlist at all four sinks, so a wrong function fails the
+step.
+
+**Spares.** The cover counts the four-input cells and the XOR2, of which a cluster has one
+each, as 2.5 cells, so that the patch stays within the nearest clusters. It takes 23 gates
+(7 INVx1, 6 NAND2, 7 NOR2, 2 AO22 and 1 AOI22) and one spare flop for ``refused_q``.
+``scripts/eco_spare_assign.py`` finds the spares by name (``spare_*``), takes the flops
+only where their clock comes from the top's gate (``top_clk``), and gives each cell the
+free spare of its type nearest the nets it taps and the cells it shares nets with,
+measured to the routed wires of each tapped net, then moves and swaps cells while that
+shortens the total. The patch uses 24 spares in five clusters of the top region:
+
+=======  ================================  ===========================================
+Cluster  Spares                            Logic
+=======  ================================  ===========================================
+t07      2 NAND2, 2 NOR2, 2 INV            five of the arbiter's request valids
+t01      1 NAND2, 1 NOR2, 1 INV            the sixth valid, mask request valid 0
+t04      1 NAND2, 2 NOR2, 1 INV, 1 AOI22,  mask request valid 1, REFUSED's next value
+         flop_1                            and the register, its BIST_STATUS term
+t06      2 NAND2, 2 NOR2, 2 INV, 1 AO22    read decode of ID and BIST_STATUS, bits 0
+                                           and 3
+t03      1 INV, 1 AO22                     bit 1
+=======  ================================  ===========================================
+
+Every other spare, the unused flops among them, stays on its ties, so the clusters that the
+patch did not touch still cover the rows (``make eco2-check-spares``).
+
+**Loads.** No cell moves, so each tap costs the wire from the tapped net to its spare and
+the spare's input pin, 0.173 fF/um and about 0.5 fF at SS. The assignment reports each tap's
+reach and load and fails one over 10 fF. The 23 taps on 19 nets reach 1.6 to 47.3 um and add
+1.2 to 8.8 fF (run record ECO 2). The arbiter's valids lie on the one-cycle grant path, whose
+flat slack in release 2.1's grade is 76.6 ps. The proof found no net equal to their OR off
+that path, so five of them are tapped by a gate of t07, 3.6 to 6.9 um away, and the sixth
+from its buffered copy (``net5410``) by t01, 17.6 um away. The mask request valids are not
+arbitrated and feed only the mask engine's pipeline, so they are tapped where they are
+(25 and 47 um). The read decode taps the address after its port buffers and the base's
+decode nets (a taken read, a mapped address, the BIST_STATUS select), never a port net.
+
+**Timing before routing.** ``make eco2-preroute`` times the start and the patched database
+with estimated wires in each mode, setup at SS and hold at FF, through every used spare and
+through the old loads of every tapped net. A new path must keep 0 ps of setup and 19 ps of
+hold (the top's routed hold margin), and a tap may cost a grant path at most 20 ps. Every
+new path met in func, capture and shift, and the taps on the grant path cost 9.9 to 19.0 ps
+there, so no spare buffer was needed for delay.
+
+**Routing.** The router's detailed route reworks the wires of nets near every net it routes
+on the whole database, and that, not global routing or the later stages, is why ECO 1
+rewired 858 nets for 37 (``make eco1-reroute-causes``; run record ECO 2). ECO 2 therefore
+routes its changed nets alone (``flow/top_eco2_route.tcl``). ``scripts/eco_splice.py``
+writes a scratch copy of the patched DEF in which every other net is a special net with
+its own shapes, which the router keeps as they are, and the changed nets have no wires.
+The router routes those nets there on the base's layers and grid, and stops on any routing
+fault, and the splice copies their wires into the patched DEF, checking that every other
+statement equals the start's. The 53 changed nets are the 19 tapped nets, 23 new nets, the
+new register's output net and the tie nets of the five clusters, whose inputs left them.
+They routed in 19 s with no fault, and sign-off counts 53 nets rerouted.
+
+The ECO's stages run in build/eco2/pnr:
+
+================ ============================= ==========================================
+Target           Database                      Stage
+================ ============================= ==========================================
+eco2-cone        cone/eco2_cone.json           the sinks by proof, the patch mapped and
+                                               proven
+eco2-assign      eco2_edits.tcl                the spares chosen, tap loads
+eco2-patch       5_eco2_patch.odb              the edits on release 2.1's 6_final.odb
+eco2-preroute    preroute_*.txt                setup and hold on estimated wires
+eco2-route       5_eco2_route.def              the changed nets routed and spliced
+eco2-layout      6_final.odb, final/           DEF, netlist, chains, SPEF, timing
+eco2-gds         final/prf_top.gds             the grade's GDS merge
+================ ============================= ==========================================
+
+The picture shows the used spares and the rewired nets in the top region, above slice 0.
+
+.. image:: ../runs/img/eco2-spares.png

@@ -142,15 +142,15 @@ $(E2_FINAL)/prf_top.gds: $(E2_FINAL)/prf_top.def $(G1_SLICE_FINAL)/prf_slice.gds
 
 # Sign-off of the ECO's top, after the grade's slice (whose report the top's levels check reads)
 .PHONY: signoff-eco2 early-eco2 ci-bench-eco2
-signoff-eco2: eco2-gds eco2-src $(SRAM_POWER_VIEWS)
+signoff-eco2: eco2-gds eco2-src sram-views
 	signoff run $(E2_SIGNOFF_CONFIG) $(SIGNOFF_BARS) -j $(THREADS) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff-eco2.txt
 
-early-eco2: eco2-synth $(SRAM_POWER_VIEWS)
+early-eco2: eco2-synth sram-views
 	signoff run $(E2_SIGNOFF_CONFIG) --early $(E2_NETLIST) --out $(SIGNOFF_OUT)/prf_top_1ghz_eco2-early
 
 # Sign-off's design, bench and coverage checks on the patched sources, in CI after ECO 1's
 # mutant run, so that the two sign-off runs don't overload the machine
-ci-bench-eco2: ci-bench-eco1 eco2-src $(SRAM_POWER_VIEWS)
+ci-bench-eco2: ci-bench-eco1 eco2-src sram-views
 	signoff run $(E2_SIGNOFF_CONFIG) --only lock,design,bench,coverage -j $(THREADS) \
 	  --out $(SIGNOFF_OUT)/prf_top_1ghz_eco2-ci
 
@@ -196,3 +196,57 @@ eco2-check-spares:
 	  $(E2)/checks/spares/prf_top.log '^pass  placement ' \
 	  $(call spare_check,top,$(E2_FINAL)/prf_top.def,$(G1_TOP_PNR)/1_floorplan.def) --used $(E2_PNR)/eco2_used.txt
 	grep -E '^(pass|FAIL|note)' $(E2)/checks/spares/prf_top.log
+
+# The used spares (selected) and the rewired nets (highlighted) in the ECO's final top
+# (committed as runs/img/eco2-spares.png)
+.PHONY: picture-eco2
+picture-eco2: $(E2_FINAL)/prf_top.def
+	mkdir -p $(BUILD)/pictures
+	DEF=$< PNG=$(BUILD)/pictures/eco2-spares.full.png RESOLUTION=0.03 PATTERN='-' \
+	  CELLS="$$(cat $(E2_PNR)/eco2_used.txt)" NETS="$$(cat $(E2_PNR)/eco2_nets.txt)" MARGIN=6 PLATFORM_DIR=$(KIT_DIR) \
+	  EXTRA_LEFS="$(SRAM_LEF_TOP) $(G1_SLICE_VIEWS)/prf_slice.lef" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/eco_picture.tcl > $(BUILD)/pictures/eco2-spares.log 2>&1 \
+	  || { tail -20 $(BUILD)/pictures/eco2-spares.log; exit 1; }
+	grep '^picture' $(BUILD)/pictures/eco2-spares.log
+	convert $(BUILD)/pictures/eco2-spares.full.png -resize 480x -colors 64 PNG8:runs/img/eco2-spares.png
+
+# Bad inputs of the ECO's own steps, each of which must fail: the spare assignment with a
+# tap budget of 5 fF (the patch's largest tap is 8.8 fF), the timing table with one new
+# path's setup made negative, and the spare check of the ECO's layout with no list of used
+# spares and with a list that names a spare still on its ties
+E2_CASES := $(E2)/cases
+.PHONY: eco2-cases
+eco2-cases: $(E2_FINAL)/prf_top.def $(E2_PNR)/preroute_func.txt
+	mkdir -p $(E2_CASES)
+	! python3 scripts/eco_spare_assign.py --cone $(E2_CONE_JSON) --def $(E2_START_DEF) --lef $(E2_LEFS) \
+	  --liberty $(LIBS_SS) --wire-cap $(E2_WIRE_CAP) --flop-gate u_clocks.u_top_gate.u_icg \
+	  --tap-budget 5 --prefix case --tcl $(E2_CASES)/edits.tcl --nets $(E2_CASES)/nets.txt \
+	  --used $(E2_CASES)/used.txt --report $(E2_CASES)/assign.txt > $(E2_CASES)/assign.log 2>&1
+	grep 'taps over the budget of 5.0 fF' $(E2_CASES)/assign.log
+	awk '$$1 == "spare" && !done { $$5 = "-5.0"; done = 1 } { print }' $(E2_PNR)/preroute_func_patch.rows \
+	  > $(E2_CASES)/negative.rows
+	! cmp -s $(E2_PNR)/preroute_func_patch.rows $(E2_CASES)/negative.rows
+	! python3 scripts/eco_timing_table.py --mode func --before $(E2_PNR)/preroute_func_start.rows \
+	  --after $(E2_CASES)/negative.rows --setup-min $(E2_SETUP_MIN) --hold-min $(E2_HOLD_MIN) \
+	  --tap-loss $(E2_TAP_LOSS) --watched $(E2_GRANT_NETS) > $(E2_CASES)/timing.log
+	grep -E '^miss: spare_\S+: setup -5.0 ps' $(E2_CASES)/timing.log
+	! $(call spare_check,top,$(E2_FINAL)/prf_top.def,$(G1_TOP_PNR)/1_floorplan.def) > $(E2_CASES)/spares_unlisted.log
+	grep -E '^FAIL  ties .*not on the t0[0-9] tie' $(E2_CASES)/spares_unlisted.log
+	echo spare_t00_inv_0 > $(E2_CASES)/tied.txt
+	! $(call spare_check,top,$(E2_FINAL)/prf_top.def,$(G1_TOP_PNR)/1_floorplan.def) --used $(E2_CASES)/tied.txt \
+	  > $(E2_CASES)/spares_tied.log
+	grep -E '^FAIL  ties .*spare_t00_inv_0 is listed as used, but every input is on a tie net' $(E2_CASES)/spares_tied.log
+	echo "eco2 cases: each step failed on its bad input"
+
+# Release 2.1's grade beside ECO 2, from their sign-off runs, own checks and final DEFs
+# (the table of run record ECO 2); the slice is the same in both
+.PHONY: eco2-comparison
+eco2-comparison:
+	mkdir -p $(E2)
+	python3 scripts/compare_grades.py \
+	  --base-name 2.1 --base-slice-report $(BUILD)/signoff/prf_slice_1ghz/report.json \
+	  --base-top-report $(BUILD)/signoff/prf_top_1ghz/report.json --base-slice-def $(G1_SLICE_FINAL)/prf_slice.def \
+	  --base-top-def $(G1_TOP_FINAL)/prf_top.def --base-checks $(G1)/checks \
+	  --grade-name eco2 --grade-slice-report $(BUILD)/signoff/prf_slice_1ghz/report.json \
+	  --grade-top-report $(BUILD)/signoff/prf_top_1ghz_eco2/report.json --grade-slice-def $(G1_SLICE_FINAL)/prf_slice.def \
+	  --grade-top-def $(E2_FINAL)/prf_top.def --grade-checks $(E2)/checks | tee $(E2)/comparison.txt

@@ -45,6 +45,9 @@ gui::set_display_controls \"Instances/*\" visible true
 foreach name {$names} {
   select -type Inst -name \$name -highlight 0
 }
+foreach name {[expr {[info exists ::env(NETS)] ? $::env(NETS) : {}}]} {
+  select -type Net -name \$name -highlight 1
+}
 save_image -area {$area} -resolution $::env(RESOLUTION) $::env(PNG)
 "
 close $out
