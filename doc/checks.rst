@@ -444,3 +444,38 @@ The two top cases edit the final top and run only where it exists, so CI runs th
 The check lets the scan enable pass pairs of inverters, which the placed slice's repair
 put into its tree, and lets chains pass buffers and inverters without tracking their
 polarity.
+
+ECO 2's views and steps
+-----------------------
+
+``make own-checks-eco2`` runs the grade's checks with the top's final views and database
+taken from ECO 2 (build/eco2) and the RTL checks on ECO 2's patched sources. The x check
+reads ID back as 0x5052_4602 there (``X_ID_VALUE``) and BIST_STATUS with REFUSED known
+after both resets; the shift simulation runs through every chain, where the spare flop
+that holds ``refused_q`` now captures function; the fault bench and its mutants run on the
+patched copy (``eco2-check-faults``); the floorplan check reads the ECO's final DEF
+(``check-floorplan-eco2``); and the spare check (``eco2-check-spares``) is given the
+ECO's list of used spares (``--used``). A used spare is then held to other rules:
+
+==============  ==========================================================================
+Item            Passes when, for a used spare
+==============  ==========================================================================
+ties            at least one input has left the ties, none is on a supply net, and a spare
+                that keeps every input on its ties is not listed as used
+outputs         its output drives a net with a load; a used flop's QN still reaches a chain
+used            lists the used spares by cluster and counts them (always passes)
+==============  ==========================================================================
+
+Every other spare and item is checked as on release 2.1, and two notes give the coverage
+that the clusters which the change did not touch still leave in each region.
+
+The ECO's own steps fail on bad inputs. ``make eco2-cone-cases`` gives the cone step the
+grade's own synthesized netlist (no changed sink), a budget of one conflict per proof
+(undecided), a netlist with a cell that no Liberty file has, and one with a renamed
+register. ``make eco2-cases`` gives the spare assignment a tap budget of 5 fF, the
+pre-route timing table a new path with negative setup, and the spare check the ECO's layout
+without its list of used spares and with a list that names a spare still on its ties.
+``make eco2-route-cases`` gives the wiring comparison a bound under the trial's count and
+the splice a DEF whose other nets were rerouted. ``make eco2-tb-base`` runs the ECO's bench
+on release 2.1's grade sources, where it must fail at the REFUSED and ID checks. Each of
+these failed as it must (run record ECO 2).

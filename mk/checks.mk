@@ -148,6 +148,8 @@ own-checks:
 X_SLICE_NETLIST ?= $(CHECK_SLICE_NETLIST)
 X_TOP_NETLIST ?= $(CHECK_TOP_NETLIST)
 
+# The ID that the x check reads back, as hex
+X_ID_VALUE ?= 50524601
 check-x: $(VT_MODELS) $(if $(X_TOP_NETLIST),$(STAND_INS))
 	mkdir -p $(CHECKS)/x
 	printf '%s\n' $(CHECKS)/models/cells_L.v $(CHECK_RTL_FILES) $(SRAM_MODELS) \
@@ -155,7 +157,7 @@ check-x: $(VT_MODELS) $(if $(X_TOP_NETLIST),$(STAND_INS))
 	for phase in 0 1; do \
 	  $(RUN_CHECK) "x check, RTL, AXI phase $$phase" $(SIM_TIMEOUT) $(CHECKS)/x/rtl_$$phase.log \
 	    $(CHECKS)/x/rtl_$$phase.log '^x check: PASS' \
-	    $(call check_simulate,$(CHECKS)/x/rtl.f,x_check_tb,1,+axi_phase=$$phase); \
+	    $(call check_simulate,$(CHECKS)/x/rtl.f,x_check_tb,1,+axi_phase=$$phase +id_value=$(X_ID_VALUE)); \
 	done
 ifneq ($(X_TOP_NETLIST),)
 	$(call check_files,$(X_SLICE_NETLIST) $(X_TOP_NETLIST))
@@ -164,7 +166,7 @@ ifneq ($(X_TOP_NETLIST),)
 	for phase in 0 1; do \
 	  $(RUN_CHECK) "x check, netlist, AXI phase $$phase" $(SIM_TIMEOUT) $(CHECKS)/x/netlist_$$phase.log \
 	    $(CHECKS)/x/netlist_$$phase.log '^x check: PASS' \
-	    $(call check_simulate,$(CHECKS)/x/netlist.f,x_check_tb,1,$(CHECK_NETLIST_OPTIONS) +axi_phase=$$phase); \
+	    $(call check_simulate,$(CHECKS)/x/netlist.f,x_check_tb,1,$(CHECK_NETLIST_OPTIONS) +axi_phase=$$phase +id_value=$(X_ID_VALUE)); \
 	done
 endif
 

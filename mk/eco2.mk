@@ -182,7 +182,7 @@ E2_OWN_CHECKS = $(subst check-faults,eco2-check-faults,$(OWN_CHECKS)) check-floo
 .PHONY: own-checks-eco2 check-floorplan-eco2 eco2-check-spares
 own-checks-eco2: eco2-src
 	$(MAKE) --no-print-directory own-checks $(G1_CHECK_VARS) $(E2_VIEW_VARS) CHECKS=$(E2)/checks \
-	  CHECK_RTL_FILES="$(patsubst rtl/%,$(E2_SRC)/rtl/%,$(CHECK_RTL_FILES))" OWN_CHECKS="$(E2_OWN_CHECKS)"
+	  CHECK_RTL_FILES="$(patsubst rtl/%,$(E2_SRC)/rtl/%,$(CHECK_RTL_FILES))" OWN_CHECKS="$(E2_OWN_CHECKS)" X_ID_VALUE=50524602
 
 check-floorplan-eco2: TOP_SETTINGS := $(G1_TOP_SETTINGS)
 check-floorplan-eco2: SLICE_VIEWS := $(G1_SLICE_VIEWS)

@@ -42,7 +42,15 @@ $(E2_CONE_CASES)/renamed_register.v: $(E2_NETLIST)
 	sed 's/\\u_axi\.rdata_q\[5\]\$$_DFFE_PP_ /\\u_axi.rdata_copy_q[5] /' $< > $@
 	! cmp -s $< $@
 
-eco2-cone-cases: $(E2_NETLIST) $(E2_BASE) $(E2_CONE_CASES)/unknown_cell.v $(E2_CONE_CASES)/renamed_register.v
+# A patch function with the wrong term for ID bit 1 (the BIST_STATUS select in place of
+# the ID's) must fail the proof of the patched base
+$(E2_CONE_CASES)/wrong.patch: eco/prf_top_1ghz_eco2.patch
+	mkdir -p $(@D)
+	sed '/^u_axi.rdata_q\[1\]/s/_02268_/_02271_/' $< > $@
+	! cmp -s $< $@
+
+eco2-cone-cases: $(E2_NETLIST) $(E2_BASE) $(E2_CONE_CASES)/unknown_cell.v $(E2_CONE_CASES)/renamed_register.v \
+    $(E2_CONE_CASES)/wrong.patch
 	scripts/run_check.sh --expect-fail "ECO 2 cone, new netlist equal to the base" $(E2_CONE_SECONDS) \
 	  $(E2_CONE_CASES)/unchanged.log $(E2_CONE_CASES)/unchanged.txt '^result: FAIL no changed sink' \
 	  $(call eco2_proof,$(E2_BASE),$(G1_TOP_NETLIST),$(E2_CONE_CASES)/unchanged)
@@ -56,4 +64,8 @@ eco2-cone-cases: $(E2_NETLIST) $(E2_BASE) $(E2_CONE_CASES)/unknown_cell.v $(E2_C
 	  $(E2_CONE_CASES)/renamed_register.log $(E2_CONE_CASES)/renamed_register.txt \
 	  '^result: FAIL 1 base registers missing' \
 	  $(call eco2_proof,$(E2_BASE),$(E2_CONE_CASES)/renamed_register.v,$(E2_CONE_CASES)/renamed_register)
+	scripts/run_check.sh --expect-fail "ECO 2 cone, wrong patch function" $(E2_CONE_SECONDS) \
+	  $(E2_CONE_CASES)/wrong_patch.log $(E2_CONE_CASES)/wrong_patch.txt \
+	  '^result: FAIL patched base differs from the new netlist at u_axi.rdata_q.1' \
+	  $(call eco2_proof,$(E2_BASE),$(E2_NETLIST),$(E2_CONE_CASES)/wrong_patch,--patch $(E2_CONE_CASES)/wrong.patch)
 	echo "eco2 cone cases: each failed as it must"

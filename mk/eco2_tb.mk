@@ -74,24 +74,24 @@ eco2-tb: $(E2_SRC)/applied $(E2_TB)/verilator/$(TB_TOP)
 # Release 2.1's grade sources (the release with ECO 1's patches) with the patched bench and
 # without ECO 2's RTL patch. The REFUSED run must end on BENCH FAIL with errors on both
 # REFUSED and the ID revision, and the target fails otherwise.
-E2_BASE := $(E2)/base
-E2_BASE_PATCHES := $(G1_PATCHES) eco/prf_top_1ghz_eco2.tb.patch
+E2_TB_BASE := $(E2)/base
+E2_TB_BASE_PATCHES := $(G1_PATCHES) eco/prf_top_1ghz_eco2.tb.patch
 
-$(E2_BASE)/applied: $(call content,eco2-base,$(ECO1_BASE_SOURCES) $(E2_BASE_PATCHES))
-	rm -rf $(E2_BASE)
-	mkdir -p $(E2_BASE)
-	cp -r rtl tb $(E2_BASE)/
-	for patch in $(E2_BASE_PATCHES); do \
-	  patch -p1 -d $(E2_BASE) --fuzz=0 --no-backup-if-mismatch --quiet < $$patch; \
+$(E2_TB_BASE)/applied: $(call content,eco2-base,$(ECO1_BASE_SOURCES) $(E2_TB_BASE_PATCHES))
+	rm -rf $(E2_TB_BASE)
+	mkdir -p $(E2_TB_BASE)
+	cp -r rtl tb $(E2_TB_BASE)/
+	for patch in $(E2_TB_BASE_PATCHES); do \
+	  patch -p1 -d $(E2_TB_BASE) --fuzz=0 --no-backup-if-mismatch --quiet < $$patch; \
 	done
 	touch $@
 
-eco2-tb-base: $(E2_BASE)/applied
+eco2-tb-base: $(E2_TB_BASE)/applied
 	$(if $(value sim_bench),,$(error tools/tools.mk gives no sim_bench))
 	@test -n "$(E2_TB_RTL)" && test -n "$(E2_TB_BENCH)" || { echo "no sources in $(E2_DESIGN)"; exit 1; }
 	@mkdir -p $(E2_TB)/base
-	@printf '%s\n' $(subst $(E2_SRC)/,$(E2_BASE)/,$(E2_TB_RTL)) $(TB_MACROS) \
-	  $(subst $(E2_SRC)/,$(E2_BASE)/,$(E2_TB_CELLS) $(E2_TB_BENCH)) > $(E2_TB)/base/files.f
+	@printf '%s\n' $(subst $(E2_SRC)/,$(E2_TB_BASE)/,$(E2_TB_RTL)) $(TB_MACROS) \
+	  $(subst $(E2_SRC)/,$(E2_TB_BASE)/,$(E2_TB_CELLS) $(E2_TB_BENCH)) > $(E2_TB)/base/files.f
 	scripts/run_check.sh --expect-fail "REFUSED run on release 2.1's grade" $(E2_TB_SECONDS) \
 	  $(E2_TB)/base/refused.log $(E2_TB)/base/refused.log '^BENCH FAIL' \
 	  $(call sim_bench,$(E2_TB)/base/files.f,$(TB_TOP),1,$(E2_REFUSED_PLUSARGS))

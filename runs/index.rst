@@ -381,3 +381,4 @@ Records:
 - release-005-v2-0: Release 2.0
 - spares-001-base: Spare cells 1: the 1.0 GHz grade's base with spare cells
 - release-006-v2-1: Release 2.1
+- eco-002-refused-revision: ECO 2: BIST_STATUS.REFUSED and the ID revision on the grade's spare cells

@@ -71,6 +71,24 @@ prf_top_1ghz,setup_slack_ns,0.072277
 prf_top_1ghz,synth_cells,5366
 prf_top_1ghz,timed_endpoints,23957
 prf_top_1ghz,wire_length_um,123533
+prf_top_1ghz_eco2,bench_bypass_latency_cycles,3
+prf_top_1ghz_eco2,bench_operands_per_cycle,6
+prf_top_1ghz_eco2,bench_read_latency_cycles,6
+prf_top_1ghz_eco2,bench_workload_end_ns,3183.4
+prf_top_1ghz_eco2,bench_workload_start_ns,183.4
+prf_top_1ghz_eco2,bench_writebacks_per_cycle,2
+prf_top_1ghz_eco2,cell_area_um2,1639.65
+prf_top_1ghz_eco2,core_area_um2,43079.8
+prf_top_1ghz_eco2,die_area_um2,45059
+prf_top_1ghz_eco2,excepted_endpoints,0
+prf_top_1ghz_eco2,exceptions,5
+prf_top_1ghz_eco2,hold_slack_ns,0.019736
+prf_top_1ghz_eco2,period_ns,1
+prf_top_1ghz_eco2,power_mw,108.814
+prf_top_1ghz_eco2,setup_slack_ns,0.071931
+prf_top_1ghz_eco2,synth_cells,5370
+prf_top_1ghz_eco2,timed_endpoints,23960
+prf_top_1ghz_eco2,wire_length_um,124101
 prf_top_eco1,bench_bypass_latency_cycles,3
 prf_top_eco1,bench_operands_per_cycle,6
 prf_top_eco1,bench_read_latency_cycles,6

@@ -55,9 +55,13 @@ module x_check_tb;
 
   initial begin
     logic [AXI_DATA_W-1:0] data;
+    logic [AXI_DATA_W-1:0] id_value;
     logic [1:0] response;
     int waited;
     realtime axi_release;
+
+    // The ID of the sources under test (0x5052_4602 with ECO 2)
+    if (!$value$plusargs("id_value=%h", id_value)) id_value = 32'h5052_4601;
 
     drive_idle_inputs();
     for (int i = 0; i < TOP_SCAN_CHAINS; i++) scan_in[i] = $urandom_range(1);
@@ -102,7 +106,7 @@ module x_check_tb;
       end
       begin
         axi_read(12'h000, data, response, 64);
-        if (data !== 32'h5052_4601 || response !== 2'b00) fail($sformatf("ID read %h, response %b", data, response));
+        if (data !== id_value || response !== 2'b00) fail($sformatf("ID read %h, response %b", data, response));
         axi_write(12'h004, 32'h0000_0001, 4'h1, response, 64);
         axi_read(12'h008, data, response, 64);
         axi_read(12'h024, data, response, 64);
