@@ -852,19 +852,22 @@ Cluster  Spares                            Logic
 =======  ================================  ===========================================
 t07      2 NAND2, 2 NOR2, 2 INV            five of the arbiter's request valids
 t01      1 NAND2, 1 NOR2, 1 INV            the sixth valid, mask request valid 0
-t04      1 NAND2, 2 NOR2, 1 INV, 1 AOI22,  mask request valid 1, REFUSED's next value
-         flop_1                            and the register, its BIST_STATUS term
-t06      2 NAND2, 2 NOR2, 2 INV, 1 AO22    read decode of ID and BIST_STATUS, bits 0
-                                           and 3
+t04      2 NAND2, 2 NOR2, 2 INV, 1 AOI22,  mask request valid 1, REFUSED's next value
+         1 AO22, flop_1                    and the register, the ID decode, bit 0
+t00      1 NAND2, 2 NOR2, 1 INV            bit 3 (BIST_STATUS)
 t03      1 INV, 1 AO22                     bit 1
 =======  ================================  ===========================================
 
-Every other spare, the unused flops among them, stays on its ties, so the clusters that the
+The AXI cluster t06 is left out (``E2_AVOID`` in ``mk/eco2.mk``). Its cells lie under the
+input wire of ``axi_awaddr[4]``, and with the read decode on them sign-off read that port's
+hold 0.6 ps later at SS by coupling, which the hand-off Liberty model does not carry, so
+the models' comparison with sign-off went from 4.7 to 5.3 ps against its limit of 5 ps
+(run record ECO 2). Every other spare, the unused flops among them, stays on its ties, so the clusters that the
 patch did not touch still cover the rows (``make eco2-check-spares``).
 
 **Loads.** No cell moves, so each tap costs the wire from the tapped net to its spare and
 the spare's input pin, 0.173 fF/um and about 0.5 fF at SS. The assignment reports each tap's
-reach and load and fails one over 10 fF. The 23 taps on 19 nets reach 1.6 to 47.3 um and add
+reach and load and fails one over 10 fF. The 23 taps on 19 nets reach 3.6 to 47.3 um and add
 1.2 to 8.8 fF (run record ECO 2). The arbiter's valids lie on the one-cycle grant path, whose
 flat slack in release 2.1's grade is 76.6 ps. The proof found no net equal to their OR off
 that path, so five of them are tapped by a gate of t07, 3.6 to 6.9 um away, and the sixth
@@ -877,8 +880,9 @@ decode nets (a taken read, a mapped address, the BIST_STATUS select), never a po
 with estimated wires in each mode, setup at SS and hold at FF, through every used spare and
 through the old loads of every tapped net. A new path must keep 0 ps of setup and 19 ps of
 hold (the top's routed hold margin), and a tap may cost a grant path at most 20 ps. Every
-new path met in func, capture and shift, and the taps on the grant path cost 9.9 to 19.0 ps
-there, so no spare buffer was needed for delay.
+new path met in func, capture and shift (setup at least 286.9 ps, hold at least 38.2 ps),
+and the taps on the grant path cost 9.9 to 19.0 ps there, so no spare buffer was needed
+for delay.
 
 **Routing.** The router's detailed route reworks the wires of nets near every net it routes
 on the whole database, and that, not global routing or the later stages, is why ECO 1

@@ -59,6 +59,12 @@ E2_TAP_BUDGET ?= 10
 E2_WIRE_CAP := 0.173
 E2_GRANT_NETS := 'u_arbiter\..*'
 
+# The AXI cluster t06 lies under the input wire of axi_awaddr[4] (input20 to hold8202).
+# With the read decode on it, sign-off read that port's hold 0.6 ps later at SS, by
+# coupling, which the Liberty model does not see, and the hand-off comparison went from
+# 4.7 ps to 5.3 ps against its limit of 5 ps. Its spares are left for a later change.
+E2_AVOID ?= spare_t06_*
+
 .PHONY: eco2-assign eco2-patch eco2-preroute
 eco2-assign: $(E2_PNR)/eco2_edits.tcl
 eco2-patch: $(E2_PNR)/5_eco2_patch.odb
@@ -68,7 +74,7 @@ $(E2_PNR)/eco2_edits.tcl $(E2_PNR)/eco2_nets.txt $(E2_PNR)/eco2_used.txt &: $(E2
 	mkdir -p $(E2_PNR)
 	python3 scripts/eco_spare_assign.py --cone $(E2_CONE_JSON) --def $(E2_START_DEF) --lef $(E2_LEFS) \
 	  --liberty $(LIBS_SS) --wire-cap $(E2_WIRE_CAP) --flop-gate u_clocks.u_top_gate.u_icg \
-	  --tap-budget $(E2_TAP_BUDGET) --watched $(E2_GRANT_NETS) --prefix eco2 \
+	  --tap-budget $(E2_TAP_BUDGET) --watched $(E2_GRANT_NETS) $(if $(E2_AVOID),--avoid '$(E2_AVOID)') --prefix eco2 \
 	  --tcl $(E2_PNR)/eco2_edits.part --nets $(E2_PNR)/eco2_nets.txt --used $(E2_PNR)/eco2_used.txt --report $(E2_PNR)/eco2_assign.txt \
 	  || { cat $(E2_PNR)/eco2_assign.txt 2>/dev/null; exit 1; }
 	mv $(E2_PNR)/eco2_edits.part $(E2_PNR)/eco2_edits.tcl
@@ -232,10 +238,10 @@ eco2-cases: $(E2_FINAL)/prf_top.def $(E2_PNR)/preroute_func.txt
 	grep -E '^miss: spare_\S+: setup -5.0 ps' $(E2_CASES)/timing.log
 	! $(call spare_check,top,$(E2_FINAL)/prf_top.def,$(G1_TOP_PNR)/1_floorplan.def) > $(E2_CASES)/spares_unlisted.log
 	grep -E '^FAIL  ties .*not on the t0[0-9] tie' $(E2_CASES)/spares_unlisted.log
-	echo spare_t00_inv_0 > $(E2_CASES)/tied.txt
+	echo spare_c00_inv_0 > $(E2_CASES)/tied.txt
 	! $(call spare_check,top,$(E2_FINAL)/prf_top.def,$(G1_TOP_PNR)/1_floorplan.def) --used $(E2_CASES)/tied.txt \
 	  > $(E2_CASES)/spares_tied.log
-	grep -E '^FAIL  ties .*spare_t00_inv_0 is listed as used, but every input is on a tie net' $(E2_CASES)/spares_tied.log
+	grep -E '^FAIL  ties .*spare_c00_inv_0 is listed as used, but every input is on a tie net' $(E2_CASES)/spares_tied.log
 	echo "eco2 cases: each step failed on its bad input"
 
 # Release 2.1's grade beside ECO 2, from their sign-off runs, own checks and final DEFs
@@ -250,3 +256,24 @@ eco2-comparison:
 	  --grade-name eco2 --grade-slice-report $(BUILD)/signoff/prf_slice_1ghz/report.json \
 	  --grade-top-report $(BUILD)/signoff/prf_top_1ghz_eco2/report.json --grade-slice-def $(G1_SLICE_FINAL)/prf_slice.def \
 	  --grade-top-def $(E2_FINAL)/prf_top.def --grade-checks $(E2)/checks | tee $(E2)/comparison.txt
+
+# Timing at the pins that the ECO changed, in each mode, on release 2.1's grade top and
+# on the ECO's, from their final databases and parasitics (for its run record)
+E2_PATH_PINS := {u_axi.rdata_q\[0\]*/D} {u_axi.rdata_q\[1\]*/D} {u_axi.rdata_q\[3\]*/D}
+.PHONY: eco2-paths
+eco2-paths: $(E2_FINAL)/prf_top.def
+	mkdir -p $(E2)/paths
+	for layout in base eco2; do \
+	  if [ $$layout = base ]; then db=$(E2_START); spef=$(G1_TOP_FINAL)/prf_top.spef; \
+	    pins='$(E2_PATH_PINS)'; \
+	  else db=$(E2_PNR)/6_final.odb; spef=$(E2_FINAL)/prf_top.spef; \
+	    pins='$(E2_PATH_PINS) '"$$(sed 's|$$|/D|' $(E2_PNR)/eco2_used.txt | grep flop)"; fi; \
+	  for mode in $(E2_MODES); do \
+	    SETTINGS=$(G1_TOP_SETTINGS) PLATFORM_DIR=$(KIT_DIR) RESULTS_DIR=$(E2)/paths SLICE_VIEWS=$(G1_SLICE_VIEWS) \
+	      DB=$$db SPEF=$$spef SDC=constraints/prf_top_1ghz/$$mode.sdc PINS="$$pins" \
+	      RESULT=$(E2)/paths/$${layout}_$$mode.txt \
+	      $(PNR) -threads $(THREADS) -exit scripts/eco_paths.tcl > $(E2)/paths/$${layout}_$$mode.log 2>&1 \
+	      || { tail -20 $(E2)/paths/$${layout}_$$mode.log; exit 1; }; \
+	    sed "s/^/$$layout $$mode: /" $(E2)/paths/$${layout}_$$mode.txt; \
+	  done; \
+	done

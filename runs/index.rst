@@ -346,6 +346,22 @@ Area is the standard-cell area, or the die for the shape trials.
      - 0
      - 0 (sign-off deck 0)
      - SIGNOFF PASS at all five with the release bars; release 1.2's DEFs rebuilt byte for byte
+   * - eco-002 ECO 2, t06 in use
+     - recorded sign-off, hand-off views, own checks
+     - 71.9 (top, func)
+     - 0
+     - 19.7 (top)
+     - 0
+     - 0 (sign-off deck 0)
+     - SIGNOFF PASS prf_top_1ghz_eco2; hand-off Liberty 5.3 ps from sign-off at axi_awaddr[4] (limit 5)
+   * - eco-002 ECO 2, t06 left out
+     - recorded sign-off, hand-off views, own checks
+     - 71.9 (top, func)
+     - 0
+     - 19.7 (top)
+     - 0
+     - 0 (sign-off deck 0)
+     - SIGNOFF PASS prf_top_1ghz_eco2; 0 cells changed, 53 nets rerouted; Liberty within 4.8 ps
 
 Records:
 

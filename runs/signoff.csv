@@ -82,13 +82,13 @@ prf_top_1ghz_eco2,core_area_um2,43079.8
 prf_top_1ghz_eco2,die_area_um2,45059
 prf_top_1ghz_eco2,excepted_endpoints,0
 prf_top_1ghz_eco2,exceptions,5
-prf_top_1ghz_eco2,hold_slack_ns,0.019736
+prf_top_1ghz_eco2,hold_slack_ns,0.01973
 prf_top_1ghz_eco2,period_ns,1
-prf_top_1ghz_eco2,power_mw,108.814
-prf_top_1ghz_eco2,setup_slack_ns,0.071931
+prf_top_1ghz_eco2,power_mw,108.815
+prf_top_1ghz_eco2,setup_slack_ns,0.071916
 prf_top_1ghz_eco2,synth_cells,5370
 prf_top_1ghz_eco2,timed_endpoints,23960
-prf_top_1ghz_eco2,wire_length_um,124101
+prf_top_1ghz_eco2,wire_length_um,124311
 prf_top_eco1,bench_bypass_latency_cycles,3
 prf_top_eco1,bench_operands_per_cycle,6
 prf_top_eco1,bench_read_latency_cycles,6

@@ -2,6 +2,7 @@
 """Places a functional patch on the spare cells of a routed layout, by measured distance."""
 
 import argparse
+import fnmatch
 import gzip
 import json
 import re
@@ -29,6 +30,7 @@ def parse_arguments():
     parser.add_argument("--tap-budget", type=float, required=True, help="most fF that one tap may add")
     parser.add_argument("--watched", nargs="*", default=[],
                         help="patterns of drivers on a critical path: a tap there is reported apart")
+    parser.add_argument("--avoid", nargs="*", default=[], help="patterns of spares not to use")
     parser.add_argument("--prefix", required=True, help="names of new nets")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--nets", required=True, help="list of the nets whose pins change")
@@ -191,6 +193,8 @@ def run(args):
     free = defaultdict(list)
     for name, master in sorted(design.instances.items()):
         if not name.startswith("spare_") or master not in types:
+            continue
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.avoid):
             continue
         if master.startswith("SDF") and clock_gate_of(design, name) != args.flop_gate:
             continue
