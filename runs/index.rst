@@ -362,6 +362,14 @@ Area is the standard-cell area, or the die for the shape trials.
      - 0
      - 0 (sign-off deck 0)
      - SIGNOFF PASS prf_top_1ghz_eco2; 0 cells changed, 53 nets rerouted; Liberty within 4.8 ps
+   * - release-007 release 2.2
+     - GDS of release 1.1, ECO 1, the 1.0 GHz grade's base and ECO 2, release sign-off of all six, both sets of hand-off views, own checks
+     - 64.8 (1.0 GHz slice, capture)
+     - 0
+     - 12.6 (1.0 GHz slice)
+     - 0
+     - 0 (sign-off deck 0)
+     - SIGNOFF PASS at all six with the release bars; release 1.2's and 2.1's DEFs rebuilt byte for byte
 
 Records:
 
@@ -398,3 +406,4 @@ Records:
 - spares-001-base: Spare cells 1: the 1.0 GHz grade's base with spare cells
 - release-006-v2-1: Release 2.1
 - eco-002-refused-revision: ECO 2: BIST_STATUS.REFUSED and the ID revision on the grade's spare cells
+- release-007-v2-2: Release 2.2
