@@ -7,6 +7,7 @@ set corner $::env(CORNER)
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 set result [open $::env(RESULT).part w]
 set problems {}
+set sums {}
 
 proc note {line} {
   global result
@@ -94,7 +95,7 @@ proc finite {value} {
   return [expr {[string is double -strict $value] && abs($value) < 1e6}]
 }
 
-note [format "%-24s %6s %9s %9s" group sinks "min (ps)" "max (ps)"]
+note [format "%-24s %6s %9s %9s %10s" group sinks "min (ps)" "max (ps)" "mean (ps)"]
 set low 1e9
 set high -1e9
 set count 0
@@ -106,6 +107,8 @@ foreach group [concat {"top registers" "AXI gate's registers" "ring counter" "to
   }
   set group_low 1e9
   set group_high -1e9
+  set group_sum 0.0
+  set group_clocked 0
   set unclocked 0
   set clock [expr {$group eq "AXI gate's registers" ? $::env(AXI_CLOCK) : $::env(CORE_CLOCK)}]
   foreach pin [dict get $sinks $group] {
@@ -117,17 +120,62 @@ foreach group [concat {"top registers" "AXI gate's registers" "ring counter" "to
     }
     set group_low [expr {min($group_low, $early - $port_early)}]
     set group_high [expr {max($group_high, $late - $port_late)}]
+    # The mean takes each sink midway between its early and late arrival, as the
+    # constraints' reference register does
+    set group_sum [expr {$group_sum + ($early - $port_early + $late - $port_late) / 2.0}]
+    incr group_clocked
+  }
+  if {$group_clocked > 0} {
+    dict set sums $group [list $group_sum $group_clocked]
   }
   if {$unclocked > 0} {
     lappend problems "$unclocked sinks of the group $group have no arrival of $clock"
   }
   set size [llength [dict get $sinks $group]]
   incr count $size
-  note [format "%-24s %6d %9.1f %9.1f" $group $size $group_low $group_high]
+  note [format "%-24s %6d %9.1f %9.1f %10s" $group $size $group_low $group_high \
+    [expr {$group_clocked > 0 ? [format %.1f [expr {$group_sum / $group_clocked}]] : "-"}]]
   set low [expr {min($low, $group_low)}]
   set high [expr {max($high, $group_high)}]
 }
 note [format "%-24s %6d %9.1f %9.1f" "all sinks" $count $low $high]
+
+# Register means of the core clock: the top's registers on it (the top registers and
+# the ring counter), each slice's and all four slices', and each slice's difference to
+# the top's mean. ALIGN_LIMIT_PS, where set, is the largest difference allowed.
+proc group_mean {groups} {
+  global sums
+  set sum 0.0
+  set count 0
+  foreach group $groups {
+    if {![dict exists $sums $group]} {
+      return ""
+    }
+    lassign [dict get $sums $group] group_sum group_count
+    set sum [expr {$sum + $group_sum}]
+    incr count $group_count
+  }
+  return [list [expr {$sum / $count}] $count]
+}
+set top_mean [group_mean {"top registers" "ring counter"}]
+if {$top_mean eq ""} {
+  lappend problems "no mean of the top's core clock registers"
+} else {
+  note [format "mean %s top core clock registers: %.1f ps (%d)" $corner {*}$top_mean]
+  set slice_groups [lmap slice $slices {string cat $slice " registers"}]
+  foreach label [concat $slices [list "all slices"]] groups [concat [lmap g $slice_groups {list $g}] [list $slice_groups]] {
+    set mean [group_mean $groups]
+    if {$mean eq ""} {
+      lappend problems "no mean of the $label registers"
+      continue
+    }
+    set difference [expr {[lindex $mean 0] - [lindex $top_mean 0]}]
+    note [format "mean %s %s registers: %.1f ps (%d), %+.1f ps against the top" $corner $label {*}$mean $difference]
+    if {[info exists ::env(ALIGN_LIMIT_PS)] && $::env(ALIGN_LIMIT_PS) ne "" && abs($difference) > $::env(ALIGN_LIMIT_PS)} {
+      lappend problems [format "the %s registers' mean is %+.1f ps off the top's, over %s ps" $label $difference $::env(ALIGN_LIMIT_PS)]
+    }
+  }
+}
 
 foreach slice $slices {
   set pin [get_pins $slice/clk]
