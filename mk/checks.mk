@@ -261,18 +261,22 @@ check-bist-netlist: $(VT_MODELS) $(STAND_INS)
 
 # Hold buffers and SLVT at each level
 cell_check = $(PYTHON) scripts/check_cells.py --level $(1) --view $(2) --lef $(KIT_CELL_LEFS) $(3) $(4)
-hold_options = --check hold --limit-percent 8 --hold-message '$(HOLD_REPAIR_MESSAGE)' \
+SLICE_HOLD_LIMIT_PERCENT ?= 8
+TOP_HOLD_LIMIT_PERCENT ?= 8
+SLICE_SLVT_LIMIT_PERCENT ?= 25
+TOP_SLVT_LIMIT_PERCENT ?= 25
+hold_options = --check hold --limit-percent $(3) --hold-message '$(HOLD_REPAIR_MESSAGE)' \
     $(if $(1),--hold-list $(1)) --hold-log $(2)
 
 check-hold-buffers:
 	failed=0; \
 	$(RUN_CHECK) "hold buffers, prf_slice" $(SCRIPT_TIMEOUT) $(CHECKS)/cells/hold_prf_slice.log \
 	  $(CHECKS)/cells/hold_prf_slice.log '^hold check of prf_slice: PASS' \
-	  $(call cell_check,prf_slice,$(CHECK_SLICE_REPAIRED),$(SRAM_LEF_SLICE),$(call hold_options,$(CHECK_SLICE_HOLD_LISTS),$(CHECK_SLICE_REPAIR_LOGS))) \
+	  $(call cell_check,prf_slice,$(CHECK_SLICE_REPAIRED),$(SRAM_LEF_SLICE),$(call hold_options,$(CHECK_SLICE_HOLD_LISTS),$(CHECK_SLICE_REPAIR_LOGS),$(SLICE_HOLD_LIMIT_PERCENT))) \
 	  || failed=1; \
 	$(RUN_CHECK) "hold buffers, prf_top" $(SCRIPT_TIMEOUT) $(CHECKS)/cells/hold_prf_top.log \
 	  $(CHECKS)/cells/hold_prf_top.log '^hold check of prf_top: PASS' \
-	  $(call cell_check,prf_top,$(CHECK_TOP_REPAIRED),$(SRAM_LEF_TOP) $(CHECK_SLICE_LEF),$(call hold_options,,$(CHECK_TOP_REPAIR_LOGS))) \
+	  $(call cell_check,prf_top,$(CHECK_TOP_REPAIRED),$(SRAM_LEF_TOP) $(CHECK_SLICE_LEF),$(call hold_options,,$(CHECK_TOP_REPAIR_LOGS),$(TOP_HOLD_LIMIT_PERCENT))) \
 	  || failed=1; \
 	grep -h -E '^hold' $(CHECKS)/cells/hold_prf_slice.log $(CHECKS)/cells/hold_prf_top.log; \
 	exit $$failed
@@ -281,10 +285,10 @@ check-slvt: $(STAND_INS)
 	failed=0; \
 	$(RUN_CHECK) "SLVT share, prf_slice" $(SCRIPT_TIMEOUT) $(CHECKS)/cells/slvt_prf_slice.log \
 	  $(CHECKS)/cells/slvt_prf_slice.log '^slvt check of prf_slice: PASS' \
-	  $(call cell_check,prf_slice,$(CHECK_SLICE_NETLIST),$(SRAM_LEF_SLICE),--check slvt --limit-percent 25) || failed=1; \
+	  $(call cell_check,prf_slice,$(CHECK_SLICE_NETLIST),$(SRAM_LEF_SLICE),--check slvt --limit-percent $(SLICE_SLVT_LIMIT_PERCENT)) || failed=1; \
 	$(RUN_CHECK) "SLVT share, prf_top" $(SCRIPT_TIMEOUT) $(CHECKS)/cells/slvt_prf_top.log \
 	  $(CHECKS)/cells/slvt_prf_top.log '^slvt check of prf_top: PASS' \
-	  $(call cell_check,prf_top,$(CHECK_TOP_NETLIST),$(SRAM_LEF_TOP) $(CHECK_SLICE_LEF),--check slvt --limit-percent 25) || failed=1; \
+	  $(call cell_check,prf_top,$(CHECK_TOP_NETLIST),$(SRAM_LEF_TOP) $(CHECK_SLICE_LEF),--check slvt --limit-percent $(TOP_SLVT_LIMIT_PERCENT)) || failed=1; \
 	grep -h '^SLVT cells' $(CHECKS)/cells/slvt_prf_slice.log $(CHECKS)/cells/slvt_prf_top.log; \
 	exit $$failed
 
@@ -332,7 +336,10 @@ check-ir-shift:
 FLAT_MODES := func capture shift
 FLAT_CROSSINGS := shift_clk_slice3:shift_clk_slice2 shift_clk_slice2:shift_clk_top \
     shift_clk_slice1:shift_clk_slice0 shift_clk_slice0:shift_clk_top
-flat_session = PLATFORM_DIR=$(KIT_DIR) MODE=$(1) SDC=$(CHECK_TOP_CONSTRAINTS)/$(1).sdc RESULT=$(3)/$(1).result CROSSINGS='$(FLAT_CROSSINGS)' \
+# FLAT_SETUP_FLOORS gives a mode a floor of setup at SS (mode:ps ...), 0 where none
+FLAT_SETUP_FLOORS ?=
+flat_session = FLAT_SETUP_FLOOR_PS=$$(for f in $(FLAT_SETUP_FLOORS); do [ "$${f%%:*}" = "$(1)" ] && echo $${f#*:}; done; true) \
+    PLATFORM_DIR=$(KIT_DIR) MODE=$(1) SDC=$(CHECK_TOP_CONSTRAINTS)/$(1).sdc RESULT=$(3)/$(1).result CROSSINGS='$(FLAT_CROSSINGS)' \
     SRAM_LEFS="$(SRAM_LEF_SLICE) $(SRAM_LEF_TOP)" SRAM_LIBS="$(SRAM_LIB_SLICE) $(SRAM_LIB_TOP)" \
     SLICE_NETLIST=$(CHECK_SLICE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF) SLICE_SPEF=$(2) \
     PROPAGATED=$(CHECK_PROPAGATED) BROADCAST_PREFIX='g_port[3].u_port.' BROADCAST_TARGET=u_slice3 GRANT_PREFIX='u_arbiter.' \
@@ -385,7 +392,7 @@ check-cases: $(VT_MODELS) $(STAND_INS)
 	  $(call bist_run,$(CASES)/bist.f,+stuck_block=u_slice2 '+stuck_macro=g_bank[1].u_bank.g_copy[0].g_half[1]' +expect_fails=00)
 	printf '%s\n' '$(call hold_repair_line,2)' > $(CASES)/hold_repair.log
 	$(expect_failure) "hold buffer check, two large hold buffers" $(SCRIPT_TIMEOUT) $(CASES)/hold.log $(CASES)/hold.log \
-	  'FAIL hold buffers take' $(call cell_check,prf_top,tests/cases/cells_bad.def,,$(call hold_options,,$(CASES)/hold_repair.log))
+	  'FAIL hold buffers take' $(call cell_check,prf_top,tests/cases/cells_bad.def,,$(call hold_options,,$(CASES)/hold_repair.log,$(TOP_HOLD_LIMIT_PERCENT)))
 	$(expect_failure) "SLVT check, two SLVT cells of six" $(SCRIPT_TIMEOUT) $(CASES)/slvt.log $(CASES)/slvt.log \
 	  'FAIL SLVT cells are' $(call cell_check,prf_top,tests/cases/cells_bad.def,,--check slvt --limit-percent 25)
 	$(call check_files,$(CHECK_TOP_LAYOUT) $(CHECK_SLICE_LAYOUT))

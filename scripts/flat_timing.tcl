@@ -96,10 +96,15 @@ set hold_floor 5.0
 if {[info exists ::env(FLAT_HOLD_FLOOR_PS)] && $::env(FLAT_HOLD_FLOOR_PS) ne ""} {
   set hold_floor $::env(FLAT_HOLD_FLOOR_PS)
 }
+# A configuration may also give setup at SS a floor of its own (FLAT_SETUP_FLOOR_PS)
+set setup_floor 0.0
+if {[info exists ::env(FLAT_SETUP_FLOOR_PS)] && $::env(FLAT_SETUP_FLOOR_PS) ne ""} {
+  set setup_floor $::env(FLAT_SETUP_FLOOR_PS)
+}
 foreach corner {slow fast} {
   foreach {side flag} {setup -max hold -min} {
     set slack [worst_slack $flag -corner $corner]
-    set floor [expr {$side eq "hold" && $corner eq "fast" ? $hold_floor : 0.0}]
+    set floor [expr {$side eq "hold" && $corner eq "fast" ? $hold_floor : ($side eq "setup" && $corner eq "slow" ? $setup_floor : 0.0)}]
     note [format "%s %s %s worst slack %.1f ps" $mode $side $corner $slack]
     if {$slack < $floor} {
       lappend problems [format "%s at %s: %.1f ps, under %.1f ps" $side $corner $slack $floor]
