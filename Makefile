@@ -33,6 +33,8 @@ include tools/tools.mk
 -include mk/eco2_tb.mk
 -include mk/eco2_route.mk
 -include mk/eco2_cone.mk
+-include mk/base2.mk
+-include mk/hold_classes.mk
 
 LEVELS := prf_slice prf_top
 SIGNOFF_OUT := $(BUILD)/signoff-runs
@@ -139,9 +141,10 @@ signoff-top: finish-top gds-top $(SRAM_POWER_VIEWS)
 # (mk/eco.mk), from whose database the hand-off views and the own checks come, and its
 # final DEFs are compared with the release record's checksums. Then the 1.0 GHz grade's
 # base (mk/grade.mk), whose sign-off compares its pins and outline with release 1.2's and
-# whose DEFs must be release 2.1's, and ECO 2 on it (mk/eco2.mk), from whose database the
-# grade's views and own checks come. The views follow each top's run, since their
-# comparison reads its report.
+# whose DEFs must be release 2.1's, and ECO 2 on it (mk/eco2.mk), whose views release 2.2
+# hands off. Last the grade's second top base (mk/base2.mk), from whose database the
+# grade's views and own checks now come, with its clock and hold reports beside release
+# 2.1's. The views follow each top's run, since their comparison reads its report.
 signoff:
 	status=0; \
 	$(MAKE) signoff-slice || status=1; \
@@ -157,8 +160,14 @@ signoff:
 	$(MAKE) handoff-eco2 || status=1; \
 	$(MAKE) eco2-lef-compare || status=1; \
 	$(MAKE) own-checks-eco2 || status=1; \
+	$(MAKE) b2-signoff || status=1; \
+	$(MAKE) handoff-b2 || status=1; \
+	$(MAKE) b2-lef-compare || status=1; \
+	$(MAKE) own-checks-b2 || status=1; \
+	$(MAKE) b2-reports || status=1; \
 	grep -h '^SIGNOFF' $(BUILD)/signoff-slice.txt $(BUILD)/signoff-top.txt $(BUILD)/signoff-eco1.txt \
-	  $(BUILD)/signoff-slice-1ghz.txt $(BUILD)/signoff-top-1ghz.txt $(BUILD)/signoff-eco2.txt || status=1; \
+	  $(BUILD)/signoff-slice-1ghz.txt $(BUILD)/signoff-top-1ghz.txt $(BUILD)/signoff-eco2.txt \
+	  $(BUILD)/signoff-base2.txt || status=1; \
 	exit $$status
 
 # Release 1.2's final DEFs against the checksums of its release record
@@ -211,7 +220,7 @@ early-eco1: eco1-synth $(SRAM_POWER_VIEWS)
 	signoff run signoff/prf_top_eco1.toml --early $(ECO1_SYNTH)/prf_top.v --out $(SIGNOFF_OUT)/prf_top_eco1-early
 
 ci: ci-bench-top ci-bench-slice ci-flow early-top tb-faults ci-bench-eco1 early-eco1 eco1-tb eco1-tb-base \
-    ci-g1-bench ci-g1-flow ci-bench-eco2 early-eco2 eco2-tb-base
+    ci-g1-bench ci-g1-flow ci-bench-eco2 early-eco2 eco2-tb-base b2-early
 
 # The place of ECO 1 in the top, its new cells highlighted (committed as runs/img/eco1-cells.png)
 .PHONY: picture-eco1

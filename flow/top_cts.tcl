@@ -2,6 +2,12 @@
 
 source [file join [file dirname [info script]] top_setup.tcl]
 
+# A configuration may give the tree builder other models of the slice, whose insertion
+# is the slices' register mean (the grade's second base); the other stages read the
+# slice's models as released
+if {[array exists CTS_MACRO_LIBS]} {
+  array set MACRO_LIBS [array get CTS_MACRO_LIBS]
+}
 read_corners
 read_db $results_dir/2_place.odb
 read_sdc $::env(SDC)
@@ -129,6 +135,12 @@ estimate_parasitics -placement
 repair_design
 read_sdc $::env(SDC)
 estimate_parasitics -placement
+
+# A configuration may swap SLVT cells for slower twins where the slack allows (the
+# grade's second base, flow/vt_recovery.tcl)
+if {[llength [info procs recover_vt]]} {
+  recover_vt
+}
 
 # Setup at SS, then hold at FF
 repair_timing -setup -setup_margin $SETUP_MARGIN

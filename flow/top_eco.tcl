@@ -60,6 +60,13 @@ foreach inst [$block getInsts] {
 # and its earlier reference for the port budgets, and this extraction's difference
 # from sign-off's.
 global_route -start_incremental
+
+# A configuration may even out the slices' clocks once more on the extracted wires before
+# the repair (the grade's second base, flow/slice_clock_align.tcl); its edits are routed
+# with the repair's
+if {[llength [info procs align_slice_clocks]]} {
+  align_slice_clocks extracted $to
+}
 set_clock_uncertainty -hold [expr {$HOLD_UNCERTAINTY + $HOLD_MARGIN_ECO}] [all_clocks]
 repair_timing -hold -hold_margin -0.001
 set_clock_uncertainty -hold $HOLD_UNCERTAINTY [all_clocks]

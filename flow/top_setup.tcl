@@ -82,6 +82,12 @@ proc slice_edge_hold {slice} {
 # estimated from the placement or from the global routes.
 proc balance_slice_clocks {wires} {
   global SLICE_MASTER SLICE_CLOCK_DELAY_CELL SLICE_CLOCK_DELAY_STEP SLICE_CLOCK_DELAY_MAX
+  # A configuration whose settings bring an alignment of the slices' register means
+  # (the grade's second base, flow/slice_clock_align.tcl) has it in place of this rule
+  if {[llength [info procs align_slice_clocks]]} {
+    align_slice_clocks $wires
+    return
+  }
   foreach name [instances_of $SLICE_MASTER] {
     for {set added 0} {$added < $SLICE_CLOCK_DELAY_MAX} {incr added} {
       lassign [slice_edge_hold $name] input_slack output_slack
