@@ -9,9 +9,12 @@ source [file join [file dirname [info script]] prf_top_1ghz.vars.tcl]
 # is its latest register's. The tree stage gives it copies of the models whose insertion is
 # the slice's register mean, measured on the routed slice (make b2-tree-views); every
 # other stage reads the models as released.
-set SLICE_TREE_VIEWS [file join [file dirname $::env(RESULTS_DIR)] tree_views]
-set CTS_MACRO_LIBS(slow) [list $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $SLICE_TREE_VIEWS/prf_slice_slow.lib]
-set CTS_MACRO_LIBS(fast) [list $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $SLICE_TREE_VIEWS/prf_slice_fast.lib]
+# Checks that read these settings outside a stage have no results folder and need neither.
+if {[info exists ::env(RESULTS_DIR)]} {
+  set SLICE_TREE_VIEWS [file join [file dirname $::env(RESULTS_DIR)] tree_views]
+  set CTS_MACRO_LIBS(slow) [list $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $SLICE_TREE_VIEWS/prf_slice_slow.lib]
+  set CTS_MACRO_LIBS(fast) [list $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $SLICE_TREE_VIEWS/prf_slice_fast.lib]
+}
 
 # Trim of each slice's branch against the register means (flow/slice_clock_align.tcl), in
 # place of the slice clock delay rule: sizes of the branch buffer, then one delay buffer of

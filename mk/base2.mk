@@ -87,11 +87,12 @@ b2-clock-insertion: b2-layout
 
 # Own checks on the base's views, with the recovery targets as their limits: hold buffers at
 # most 4.9% of the top's cell area and SLVT at most 0.5% of its cells (release 2.1: 7.15%
-# and 3.10%), flat setup at SS no more than 10 ps under release 2.1's grade (func 77.2,
-# shift 118.7 ps) and capture at least its 21.9 ps, flat hold at FF at least 5 ps. The
-# slice's limits stay the grade's: its views are release 2.1's.
+# and 3.10%), flat setup at SS no more than 10 ps under release 2.1's grade (func 77.3,
+# shift 118.8 ps) and capture at least its 21.9 ps (21.896 ps, slice 3's BIST compare,
+# which lies inside the slice as released), flat hold at FF at least 5 ps. The slice's
+# limits stay the grade's: its views are release 2.1's.
 B2_CHECKS := $(B2)/checks
-B2_FLAT_SETUP_FLOORS := func:67.2 capture:21.9 shift:108.7
+B2_FLAT_SETUP_FLOORS := func:67.3 capture:21.896 shift:108.8
 B2_CHECK_VARS = $(G1_CHECK_VARS) $(B2_VIEW_VARS) CHECKS=$(B2_CHECKS) TOP_PNR=$(B2_TOP_PNR) TOP_FINAL=$(B2_TOP_FINAL) \
     TOP_SETTINGS=$(B2_TOP_SETTINGS) CHECK_TOP_VARS=$(B2_TOP_SETTINGS) \
     CHECK_RTL_FILES="$(patsubst rtl/%,$(B2_SRC)/rtl/%,$(CHECK_RTL_FILES))" X_ID_VALUE=50524602 \

@@ -338,7 +338,10 @@ FLAT_CROSSINGS := shift_clk_slice3:shift_clk_slice2 shift_clk_slice2:shift_clk_t
     shift_clk_slice1:shift_clk_slice0 shift_clk_slice0:shift_clk_top
 # FLAT_SETUP_FLOORS gives a mode a floor of setup at SS (mode:ps ...), 0 where none
 FLAT_SETUP_FLOORS ?=
-flat_session = FLAT_SETUP_FLOOR_PS=$$(for f in $(FLAT_SETUP_FLOORS); do [ "$${f%%:*}" = "$(1)" ] && echo $${f#*:}; done; true) \
+close_paren := )
+flat_setup_floor = $$(case $(1) in $(foreach floor,$(FLAT_SETUP_FLOORS),\
+    $(firstword $(subst :, ,$(floor)))$(close_paren) echo $(lastword $(subst :, ,$(floor)));;) esac)
+flat_session = FLAT_SETUP_FLOOR_PS=$(call flat_setup_floor,$(1)) \
     PLATFORM_DIR=$(KIT_DIR) MODE=$(1) SDC=$(CHECK_TOP_CONSTRAINTS)/$(1).sdc RESULT=$(3)/$(1).result CROSSINGS='$(FLAT_CROSSINGS)' \
     SRAM_LEFS="$(SRAM_LEF_SLICE) $(SRAM_LEF_TOP)" SRAM_LIBS="$(SRAM_LIB_SLICE) $(SRAM_LIB_TOP)" \
     SLICE_NETLIST=$(CHECK_SLICE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) TOP_SPEF=$(CHECK_TOP_SPEF) SLICE_SPEF=$(2) \
