@@ -107,6 +107,8 @@ instance-counts: $(SLICE_FINAL)/prf_slice.def $(TOP_FINAL)/prf_top.def
 	  python3 scripts/count_instances.py --block $(SLICE_FINAL)/prf_slice.def --top $(ECO1_FINAL)/prf_top.def
 	[ ! -f $(G1_TOP_FINAL)/prf_top.def ] || \
 	  python3 scripts/count_instances.py --block $(G1_SLICE_FINAL)/prf_slice.def --top $(G1_TOP_FINAL)/prf_top.def
+	[ ! -f $(B2_TOP_FINAL)/prf_top.def ] || \
+	  python3 scripts/count_instances.py --block $(G1_SLICE_FINAL)/prf_slice.def --top $(B2_TOP_FINAL)/prf_top.def
 
 # Early sign-off: constraints and taps on the placed slice, constraints on the synthesized top
 .PHONY: early-slice early-top

@@ -7,8 +7,8 @@ source [file join [file dirname [info script]] prf_top_1ghz.vars.tcl]
 
 # The tree builder balances a slice's clk pin by the insertion of the slice's model, which
 # is its latest register's. The tree stage gives it copies of the models whose insertion is
-# the slice's register mean, measured on the routed slice (make b2-tree-views); every
-# other stage reads the models as released.
+# the slice's register mean, measured on the routed slice, and one buffer level more
+# (make b2-tree-views); every other stage reads the models as released.
 # Checks that read these settings outside a stage have no results folder and need neither.
 if {[info exists ::env(RESULTS_DIR)]} {
   set SLICE_TREE_VIEWS [file join [file dirname $::env(RESULTS_DIR)] tree_views]
@@ -27,22 +27,20 @@ set SLICE_ALIGN_AIM_PS 1.5
 set SLICE_ALIGN_SS_AIM_PS 6.0
 set SLICE_ALIGN_DELAY_CELLS {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
-# The trim runs after the tree (sizes, a delay buffer or a level up), on the global routes
-# (sizes) and last on the routed design's extracted wires before its hold repair in the
-# functional mode (sizes or a delay buffer), whose edits are routed with the repair's. On
-# the global routes only sizes: a new connection has no route yet, so its estimate reads
-# far off (a gate taken up a level there came 11 ps earlier on the final layout than
-# estimated, run record Clock alignment 1). The extracted wires read the slices 1 to 5 ps
-# later against the top than the global routes did, and the last trim can only delay a
-# slice (it adds no new wire), so the earlier trims aim early by more than that.
-set SLICE_ALIGN_STEPS(placement) {size delay tap}
+# The trim runs after the tree (sizes or a delay buffer), on the global routes (sizes) and
+# last on the routed design's extracted wires before its hold repair in the functional mode
+# (sizes or a delay buffer), whose edits are routed with the repair's. The global routes
+# read a new connection without its wire, so they only size. The extracted wires read the
+# slices 1 to 5 ps later against the top than the global routes did, and every step only
+# delays a slice, so the earlier trims aim early by more than that (run record Clock
+# alignment 2).
+set SLICE_ALIGN_STEPS(placement) {size delay}
 set SLICE_ALIGN_STEPS(global_routing) {size}
 set SLICE_ALIGN_STEPS(extracted) {size delay}
 set SLICE_ALIGN_TARGET(placement) {-10.0 -14.0}
 set SLICE_ALIGN_TARGET(global_routing) {-6.0 -9.0}
 set SLICE_ALIGN_TARGET(extracted) {0.0 0.0}
 set SLICE_ALIGN_ECO_STAGE 5_eco_func
-set SLICE_ALIGN_MAX_LEVELS 2
 
 # Hold repair to 9 ps after the tree and 6 ps on the routed design, against the grade's 21
 # and 19: the flat check's 5 ps floor, the 0.3 ps by which flat timing read the port

@@ -11,10 +11,10 @@
 #
 # The step is the size of the slice branch's own buffer (the tree's buffer between the
 # slice's stagger gate and its clk pin, which drives that pin alone), a few ps a size.
-# Where no size comes within SLICE_ALIGN_AIM_PS, an early slice gets one delay buffer in
-# front of it, and a late one has its stagger gate taken up the tree a level at a time
-# (at most SLICE_ALIGN_MAX_LEVELS), and the
-# sizes are tried again. The trimmed cells are kept from later repairs.
+# Where no size comes within SLICE_ALIGN_AIM_PS of a slice that is early, one delay buffer
+# goes in front of the branch buffer and the sizes are tried again. A late slice can only
+# be sized: the tree stage's models bring every slice out of the tree early. The trimmed
+# cells are kept from later repairs.
 
 # {corner {{transition late early} ...}} from the tree views folder
 proc slice_means {} {
@@ -165,7 +165,6 @@ proc try_sizes {tables slice buffer top_means wires} {
 
 proc align_slice_clocks {wires {stage ""}} {
   global SLICE_MASTER SLICE_ALIGN_AIM_PS SLICE_ALIGN_DELAY_CELLS SLICE_ALIGN_TARGET SLICE_ALIGN_STEPS SLICE_ALIGN_ECO_STAGE
-  global SLICE_ALIGN_MAX_LEVELS
   if {$wires eq "extracted" && $stage ne $SLICE_ALIGN_ECO_STAGE} {
     return
   }
@@ -179,43 +178,6 @@ proc align_slice_clocks {wires {stage ""}} {
       [[$buffer getMaster] getName] $fast $slow]
     lassign [try_sizes $tables $name $buffer $top_means $wires] size offsets cost
     set delays 0
-    set moved 0
-
-    # A slice that is late moves its stagger gate's clock up to the input of the tree
-    # buffer that feeds it, one level earlier; the buffer goes if nothing else hangs on it
-    while {$cost > $SLICE_ALIGN_AIM_PS && [lindex $offsets 0] > [lindex $SLICE_ALIGN_TARGET($wires) 0]
-        && "tap" in $SLICE_ALIGN_STEPS($wires) && $moved < $SLICE_ALIGN_MAX_LEVELS} {
-      set improved 0
-      set gate [branch_driver [[$buffer findITerm A] getNet]]
-      set gate_clock [$gate findITerm CLK]
-      set feed [$gate_clock getNet]
-      set feed_buffer [branch_driver $feed]
-      if {[string match BUF* [[$feed_buffer getMaster] getName]]} {
-        set upper [[$feed_buffer findITerm A] getNet]
-        $gate_clock disconnect
-        $gate_clock connect $upper
-        refresh_wires $wires
-        lassign [try_sizes $tables $name $buffer $top_means $wires] size2 offsets2 cost2
-        if {$cost2 < $cost} {
-          incr moved
-          set improved 1
-          lassign [list $size2 $offsets2 $cost2] size offsets cost
-          if {[llength [$feed getITerms]] == 1} {
-            odb::dbInst_destroy $feed_buffer
-            odb::dbNet_destroy $feed
-            refresh_wires $wires
-          }
-        } else {
-          $gate_clock disconnect
-          $gate_clock connect $feed
-          $buffer swapMaster [[ord::get_db] findMaster $size]
-          refresh_wires $wires
-        }
-      }
-      if {!$improved} {
-        break
-      }
-    }
 
     # A delay buffer in front only where the slice is early and no size comes near enough
     if {$cost > $SLICE_ALIGN_AIM_PS && [lindex $offsets 0] < [lindex $SLICE_ALIGN_TARGET($wires) 0]
@@ -251,7 +213,7 @@ proc align_slice_clocks {wires {stage ""}} {
     }
     $buffer setDoNotTouch 1
     set offsets [slice_offsets $tables $name $top_means]
-    puts [format "%s: aligned with branch buffer %s, %d delay buffers and %d levels up, %+.1f ps at FF, %+.1f ps at SS (top mean %.1f ps at FF, %.1f ps at SS)" \
-      $name $size $delays $moved {*}$offsets [dict get $top_means fast] [dict get $top_means slow]]
+    puts [format "%s: aligned with branch buffer %s and %d delay buffers, %+.1f ps at FF, %+.1f ps at SS (top mean %.1f ps at FF, %.1f ps at SS)" \
+      $name $size $delays {*}$offsets [dict get $top_means fast] [dict get $top_means slow]]
   }
 }

@@ -24,16 +24,27 @@ b2_means = PLATFORM_DIR=$(KIT_DIR) CORNER=$(1) SLEWS="$$(python3 scripts/tree_vi
     RESULT=$(B2_TREE_VIEWS)/means_$(1).txt $(PNR) -threads $(THREADS) -exit scripts/slice_clock_means.tcl \
     > $(B2_TREE_VIEWS)/means_$(1).log 2>&1 || { tail -20 $(B2_TREE_VIEWS)/means_$(1).log; exit 1; }
 
+# The tree builder keeps a sink anywhere within its skew limit and adds buffers in whole
+# levels, and with the register mean alone two slices came out a level late (+14.6 and
+# +9.8 ps at FF). The trim can only delay a slice without a long new wire (taking a late
+# slice's gate up the tree left a 144 um clock wire, whose extraction read 7.6 ps apart in
+# sign-off and the flow, run record Clock alignment 2), so the copies take the slice about
+# one buffer level slower than its mean, and every slice comes out of the tree early.
+B2_TREE_BIAS_SS := 20
+B2_TREE_BIAS_FF := 12
+
 .PHONY: b2-tree-views
 b2-tree-views: $(B2_TREE_VIEWS)/prf_slice_slow.lib
 
 $(B2_TREE_VIEWS)/prf_slice_slow.lib $(B2_TREE_VIEWS)/prf_slice_fast.lib $(B2_SLICE_MEANS) &: \
-    $(G1_SLICE_FINAL)/prf_slice.def $(G1_SLICE_VIEWS)/prf_slice.lef scripts/slice_clock_means.tcl scripts/tree_views.py
+    $(G1_SLICE_FINAL)/prf_slice.def $(G1_SLICE_VIEWS)/prf_slice.lef scripts/slice_clock_means.tcl scripts/tree_views.py \
+    $(call content,b2-tree-bias,mk/base2.mk)
 	mkdir -p $(B2_TREE_VIEWS)
 	for corner in slow fast; do \
 	  $(call b2_means,$$corner); \
 	  python3 scripts/tree_views.py --lib $(G1_SLICE_VIEWS)/prf_slice_$$corner.lib --corner $$corner \
-	    --means $(B2_TREE_VIEWS)/means_$$corner.txt --out $(B2_TREE_VIEWS)/prf_slice_$$corner.lib || exit 1; \
+	    --means $(B2_TREE_VIEWS)/means_$$corner.txt --bias-ps $$( [ $$corner = slow ] && echo $(B2_TREE_BIAS_SS) || echo $(B2_TREE_BIAS_FF) ) \
+	    --out $(B2_TREE_VIEWS)/prf_slice_$$corner.lib || exit 1; \
 	done
 
 # Layout: the release's top stage rules (mk/pnr.mk) in a make of their own, with the base's
@@ -74,7 +85,14 @@ B2_VIEW_VARS = TOP_DB=$(B2_TOP_PNR)/6_final.odb HANDOFF_TOP_FINAL=$(B2_TOP_FINAL
     HANDOFF_WORK=$(B2_HANDOFF)/work CHECK_TOP_DB=$(B2_TOP_PNR)/6_final.odb CHECK_TOP_NETLIST=$(B2_TOP_FINAL)/prf_top.v \
     CHECK_TOP_SPEF=$(B2_TOP_FINAL)/prf_top.spef CHECK_TOP_LAYOUT=$(B2_TOP_FINAL)/prf_top.def
 b2_handoff_make = $(MAKE) --no-print-directory $(1) $(G1_HANDOFF_VARS) $(B2_VARS) $(B2_VIEW_VARS) \
-    HANDOFF_COMMITTED=handoff/base2
+    HANDOFF_COMMITTED=handoff/base2 COMPARED_PORTS="$(B2_COMPARED_PORTS)"
+
+# Sign-off lists a port's hold only among its worst paths. On the base it lists no write
+# data bit, so axi_wvalid (listed at every corner) stands in for axi_wdata[1]; and at SS it
+# lists axi_awaddr[3]'s path into count_clear_q[2] but not its worst, into error_clear_q[0]
+# (8.7 ps apart), so axi_awaddr[2], whose worst it lists there, stands in at SS.
+B2_COMPARED_PORTS = $(subst axi_awaddr[3]:hold,axi_awaddr[3]:hold@TT+FF axi_awaddr[2]:hold@SS,\
+    $(subst axi_wdata[1]:hold,axi_wvalid:hold,$(COMPARED_PORTS)))
 
 .PHONY: b2-clock-insertion
 b2-clock-insertion: b2-layout
@@ -167,13 +185,26 @@ picture-b2: $(B2_TOP_FINAL)/prf_top.def
 
 picture-b2-clock: $(B2_TOP_FINAL)/prf_top.def
 	mkdir -p $(BUILD)/pictures
-	awk '/^NETS /{on=1} /^END NETS/{on=0} on && /^- /{name=$$2} on && /USE CLOCK/{print name}' $< \
+	awk '/^NETS /{on=1} /^END NETS/{on=0} on && /^ *- /{name=$$2} on && /USE CLOCK/{print name}' $< \
 	  > $(BUILD)/pictures/base2-clock.nets
 	test -s $(BUILD)/pictures/base2-clock.nets
 	DEF=$< PNG=$(BUILD)/pictures/base2-clock.full.png RESOLUTION=0.2 PATTERN='*clkbuf_*' CELLS='' \
-	  NETS="$$(cat $(BUILD)/pictures/base2-clock.nets)" MARGIN=10 PLATFORM_DIR=$(KIT_DIR) \
+	  NETS="$$(cat $(BUILD)/pictures/base2-clock.nets)" MARGIN=2 PLATFORM_DIR=$(KIT_DIR) \
 	  EXTRA_LEFS="$(SRAM_LEF_TOP) $(G1_SLICE_VIEWS)/prf_slice.lef" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/eco_picture.tcl > $(BUILD)/pictures/base2-clock.log 2>&1 \
 	  || { tail -20 $(BUILD)/pictures/base2-clock.log; exit 1; }
 	grep '^picture' $(BUILD)/pictures/base2-clock.log
-	convert $(BUILD)/pictures/base2-clock.full.png -resize 300x -colors 64 PNG8:runs/img/base2-clock.png
+	convert $(BUILD)/pictures/base2-clock.full.png -resize 480x -colors 64 PNG8:runs/img/base2-clock.png
+
+# The base beside release 2.1's grade top: sign-off figures, own checks and DEFs of both,
+# once both are signed off and checked (make g1-own-checks for the grade's)
+.PHONY: b2-comparison
+b2-comparison:
+	mkdir -p $(B2)
+	python3 scripts/compare_grades.py \
+	  --base-name 2.1 --base-slice-report $(BUILD)/signoff/prf_slice_1ghz/report.json \
+	  --base-top-report $(BUILD)/signoff/prf_top_1ghz/report.json --base-slice-def $(G1_SLICE_FINAL)/prf_slice.def \
+	  --base-top-def $(G1_TOP_FINAL)/prf_top.def --base-checks $(G1)/checks \
+	  --grade-name base2 --grade-slice-report $(BUILD)/signoff/prf_slice_1ghz/report.json \
+	  --grade-top-report $(BUILD)/signoff/prf_top_1ghz_base2/report.json --grade-slice-def $(G1_SLICE_FINAL)/prf_slice.def \
+	  --grade-top-def $(B2_TOP_FINAL)/prf_top.def --grade-checks $(B2_CHECKS) | tee $(B2)/comparison.txt

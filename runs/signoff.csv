@@ -77,18 +77,18 @@ prf_top_1ghz_base2,bench_read_latency_cycles,6
 prf_top_1ghz_base2,bench_workload_end_ns,3183.4
 prf_top_1ghz_base2,bench_workload_start_ns,183.4
 prf_top_1ghz_base2,bench_writebacks_per_cycle,2
-prf_top_1ghz_base2,cell_area_um2,1541.24
+prf_top_1ghz_base2,cell_area_um2,1534.98
 prf_top_1ghz_base2,core_area_um2,43079.8
 prf_top_1ghz_base2,die_area_um2,45059
 prf_top_1ghz_base2,excepted_endpoints,0
 prf_top_1ghz_base2,exceptions,5
-prf_top_1ghz_base2,hold_slack_ns,0.005292
+prf_top_1ghz_base2,hold_slack_ns,0.006706
 prf_top_1ghz_base2,period_ns,1
-prf_top_1ghz_base2,power_mw,108.404
-prf_top_1ghz_base2,setup_slack_ns,0.11341
+prf_top_1ghz_base2,power_mw,108.379
+prf_top_1ghz_base2,setup_slack_ns,0.115251
 prf_top_1ghz_base2,synth_cells,5370
 prf_top_1ghz_base2,timed_endpoints,23964
-prf_top_1ghz_base2,wire_length_um,123253
+prf_top_1ghz_base2,wire_length_um,123212
 prf_top_1ghz_eco2,bench_bypass_latency_cycles,3
 prf_top_1ghz_eco2,bench_operands_per_cycle,6
 prf_top_1ghz_eco2,bench_read_latency_cycles,6

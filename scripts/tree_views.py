@@ -10,7 +10,10 @@ min table is the mean early arrival of the slice's registers, measured on the ro
 by scripts/slice_clock_means.tcl at the same input transitions. Every other line of the
 model is copied unchanged.
 
-  tree_views.py --lib MODEL --means MEANS --corner slow --out COPY [--print-index]
+  tree_views.py --lib MODEL --means MEANS --corner slow --out COPY [--bias-ps PS] [--print-index]
+
+--bias-ps adds the same time to both tables, so that the tree builder takes the slice for
+that much slower and brings its clk pin that much earlier.
 
 It stops on a model without both tables at the clk pin, on a table whose index is not the
 measured transitions, on a means file with a line it cannot read, and on tables of another
@@ -56,6 +59,7 @@ def main():
     parser.add_argument("--corner", required=True)
     parser.add_argument("--out")
     parser.add_argument("--pin", default="clk")
+    parser.add_argument("--bias-ps", type=float, default=0.0)
     parser.add_argument("--print-index", action="store_true",
                         help="print the index of the clock tree tables' template and stop")
     args = parser.parse_args()
@@ -135,7 +139,7 @@ def main():
         if not old_values or len(old_values.group(1).split(",")) != len(index):
             fail(f"{args.lib}:{values_line + 1}: table of another size")
         column = 0 if kind == "max" else 1
-        new_values = ",".join(f"{pair[column]:.2f}" for pair in ordered)
+        new_values = ",".join(f"{pair[column] + args.bias_ps:.2f}" for pair in ordered)
         lines[values_line] = old[:old_values.start(1)] + new_values + old[old_values.end(1):]
         print(f"{args.corner} {kind}_clock_tree_path {edge}: {old_values.group(1)} -> {new_values}")
 
