@@ -479,3 +479,71 @@ without its list of used spares and with a list that names a spare still on its 
 the splice a DEF whose other nets were rerouted. ``make eco2-tb-base`` runs the ECO's bench
 on release 2.1's grade sources, where it must fail at the REFUSED and ID checks. Each of
 these failed as it must (run record ECO 2).
+
+The second base's views and checks
+----------------------------------
+
+``make own-checks-b2`` runs the grade's checks with the top's final views and database
+taken from the grade's second top base (build/base2). The base carries release 2.2's
+function, so the RTL checks read ECO 2's patched sources, the x check reads ID back as
+0x5052_4602 (``X_ID_VALUE``) and the fault bench and its mutants run as
+``eco2-check-faults``. The floorplan check reads the base's placed and final DEF, and the
+spare check runs with no spare used. Two checks are added: the clock insertion with its
+group means and limits (``b2-clock-insertion``), and hold by class (``b2-hold-classes``).
+
+The base's recovery targets are limits of its checks. Those of the top differ from the
+grade's as below. Flat hold at FF keeps its floor of 5 ps, and the slice keeps the grade's
+limits, since its views are release 2.1's.
+
+==============================  ===================  ==============================================
+Check                           Grade                Second base
+==============================  ===================  ==============================================
+hold buffers, top               under 8%             at most 4.9% of cell area
+SLVT, top                       at most 25%          at most 0.5% of cells
+flat setup at SS                at least 0           func 67.3 ps, capture 21.896 ps, shift 108.8 ps
+                                                     (``FLAT_SETUP_FLOORS``)
+==============================  ===================  ==============================================
+
+The clock insertion report now gives the mean arrival of each group of sinks, taking each
+sink midway between its early and late arrival, and each slice's and all four slices'
+difference to the mean of the top's core clock registers (the top registers and the ring
+counter). Where ``ALIGN_LIMIT_PS`` is set, a difference over it fails the report, and
+``b2-clock-insertion`` sets 4 ps at FF and 10 ps at SS. It was seen to fail on release 2.1's
+grade, where the slices read -16.2 ps at FF (run record Clock alignment 1), and on an
+alignment run, where slice 3 read +4.9 ps at FF (run record Clock alignment 2).
+
+Hold by class
+-------------
+
+``scripts/hold_classes.tcl`` times hold at FF in the functional mode twice on the same
+parasitics, each in a session of its own: once as the top's own timing sees it, with the
+slices as their FF models, and once flat, with both levels' netlists and each slice by its
+own parasitics. ``scripts/hold_classes.py`` then sets the worst end of each class in one
+view against the other:
+
+==========================  ===========================================================
+Class                       Paths
+==========================  ===========================================================
+``requests``                from the ports ``req_*``
+``mask_requests``           from ``mask_req_*``
+``results``                 from ``wb_*``
+``mask_results``            from ``mask_wb_*``
+``rst_n``                   from ``rst_n``
+``clk_axi_en``              from ``clk_axi_en``
+``axi_inputs``              from the AXI input ports ``axi_*``
+``sliceK_result_pins``      into slice K's west-edge inputs, ``wb_data0`` and ``wb_data1``
+``sliceK_north_pins``       into slice K's north-edge inputs but ``clk``
+==========================  ===========================================================
+
+Flat paths into a slice pass through its hierarchical pin to the slice's registers, and
+top paths end at the slice pin. The check fails on a class whose worst end differs by
+more than 5 ps between the views (``HOLD_CLASSES_LIMIT_PS``), on a class with no path, on
+a missing file or verdict, and on a line it cannot parse.
+
+It has two bad inputs. ``make hold-classes-case`` makes slice 0's clock wire 8 ps late in
+the flat session only (``tests/cases/hold_classes_slice_clock.sdc``), and the check must
+fail on slice 0's classes and on no class whose worst end lies elsewhere. It failed on
+both of slice 0's classes, 6.9 ps apart, and on the results, whose flat worst end lies in
+slice 0. Release 2.1's grade is the other bad input. ``make g1-hold-classes-report`` must
+see the check fail there on every core clock class, which reads 13.4 to 13.9 ps worse
+flat, while the AXI class reads the same (run record Clock alignment 1), and it did.

@@ -6,7 +6,8 @@ working concrete cases through it. Only faults that a case could show were kept.
 below are those faults, then three cases found later, which changed the interface and
 were checked the same way, and then the findings of the closure of the signed-off layouts. The
 rows G1 to G5 are the review of the 1.0 GHz speed grade, S1 to S4 that of its spare
-cells, and E1 to E5 that of ECO 2, the first change made on those spares. Each row gives the failing
+cells, E1 to E5 that of ECO 2, the first change made on those spares, and A1 to A5 that of
+the grade's second top base, which aligns the clock across the levels. Each row gives the failing
 case, its severity, the fix or the reason for none, and the test or run that covers it.
 
 .. list-table::
@@ -317,3 +318,53 @@ case, its severity, the fix or the reason for none, and the test or run that cov
        needed (none was).
      - ``make eco2-preroute`` (hold at FF); sign-off's hold at FF and the flat hold at FF on
        the ECO's views
+   * - A1: a flat capture target of 40 ps can't be met with the slice kept byte for byte.
+       Flat timing in capture is limited by slice 3's BIST compare
+       (``u_slice3/u_bist.element[2]`` to ``u_slice3/u_bist.fail``), which lies on the
+       slice's own placement, and the base changes only the top.
+     - serious
+     - The target is to keep or improve release 2.1's 21.9 ps (21.896 ps) in capture, and
+       the limiting path is named with the figure.
+     - the own flat timing in capture, whose floor is 21.896 ps (``FLAT_SETUP_FLOORS``);
+       the before-and-after table of run record Clock alignment 3
+   * - A2: no named check measured by class how far flat timing differs from the top's own
+       timing, and the own checks failed only at 8% hold buffers and 25% SLVT, so a base
+       with 7.1% hold buffers and 3% SLVT would have passed.
+     - moderate
+     - The hold-by-class check fails on a class that reads more than 5 ps apart. The
+       recovery targets are limits of the base's own checks (top hold buffers at most 4.9%,
+       top SLVT at most 0.5%, the flat setup floors) or goals of its sign-off configuration
+       (power at most 108.8 mW, leakage below 7.02 uW, setup at SS in each mode at most
+       10 ps under release 2.1's grade, hold at FF and SS at least 0 in every mode).
+     - ``make b2-hold-classes`` and its bad input (``make hold-classes-case``);
+       ``make own-checks-b2``; sign-off's goals on ``prf_top_1ghz_base2``
+   * - A3: the base's chains follow its own placement. Handed off at the grade's committed
+       chain path (``handoff/1ghz/prf_top.chains``), they would fail the rebuilt checks of
+       releases 2.1 and 2.2.
+     - moderate
+     - The base hands off its chains under a path of its own (``handoff/base2``), with a
+       rebuilt entry of its own in its sign-off configuration.
+     - the rebuilt checks of all three grade configurations (``prf_top_1ghz``,
+       ``prf_top_1ghz_eco2`` and ``prf_top_1ghz_base2``) in the release run
+   * - A4: the tree stage's only trim, the slice clock delay rule, adds one BUFx2 a step (19
+       to 27 ps at FF), far coarser than the 4 ps tolerance, and no stage measured the
+       slices' register means.
+     - moderate
+     - The cause was sought first in the insertion that the tree builder balances. Its tree
+       stage reads copies of the slice's models with the register mean as the insertion,
+       and one buffer level more so that no slice comes out late (``make b2-tree-views``),
+       and a scripted trim brings each slice to the register means by its branch buffer's
+       size or a delay buffer of four cells, after the tree, on the global routes and on
+       the extracted wires.
+     - the clock insertion report with group means (``make b2-clock-insertion``, which
+       fails over 4 ps at FF and 10 ps at SS); run records Clock alignment 1 and 2
+   * - A5: the alignment and effect figures did not agree. A 3 ps offset of the slices'
+       registers moves the flat reference by 2.6 ps, and the session and the extraction add
+       1.1 ps to that.
+     - minor
+     - The alignment target is 4 ps, and the effect target of 5 ps is derived from it:
+       4 ps x 0.88 (the slices' share, 9,696 of 11,041 core clock registers), 0.3 ps for
+       the flat check's two-corner session and about 0.8 ps for sign-off's extraction
+       against the flow's (Physical design derivations, The top's clock tree across the
+       levels).
+     - the hold-by-class report (``make b2-hold-classes``)

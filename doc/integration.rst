@@ -474,3 +474,58 @@ abstracts and scan chains of the grade are unchanged by the ECO: its LEF equals 
 (``handoff/1ghz/``). The grade's Liberty models, SDC, SPEF and netlists are written from the
 ECO's database (``make handoff-eco2``). The ECO's register is a spare flop that was already
 on its chain and on the top's clock, so the insertion delays above still hold.
+
+The grade's second top base
+---------------------------
+
+Release 2.3's 1.0 GHz grade is a new top base, ``prf_top_1ghz_base2``, with release 2.2's
+function (ECO 1 and ECO 2, ID 0x5052_4602 with REFUSED) laid out afresh around release
+2.1's slice, which is unchanged. Its clock tree gives the slices' registers the top's mean
+clock arrival, so flat timing and the top's own timing read the port budgets from one
+instant, and its hold repair needs less margin (Physical design derivations, The top's
+clock tree across the levels). Its outline, pins, bump map and LEF abstract are release
+1.2's (``make b2-lef-compare``). Its placement, tree, routing and scan chains are its own,
+so its chain definitions have a folder of their own.
+
+Which views a chip takes:
+
+================================  ===========  ============================  =====================
+Release and grade                 ID           Views (``make`` target)       Chain definitions
+================================  ===========  ============================  =====================
+release 1.2, 850 MHz              0x5052_4601  ``handoff-eco1``              ``eco/handoff/``
+release 2.1, 1.0 GHz grade        0x5052_4601  ``g1-handoff``                ``handoff/1ghz/``
+release 2.2, 1.0 GHz grade        0x5052_4602  ``handoff-eco2``              ``handoff/1ghz/``
+(ECO 2 on release 2.1)
+release 2.3, 1.0 GHz grade        0x5052_4602  ``handoff-b2``                ``handoff/base2/``
+(second base)
+================================  ===========  ============================  =====================
+
+A die built from release 2.1's grade takes ECO 2's views (release 2.2), and a new die
+takes release 2.3's. The two 1.0 GHz tops of ID 0x5052_4602 behave the same at the ports
+and registers, but their chains differ, so a tester must load the chain definition of the
+base that the die was built from. The slice's chain definition is the same in all three
+grades.
+
+**Clock insertion.** ``make b2-clock-insertion`` measured the second base's final layout
+from the ``clk`` pin, in ps (run record Clock alignment 2). The mean is each sink's arrival
+midway between early and late, averaged over the group.
+
+====================  ======  ================================  ================================
+Sinks                 Count   SS, min to max (mean)             FF, min to max (mean)
+====================  ======  ================================  ================================
+top registers         1,341   293.4 to 350.2 (322.1)            179.2 to 214.2 (196.2)
+AXI gate's registers  54      294.5 to 344.2 (319.2)            179.1 to 208.1 (193.5)
+ring counter          5       320.4 to 365.0 (342.7)            192.9 to 218.7 (205.8)
+top SRAMs             4       327.8 to 378.7 (353.2)            197.6 to 227.5 (212.5)
+u_slice0 registers    2,424   294.0 to 363.2 (325.5)            179.4 to 223.9 (198.5)
+u_slice1 registers    2,424   284.3 to 351.4 (314.7)            175.3 to 219.3 (194.1)
+u_slice2 registers    2,424   293.5 to 364.0 (325.7)            176.8 to 221.7 (196.0)
+u_slice3 registers    2,424   289.7 to 357.4 (320.5)            176.5 to 220.7 (195.4)
+slice SRAMs           64      306.7 to 377.1 (343.4)            188.1 to 230.8 (209.8)
+====================  ======  ================================  ================================
+
+The top's core clock registers (top registers and ring counter, 1,346) have their mean at
+322.2 ps at SS and 196.3 ps at FF, and the slices' 9,696 registers at 321.6 and 196.0 ps.
+On release 2.1's grade the slices' mean was 34.4 ps ahead at SS and 16.2 ps ahead at FF.
+A chip that balances to the block's insertion can take the top's mean as the block's
+register mean at either corner.

@@ -514,6 +514,82 @@ to 8.6 ps in func and capture and 14.7 ps in shift. The top's hold buffers are
 3.57% of its cell area, almost all of them on the paths from the input ports
 into the request, write-back tag and mask data registers.
 
+The top's clock tree across the levels
+--------------------------------------
+
+The derivation above holds for releases 1.2 to 2.2. In them the slices' registers get the
+clock earlier than the top's, 16.2 ps at FF and 34.4 ps at SS on release 2.1's grade top,
+and the margins pay for it (run record Clock alignment 1). The grade's second top base
+(``prf_top_1ghz_base2``) puts the two on one instant instead and takes the margin back.
+
+The tree builder takes a slice's insertion from its model's ``max_clock_tree_path``, at SS,
+the first corner that the stage loads. That figure is the slice's latest register (147.6
+ps at SS and 91.8 ps at FF at a sharp edge), while its registers' mean late arrival is
+129.5 and 78.4 ps, so a tree balanced to it brings the slices about 18 ps early at SS.
+
+The tree stage of the base reads run-time copies of the slice's models whose clock tree
+tables give the mean late and early arrival of its registers at each input transition,
+measured on the routed slice, plus about one buffer level (20 ps at SS, 12 ps at FF), so
+that every slice comes out of the tree early rather than late (``make b2-tree-views``).
+Every other stage reads the models as released, and the copies are never handed off.
+
+The tree builder still places a sink anywhere within its skew limit and adds buffers in
+whole levels, so each slice's branch is then trimmed against the register means. A slice's
+mean is the arrival at its clk pin plus the slice's own mean behind the pin at that pin's
+transition, and the top's is the mean of its core clock registers that the port budgets
+count from. The trim (``flow/slice_clock_align.tcl``) runs three times:
+
+==========================  ================================  =====================
+Wires                       Steps                             Aim at FF, SS (ps)
+==========================  ================================  =====================
+after the tree, estimated   branch buffer size, one delay     -10, -14
+                            buffer
+global routes               branch buffer size                -6, -9
+routed, extracted, before   branch buffer size, one delay     0, 0
+the routed hold repair      buffer of four cells
+==========================  ================================  =====================
+
+The branch buffer is the tree's buffer between a slice's stagger gate and its clk pin,
+which drives that pin alone. On the routed base its eight sizes (BUFx4 to BUFx24) span
+about 7 ps at FF, 1 to 3 ps apart, and the delay buffers (BUFx2 in RVT and LVT, BUFx3 and
+BUFx4 in LVT) add 8 to 13 ps in front of it. The last trim runs on the extracted wires
+because routing moved the top's registers by 5 to 8 ps against the global routes' estimate,
+and the global routes read a new connection without its wire. Every step only delays a
+slice, so the earlier trims aim early. An earlier version also took a late slice's gate up
+the tree, but that left 144 um of unbuffered clock wire to slice 3, on which sign-off's
+extraction and the flow's read 7.6 ps apart, and the hand-off Liberty of slice 3's outputs
+missed sign-off by 8.3 ps (run record Clock alignment 2). On the final layout the slices'
+means come within 2.2 ps of the top's at FF and 7.5 ps at SS:
+
+========================  ==========  ==========  ==========  ==========
+Registers' mean (ps)      FF          vs top      SS          vs top
+========================  ==========  ==========  ==========  ==========
+top core clock (1,346)    196.3                   322.2
+u_slice0                  198.5       +2.2        325.5       +3.3
+u_slice1                  194.1       -2.2        314.7       -7.5
+u_slice2                  196.0       -0.2        325.7       +3.5
+u_slice3                  195.4       -0.8        320.5       -1.7
+all four (9,696)          196.0       -0.3        321.6       -0.6
+========================  ==========  ==========  ==========  ==========
+
+The targets are 4 ps at FF and 10 ps at SS. At FF the flat reference then moves by the
+slices' share of the core clock registers (9,696 of 11,041, 0.88) times the offset, at most
+3.5 ps. With the flat check's two-corner session (0.3 ps) and sign-off's extraction against
+the flow's (about 0.8 ps), a port class may read up to 5 ps apart in flat and top timing,
+the limit of the hold-by-class check. On the base the worst class reads 0.66 ps apart.
+
+The margins follow. Flat hold at FF must keep 5 ps. Flat timing reads the port classes
+0.3 ps worse than the top's own timing on the aligned tree of the margin runs (0.66 ps on
+the final layout), and the flat check's two-corner session reads another 0.3 ps, which
+makes 5.6 ps on the routed design, rounded to 6 ps. The tree stage works on placement
+estimates, which read hold 2.5 ps better than the global routes, so it repairs to 9 ps.
+One margin serves every end, since no class was measured to need more. The grade's top
+took 21 and 19 ps (run record Clock alignment 3).
+
+SLVT stays out of every repair of the base, and the tree stage swaps what synthesis left
+for LVT where 20 ps of setup at SS stay (``flow/vt_recovery.tcl``). On the grade the
+placement's timing-driven repairs had taken the top from 79 SLVT cells to 431.
+
 Top stages
 ----------
 

@@ -370,6 +370,54 @@ Area is the standard-cell area, or the die for the shape trials.
      - 0
      - 0 (sign-off deck 0)
      - SIGNOFF PASS at all six with the release bars; release 1.2's and 2.1's DEFs rebuilt byte for byte
+   * - clock-001 cause of the slices' lead
+     - clock insertion with group means and hold by class on release 2.1's grade
+     - 72.3 (top, func)
+     - 0
+     - 19.7 (top)
+     - 0
+     -
+     - slices' registers 16.2 ps ahead of the top's at FF, 34.4 ps at SS; port classes 13.9 ps worse flat
+   * - clock-002 first alignment run
+     - GDS, clock insertion
+     - 70.4 (flow, final)
+     - 0
+     - 20.3 (flow)
+     - 0
+     - 0
+     - slices 3.1 ps late at FF on average, u_slice3 +4.9 ps (limit 4)
+   * - clock-002 runs 2 to 9
+     - GDS, clock insertion
+     -
+     -
+     -
+     - 0
+     - 0
+     - see the record; run 9 within 0.6 ps at FF and 8.0 ps at SS
+   * - clock-003 margins 10 and 8 ps, SLVT in repairs
+     - GDS, own hold buffer and SLVT checks
+     - 85.6 (flow, final)
+     - 0
+     -
+     - 0
+     - 0
+     - hold buffers 2.69%, SLVT 2.04% (limit 0.5%)
+   * - clock-002 run 10, a gate two levels up
+     - recorded sign-off, hand-off views
+     - 113.4 (top)
+     - 0
+     - 5.3 (top)
+     - 0
+     - 0 (sign-off deck 0)
+     - SIGNOFF PASS; hand-off Liberty 8.3 ps from sign-off at opnd_data5[400] (limit 5), 144 um clock wire to slice 3
+   * - clock-002 run 11, clock-003 the base
+     - recorded sign-off, hand-off views, own checks
+     - 115.3 (top)
+     - 0
+     - 6.7 (top)
+     - 0
+     - 0 (sign-off deck 0)
+     - SIGNOFF PASS prf_top_1ghz_base2; slices within 2.2 ps at FF; hold buffers 2.52%, SLVT 0%, flat hold 7.3 ps
 
 Records:
 
@@ -407,3 +455,6 @@ Records:
 - release-006-v2-1: Release 2.1
 - eco-002-refused-revision: ECO 2: BIST_STATUS.REFUSED and the ID revision on the grade's spare cells
 - release-007-v2-2: Release 2.2
+- clock-001-cause: Clock alignment 1: why the slices' registers lead the top's
+- clock-002-alignment: Clock alignment 2: the tree and its trim
+- clock-003-margins: Clock alignment 3: the hold margins taken back
