@@ -542,8 +542,7 @@ a missing file or verdict, and on a line it cannot parse.
 
 It has two bad inputs. ``make hold-classes-case`` makes slice 0's clock wire 8 ps late in
 the flat session only (``tests/cases/hold_classes_slice_clock.sdc``), and the check must
-fail on slice 0's classes and on no class whose worst end lies elsewhere. It failed on
-both of slice 0's classes, 6.9 ps apart, and on the results, whose flat worst end lies in
-slice 0. Release 2.1's grade is the other bad input. ``make g1-hold-classes-report`` must
+fail on slice 0's classes and on no class whose worst end lies elsewhere. On the final
+base it failed on both of slice 0's classes, 7.0 ps apart, and on no other. Release 2.1's grade is the other bad input. ``make g1-hold-classes-report`` must
 see the check fail there on every core clock class, which reads 13.4 to 13.9 ps worse
 flat, while the AXI class reads the same (run record Clock alignment 1), and it did.

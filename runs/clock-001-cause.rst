@@ -63,8 +63,6 @@ What else moves the means
   188.1 ps on the extracted wires and 188.2 ps on the final layout, while the slices'
   clk pins moved less. The global routes read the slices 1 to 5 ps early against the
   extracted wires.
-- Hold repair adds no cell on a clock path; legalization moves clock buffers by less than
-  a row and changed no mean by more than 0.2 ps.
 - The slice clock delay rule (``balance_slice_clocks``) adds BUFx2 cells (19 to 27 ps at
   FF) in front of a slice's clk pin while the hold slack at its input edge exceeds that at
   its output edge by 20 ps or more, in the top's own timing. It balances port budgets, not

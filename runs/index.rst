@@ -418,6 +418,14 @@ Area is the standard-cell area, or the die for the shape trials.
      - 0
      - 0 (sign-off deck 0)
      - SIGNOFF PASS prf_top_1ghz_base2; slices within 2.2 ps at FF; hold buffers 2.52%, SLVT 0%, flat hold 7.3 ps
+   * - release-008 release 2.3
+     - GDS of release 1.1, ECO 1, the grade's base, ECO 2 and the second base, release sign-off of all seven, three sets of hand-off views, own checks
+     - 64.8 (1.0 GHz slice, capture)
+     - 0
+     - 6.7 (second base)
+     - 0
+     - 0 (sign-off deck 0)
+     - SIGNOFF PASS at all seven with the release bars in 120 minutes; release 1.2's and 2.1's DEFs and ECO 2's rebuilt byte for byte
 
 Records:
 
@@ -458,3 +466,4 @@ Records:
 - clock-001-cause: Clock alignment 1: why the slices' registers lead the top's
 - clock-002-alignment: Clock alignment 2: the tree and its trim
 - clock-003-margins: Clock alignment 3: the hold margins taken back
+- release-008-v2-3: Release 2.3
