@@ -35,6 +35,10 @@ include tools/tools.mk
 -include mk/eco2_cone.mk
 -include mk/base2.mk
 -include mk/hold_classes.mk
+-include mk/sbase2.mk
+-include mk/base3.mk
+-include mk/power_breakdown.mk
+-include mk/held_stages_proof.mk
 
 LEVELS := prf_slice prf_top
 SIGNOFF_OUT := $(BUILD)/signoff-runs
@@ -222,7 +226,7 @@ early-eco1: eco1-synth $(SRAM_POWER_VIEWS)
 	signoff run signoff/prf_top_eco1.toml --early $(ECO1_SYNTH)/prf_top.v --out $(SIGNOFF_OUT)/prf_top_eco1-early
 
 ci: ci-bench-top ci-bench-slice ci-flow early-top tb-faults ci-bench-eco1 early-eco1 eco1-tb eco1-tb-base \
-    ci-g1-bench ci-g1-flow ci-bench-eco2 early-eco2 eco2-tb-base b2-early
+    ci-g1-bench ci-g1-flow ci-bench-eco2 early-eco2 eco2-tb-base b2-early s2-early s2-proof s2-proof-case
 
 # The place of ECO 1 in the top, its new cells highlighted (committed as runs/img/eco1-cells.png)
 .PHONY: picture-eco1

@@ -31,6 +31,28 @@ proc net_driver {net} {
   return NULL
 }
 
+# Whether a clock cell is, or hangs below, an integrated clock gate. A macro
+# must not take its clock from a gated branch.
+proc behind_clock_gate {inst} {
+  for {set step 0} {$step < 64 && $inst ne "NULL"} {incr step} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+        break
+      }
+    }
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set inst [net_driver $net]
+  }
+  return 0
+}
+
 # Hangs each macro's clock pins on the register tree through a buffer of
 # its own beside them. The buffer is driven from the net that feeds the
 # leaf buffer nearest the macro (level 1), or from the net that many
@@ -52,7 +74,7 @@ proc hang_on_register_tree {pins buffer_master level} {
       continue
     }
     set driver [net_driver [$clock_pin getNet]]
-    if {$driver ne "NULL"} {
+    if {$driver ne "NULL" && ![behind_clock_gate $driver]} {
       lappend leaves $driver
     }
   }

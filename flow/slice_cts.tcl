@@ -28,7 +28,15 @@ estimate_parasitics -placement
 
 report_timing_summary "tree built"
 report_clock_skew
+
+# A configuration may swap SLVT cells for slower twins where the slack allows (the
+# grade's second slice base, flow/vt_recovery.tcl)
+if {[llength [info procs recover_vt]]} {
+  recover_vt
+}
+
 repair_timing -setup -setup_margin $SETUP_MARGIN
+
 set before_hold [cell_names]
 repair_timing -hold -hold_margin $HOLD_MARGIN
 global_connect

@@ -45,6 +45,12 @@ write_db $results/4_groute.odb
 detailed_route -output_drc $results/route_drc.rpt \
   -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER
 
+# A configuration may repair hold once more on the extracted wires (the grade's second
+# slice base, flow/slice_routed_hold.tcl)
+if {[llength [info procs repair_routed_hold]]} {
+  repair_routed_hold
+}
+
 # The router cures antenna violations as it routes. ASAP7's technology LEF
 # has no antenna rules and its library no diode, so the check finds nothing,
 # and a violation it did find would stop the stage.

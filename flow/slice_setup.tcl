@@ -11,6 +11,11 @@ if {[info exists ::env(SETTINGS)]} {
 }
 set results $::env(RESULTS_DIR)
 
+# Warnings that a configuration's settings accept by code, each with its reason there
+if {![info exists FLOW_ACCEPTED_WARNINGS]} {
+  set FLOW_ACCEPTED_WARNINGS {}
+}
+
 # Runs a command and stops on any warning that it prints
 proc without_warnings {what args} {
   utl::teeStringBegin
@@ -19,7 +24,12 @@ proc without_warnings {what args} {
   if {$failed} {
     error "$what: $message"
   }
-  set warnings [regexp -all -inline -line {^.*(?:\[WARNING [A-Z]+-[0-9]+\]|Warning:).*$} $text]
+  set warnings {}
+  foreach line [regexp -all -inline -line {^.*(?:\[WARNING [A-Z]+-[0-9]+\]|Warning:).*$} $text] {
+    if {![regexp {\[WARNING ([A-Z]+-[0-9]+)\]} $line -> code] || [lsearch -exact $::FLOW_ACCEPTED_WARNINGS $code] < 0} {
+      lappend warnings $line
+    }
+  }
   if {[llength $warnings] > 0} {
     error "$what: [llength $warnings] warnings, the first: [lindex $warnings 0]"
   }
@@ -38,6 +48,7 @@ proc read_flow_constraints {} {
   set outside [at_mean_arrival core_clk]
   set_input_delay {*}$outside -max $quarter $free_inputs
   set_input_delay {*}$outside -min 0 $free_inputs
+
 }
 
 # Wire values of the estimates and the layers for routing

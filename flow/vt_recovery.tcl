@@ -29,6 +29,43 @@ proc recover_vt {} {
     }
   }
   puts "SLVT recovery: $swapped cells to LVT, $kept kept"
+
+  # A configuration that names a slack for it swaps LVT for RVT too (the grade's second
+  # slice base)
+  if {[info exists ::VT_RECOVERY_LVT_SLACK_PS]} {
+    recover_lvt $::VT_RECOVERY_LVT_SLACK_PS
+  }
+}
+
+# Every LVT cell outside the clock tree and the spare clusters takes its RVT twin where the
+# worst setup slack at SS through it stays at the slack given (ps) once swapped
+proc recover_lvt {slack_limit} {
+  set block [ord::get_db_block]
+  set swapped 0
+  set kept 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    set inst_name [$inst getName]
+    if {![regexp {^(.*)_ASAP7_75t_L$} $name -> stem] || [string match FILLER* $name] || [string match TAP* $name]
+        || [string match ICG* $name] || [$inst isDoNotTouch] || [string match spare_* $inst_name]
+        || [string match clkbuf* $inst_name] || [string match clkload* $inst_name]} {
+      continue
+    }
+    set twin [[ord::get_db] findMaster ${stem}_ASAP7_75t_R]
+    if {$twin eq "NULL"} {
+      incr kept
+      continue
+    }
+    set old [$inst getMaster]
+    $inst swapMaster $twin
+    if {[worst_cell_slack $inst_name] < $slack_limit} {
+      $inst swapMaster $old
+      incr kept
+    } else {
+      incr swapped
+    }
+  }
+  puts "LVT recovery: $swapped cells to RVT, $kept kept"
 }
 
 # Worst setup slack (ps) at the cell's pins
