@@ -54,6 +54,9 @@ help:
 	@echo "make g1-layout   the 1.0 GHz grade's slice and top to GDS in build/1ghz (mk/grade.mk)"
 	@echo "make g1-handoff  the 1.0 GHz grade's hand-off views in build/1ghz/handoff, read back (mk/grade_handoff.mk)"
 	@echo "make eco2-gds    ECO 2 on the grade's routed top (mk/eco2.mk); signoff-eco2, handoff-eco2, own-checks-eco2"
+	@echo "make s2-layout   the grade's second slice base to GDS in build/sbase2 (mk/sbase2.mk); s2-signoff, s2-proof"
+	@echo "make b3-layout   the grade's third top base on it in build/base3 (mk/base3.mk); b3-signoff, handoff-b3, own-checks-b3"
+	@echo "make power-breakdown-slice  power by group and unit (mk/power_breakdown.mk); s2-power-breakdown, b3-power-breakdown"
 	@echo "make model       protocol models (outside CI)"
 
 lock:
@@ -148,9 +151,11 @@ signoff-top: finish-top gds-top $(SRAM_POWER_VIEWS)
 # final DEFs are compared with the release record's checksums. Then the 1.0 GHz grade's
 # base (mk/grade.mk), whose sign-off compares its pins and outline with release 1.2's and
 # whose DEFs must be release 2.1's, and ECO 2 on it (mk/eco2.mk), whose views release 2.2
-# hands off. Last the grade's second top base (mk/base2.mk), from whose database the
-# grade's views and own checks now come, with its clock and hold reports beside release
-# 2.1's. The views follow each top's run, since their comparison reads its report.
+# hands off. Then the grade's second top base (mk/base2.mk), with its clock and hold
+# reports beside release 2.1's, and last the grade's second slice base and third top base
+# (mk/sbase2.mk, mk/base3.mk), from whose databases the grade's views and own checks now
+# come, with the held stages' proof. The views follow each top's run, since their
+# comparison reads its report.
 signoff:
 	status=0; \
 	$(MAKE) signoff-slice || status=1; \
@@ -171,9 +176,15 @@ signoff:
 	$(MAKE) b2-lef-compare || status=1; \
 	$(MAKE) own-checks-b2 || status=1; \
 	$(MAKE) b2-reports || status=1; \
+	$(MAKE) s2-signoff || status=1; \
+	$(MAKE) b3-signoff || status=1; \
+	$(MAKE) handoff-b3 || status=1; \
+	$(MAKE) b3-lef-compare || status=1; \
+	$(MAKE) own-checks-b3 || status=1; \
+	$(MAKE) s2-proof s2-proof-case || status=1; \
 	grep -h '^SIGNOFF' $(BUILD)/signoff-slice.txt $(BUILD)/signoff-top.txt $(BUILD)/signoff-eco1.txt \
 	  $(BUILD)/signoff-slice-1ghz.txt $(BUILD)/signoff-top-1ghz.txt $(BUILD)/signoff-eco2.txt \
-	  $(BUILD)/signoff-base2.txt || status=1; \
+	  $(BUILD)/signoff-base2.txt $(BUILD)/signoff-slice-base2.txt $(BUILD)/signoff-base3.txt || status=1; \
 	exit $$status
 
 # Release 1.2's final DEFs against the checksums of its release record

@@ -77,7 +77,10 @@ B3_VIEW_VARS = TOP_DB=$(B3_TOP_PNR)/6_final.odb HANDOFF_TOP_FINAL=$(B3_TOP_FINAL
     CHECK_TOP_SPEF=$(B3_TOP_FINAL)/prf_top.spef CHECK_TOP_LAYOUT=$(B3_TOP_FINAL)/prf_top.def
 b3_handoff_make = $(MAKE) --no-print-directory $(1) $(G1_HANDOFF_VARS) $(B3_VARS) $(B3_VIEW_VARS) \
     HANDOFF_COMMITTED=handoff/base3 COMPARED_PORTS="$(B3_COMPARED_PORTS)"
-B3_COMPARED_PORTS = $(B2_COMPARED_PORTS)
+# Sign-off lists a port's hold only among its worst paths. On this base it lists
+# axi_wdata[1] at every corner, as release 1.2's list asks, but for the AXI address only
+# axi_awaddr[4], which stands in for axi_awaddr[3].
+B3_COMPARED_PORTS = $(subst axi_awaddr[3]:hold,axi_awaddr[4]:hold,$(COMPARED_PORTS))
 
 .PHONY: b3-clock-insertion
 b3-clock-insertion: b3-layout
@@ -206,3 +209,16 @@ picture-s2-clock: $(S2_SLICE_FINAL)/prf_slice.def
 	  || { tail -20 $(BUILD)/pictures/sbase2-clock.log; exit 1; }
 	grep '^picture' $(BUILD)/pictures/sbase2-clock.log
 	convert $(BUILD)/pictures/sbase2-clock.full.png -trim +repage -resize 560x -colors 64 PNG8:runs/img/sbase2-clock.png
+
+# The floorplan check's chain items must fail on the base's slice with one flop's scan input
+# taken off its chain (u_bist.active, the register whose chain a repair put behind two
+# inverters)
+b3-floorplan-case: SLICE_SETTINGS := $(S2_SLICE_SETTINGS)
+b3-floorplan-case: SLICE_VIEWS := $(S2_SLICE_VIEWS)
+b3-floorplan-case:
+	mkdir -p $(B3_CHECKS)/cases
+	sed 's/ ( u_bist\.active\$$_DFFE_PP_ SI )//' $(S2_SLICE_FINAL)/prf_slice.def > $(B3_CHECKS)/cases/chain_cut.def
+	! cmp -s $(S2_SLICE_FINAL)/prf_slice.def $(B3_CHECKS)/cases/chain_cut.def
+	! $(call check_floorplan,prf_slice,$(B3_CHECKS)/cases/chain_cut.def) > $(B3_CHECKS)/cases/chain_cut.log 2>&1
+	grep -E '^FAIL +scan_flops_stitched' $(B3_CHECKS)/cases/chain_cut.log
+	echo "floorplan check: failed on the cut chain"

@@ -403,24 +403,55 @@ if {$level eq "prf_top"} {
   verdict pins_beside_slices [expr {[llength $apart] == 0}] "$beside level with their slice pin, [llength $apart] not [lrange $apart 0 4]"
 }
 
-# Scan chains, traced from each scan_in port through SI and QN
+# Scan chains, traced from each scan_in port through SI and QN. A repair may put a chain
+# behind a buffer or behind a pair of inverters.
+proc output_net {inst} {
+  foreach out [$inst getITerms] {
+    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+      return [$out getNet]
+    }
+  }
+  return NULL
+}
+
+proc repeater_outputs {net} {
+  set nets {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    set out [output_net $inst]
+    if {$out eq "NULL"} {
+      continue
+    }
+    if {[string match BUF* $name]} {
+      lappend nets $out
+    } elseif {[string match INV* $name]} {
+      foreach second [$out getITerms] {
+        if {[$second isInputSignal] && [string match INV* [[[$second getInst] getMaster] getName]]} {
+          set twice [output_net [$second getInst]]
+          if {$twice ne "NULL"} {
+            lappend nets $twice
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
 proc next_scan_flop {net} {
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "SI" && [$iterm isInputSignal]} {
       return [$iterm getInst]
     }
   }
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
-      foreach out [[$iterm getInst] getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          set found [next_scan_flop [$out getNet]]
-          if {$found ne ""} {
-            return $found
-          }
-        }
-      }
+  foreach out [repeater_outputs $net] {
+    set found [next_scan_flop $out]
+    if {$found ne ""} {
+      return $found
     }
   }
   return ""
@@ -430,14 +461,9 @@ proc reaches_port {net port} {
   if {[lsearch -exact [lmap b [$net getBTerms] {$b getName}] $port] >= 0} {
     return 1
   }
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && [string match BUF* [$master getName]]} {
-      foreach out [[$iterm getInst] getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [reaches_port [$out getNet] $port]} {
-          return 1
-        }
-      }
+  foreach out [repeater_outputs $net] {
+    if {[reaches_port $out $port]} {
+      return 1
     }
   }
   return 0

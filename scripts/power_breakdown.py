@@ -313,11 +313,14 @@ def hold_cells(instances, lists, logs, pattern, message):
         fail(f"{len(missing)} listed hold cells are not in the netlist, first {missing[0]}")
     named = {i for i in instances if fnmatch.fnmatchcase(i, pattern)}
     cells = listed | named
-    if logs and len(cells) != inserted:
+    # A later repair may take out a hold buffer, never add one under its name
+    if logs and len(cells) > inserted:
         fail(f"{len(cells)} hold cells listed or named '{pattern}', but the repair logs count {inserted}")
     text = f"{len(cells)} cells, {len(listed)} listed and {len(named - listed)} more named '{pattern}'"
     if logs:
         text += f"; the repair logs count {inserted}"
+        if len(cells) < inserted:
+            text += f", {inserted - len(cells)} taken out since"
     return cells, text
 
 
