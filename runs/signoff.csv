@@ -35,6 +35,24 @@ prf_slice_1ghz,setup_slack_ns,0.064765
 prf_slice_1ghz,synth_cells,9405
 prf_slice_1ghz,timed_endpoints,21060
 prf_slice_1ghz,wire_length_um,161137
+prf_slice_1ghz_base2,bench_bypass_latency_cycles,3
+prf_slice_1ghz_base2,bench_operands_per_cycle,6
+prf_slice_1ghz_base2,bench_read_latency_cycles,6
+prf_slice_1ghz_base2,bench_workload_end_ns,3183.4
+prf_slice_1ghz_base2,bench_workload_start_ns,183.4
+prf_slice_1ghz_base2,bench_writebacks_per_cycle,2
+prf_slice_1ghz_base2,cell_area_um2,1857.32
+prf_slice_1ghz_base2,core_area_um2,7303.18
+prf_slice_1ghz_base2,die_area_um2,8114.76
+prf_slice_1ghz_base2,excepted_endpoints,0
+prf_slice_1ghz_base2,exceptions,5
+prf_slice_1ghz_base2,hold_slack_ns,0.011556
+prf_slice_1ghz_base2,period_ns,1
+prf_slice_1ghz_base2,power_mw,23.1017
+prf_slice_1ghz_base2,setup_slack_ns,0.070333
+prf_slice_1ghz_base2,synth_cells,9086
+prf_slice_1ghz_base2,timed_endpoints,21083
+prf_slice_1ghz_base2,wire_length_um,161296
 prf_top,bench_bypass_latency_cycles,3
 prf_top,bench_operands_per_cycle,6
 prf_top,bench_read_latency_cycles,6
@@ -89,6 +107,24 @@ prf_top_1ghz_base2,setup_slack_ns,0.115251
 prf_top_1ghz_base2,synth_cells,5370
 prf_top_1ghz_base2,timed_endpoints,23964
 prf_top_1ghz_base2,wire_length_um,123212
+prf_top_1ghz_base3,bench_bypass_latency_cycles,3
+prf_top_1ghz_base3,bench_operands_per_cycle,6
+prf_top_1ghz_base3,bench_read_latency_cycles,6
+prf_top_1ghz_base3,bench_workload_end_ns,3183.4
+prf_top_1ghz_base3,bench_workload_start_ns,183.4
+prf_top_1ghz_base3,bench_writebacks_per_cycle,2
+prf_top_1ghz_base3,cell_area_um2,1502.18
+prf_top_1ghz_base3,core_area_um2,43079.8
+prf_top_1ghz_base3,die_area_um2,45059
+prf_top_1ghz_base3,excepted_endpoints,0
+prf_top_1ghz_base3,exceptions,5
+prf_top_1ghz_base3,hold_slack_ns,0.006163
+prf_top_1ghz_base3,period_ns,1
+prf_top_1ghz_base3,power_mw,105.817
+prf_top_1ghz_base3,setup_slack_ns,0.094493
+prf_top_1ghz_base3,synth_cells,5370
+prf_top_1ghz_base3,timed_endpoints,23964
+prf_top_1ghz_base3,wire_length_um,124025
 prf_top_1ghz_eco2,bench_bypass_latency_cycles,3
 prf_top_1ghz_eco2,bench_operands_per_cycle,6
 prf_top_1ghz_eco2,bench_read_latency_cycles,6
