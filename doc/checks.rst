@@ -546,3 +546,37 @@ fail on slice 0's classes and on no class whose worst end lies elsewhere. On the
 base it failed on both of slice 0's classes, 7.0 ps apart, and on no other. Release 2.1's grade is the other bad input. ``make g1-hold-classes-report`` must
 see the check fail there on every core clock class, which reads 13.4 to 13.9 ps worse
 flat, while the AXI class reads the same (run record Clock alignment 1), and it did.
+
+The grade's new bases
+---------------------
+
+The second slice base and the third top base (``prf_slice_1ghz_base2``,
+``prf_top_1ghz_base3``) are checked together by ``make own-checks-b3``: the x check, chains,
+the shift simulation, BIST on the netlists, shift edges, drop in shift and flat timing as
+for the releases, with flat setup at SS held to 40 ps in every mode and flat hold at FF to
+5 ps; hold buffers at most 3.1% of the slice's cell area and 4.9% of the top's, and SLVT at
+most 0.5% of the cells of each; the floorplan and spare checks on both levels; the top's
+clock insertion with the alignment limits of 4 ps at FF and 10 ps at SS; hold by class;
+and the fault bench on the new sources (``make s2-check-faults``: a clean run, then each
+kept mutant must fail). Four checks are new.
+
+**Slice clock groups.** ``make s2-clock-groups`` (``scripts/slice_clock_groups.tcl``) reads
+the final slice with its SPEF, finds the registers behind each clock gate through the
+tree's buffers and inverters, and compares the mean late and early clock arrival of those
+registers with the rest's, at FF with a limit of 10 ps and at SS with 15 ps. It fails on a
+design without a gate, on an empty group and on a register with no arrival.
+
+**The top's own power.** ``make b3-top-power`` (``scripts/top_power.py``) subtracts four
+times the slice's sign-off power from the block's and holds the rest to release 2.3's
+13.4314 mW. It fails on a report without ``power_mw``. ``make b3-top-power-case`` runs it on
+release 2.3's own reports with a limit 1 mW lower, where it must fail.
+
+**The proof.** ``make s2-proof`` proves the new slice RTL equal to the released one at its
+ports (run record Power 2), and ``make s2-proof-case`` must see it fail on a copy with one
+operand's select conversion wrong. Only SBY's pass line passes; a time-out, an error or an
+undecided proof fails.
+
+**The power breakdown.** ``make power-breakdown-slice`` and ``make power-breakdown-top``
+(``s2-power-breakdown`` and ``b3-power-breakdown`` for the new bases) report power by group
+and by unit (run record Power 1), and ``make power-breakdown-case`` must see them fail on an
+activity file of the wrong scope, a truncated one and one with half the nets missing.

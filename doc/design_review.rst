@@ -368,3 +368,38 @@ case, its severity, the fix or the reason for none, and the test or run that cov
        against the flow's (Physical design derivations, The top's clock tree across the
        levels).
      - the hold-by-class report (``make b2-hold-classes``)
+   * - P1: holding all D stages of a bus in place rotates stage 1 through the entries. That
+       needs a twelve-input crossbar and a four-way pick of the write source, about 190 um2,
+       where the slice's floorplan band leaves about 37 um2 in the frozen outline.
+     - serious
+     - Only stages 3 to D are held in place; stages 1 and 2 stay registers. The area was
+       counted before the RTL: about 4.5 um2 for four clock gates, the pointer and the six
+       select conversions.
+     - the floorplan check (``make b3-check-floorplan``) and the area count in run record
+       Power 2
+   * - P2: a pointer-selected write source would put a pick in front of the BIST compare,
+       the path that limits flat capture timing.
+     - serious
+     - The write source stays stage 2, a register. The slice's flow repairs setup to a
+       margin derived from the flat check's 40 ps and the flat reading of the BIST compare.
+     - own flat timing (``make own-checks-b3``) and slice sign-off in capture
+   * - P3: a tree that does not balance across the gates leaves the entries about 40 ps
+       late at FF, and the 512 paths from stage 2 into them would need hold buffers beyond
+       the slice's 3.1%.
+     - moderate
+     - The slice's tree balances the gated registers with the others, to within 10 ps at
+       FF and 15 ps at SS as limits.
+     - the slice's clock group report (``make s2-clock-groups``) and the hold buffer check
+       (``make b3-check-hold-buffers``)
+   * - P4: a proof with the gates open on scan enable, from unrelated start states, and with
+       a pointer offset as its failing case could neither pass nor fail.
+     - moderate
+     - Scan enable is held low, the stage-to-entry mapping is the induction's assumption,
+       a bounded check shows both slices reach it within D cycles, the pointer is binary,
+       and the failing case has one operand's select conversion wrong.
+     - ``make s2-proof`` and ``make s2-proof-case``
+   * - P5: the block's power target was first taken from release 2.1's power.
+     - minor
+     - The target is release 2.3's 108.38 mW less four slices' 0.74 mW, and the top's own
+       power may not rise above release 2.3's.
+     - the goals of ``signoff/prf_top_1ghz_base3.toml`` and ``make b3-top-power``

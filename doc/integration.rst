@@ -529,3 +529,62 @@ The top's core clock registers (top registers and ring counter, 1,346) have thei
 On release 2.1's grade the slices' mean was 34.4 ps ahead at SS and 16.2 ps ahead at FF.
 A chip that balances to the block's insertion can take the top's mean as the block's
 register mean at either corner.
+
+The grade's second slice base and third top base
+------------------------------------------------
+
+The grade's next die takes the second slice base (``prf_slice_1ghz_base2``) under the third
+top base (``prf_top_1ghz_base3``). The function at every port is release 2.2's (ID
+0x5052_4602 with REFUSED); inside the slice, stages 3 and 4 of the write-back path are held
+in place (Specification, Held write-back stages). The outline, pins, bump map and LEF
+abstracts of both levels are release 1.2's (``make b3-lef-compare``). Both levels' chains
+are their own: the slice has one more flop (the pointer), so its partial chain holds 208
+flops against 207, and a tester must load this base's chain definitions.
+
+================================  ===========  ============================  ============================
+Release and grade                 ID           Views (``make`` target)       Chain definitions
+================================  ===========  ============================  ============================
+release 1.2, 850 MHz              0x5052_4601  ``handoff-eco1``              ``eco/handoff/``
+release 2.1, 1.0 GHz grade        0x5052_4601  ``g1-handoff``                ``handoff/1ghz/``
+release 2.2, 1.0 GHz grade        0x5052_4602  ``handoff-eco2``              ``handoff/1ghz/``
+release 2.3, 1.0 GHz grade        0x5052_4602  ``handoff-b2``                ``handoff/base2/``
+1.0 GHz grade, third top base on  0x5052_4602  ``handoff-b3``                ``handoff/base3/`` (top and
+the second slice base                                                        slice), ``handoff/sbase2/``
+================================  ===========  ============================  ============================
+
+**Power.** At the workload (TT, full issue and write-back with random data), from the
+recording runs of sign-off, each slice at its own run:
+
+=====================================  ==========  ==========  =============================
+Release and grade                      slice       block       run record
+=====================================  ==========  ==========  =============================
+release 2.1 and 2.2, 1.0 GHz grade     23.74 mW    108.3 mW    Speed grade 3
+release 2.3                            23.74 mW    108.38 mW   Clock alignment 3
+third top base, second slice base      23.10 mW    105.82 mW   Power 4
+=====================================  ==========  ==========  =============================
+
+In shift the new bases drop 0.198% (VDD) and 0.232% (VSS) in the slice and 0.86% and 0.99%
+in the top (``make own-checks-b3``), as release 2.3 did.
+
+**Clock insertion.** ``make b3-clock-insertion`` measured the base's final layout from the
+``clk`` pin, in ps. The mean is each sink's arrival midway between early and late, averaged
+over the group.
+
+====================  ======  ================================  ================================
+Sinks                 Count   SS, min to max (mean)             FF, min to max (mean)
+====================  ======  ================================  ================================
+top registers         1,341   312.8 to 373.4 (342.4)            189.7 to 225.2 (207.5)
+AXI gate's registers  54      319.8 to 372.1 (346.0)            193.4 to 224.3 (208.8)
+ring counter          5       330.8 to 377.5 (354.2)            199.2 to 226.1 (212.6)
+top SRAMs             4       345.6 to 402.2 (373.9)            208.5 to 239.2 (223.8)
+u_slice0 registers    2,425   311.1 to 388.5 (344.5)            188.6 to 241.5 (207.7)
+u_slice1 registers    2,425   306.0 to 381.8 (338.6)            187.6 to 240.3 (206.7)
+u_slice2 registers    2,425   313.8 to 390.7 (346.9)            188.3 to 240.8 (207.3)
+u_slice3 registers    2,425   304.1 to 380.4 (337.0)            187.0 to 240.1 (206.3)
+slice SRAMs           64      271.4 to 339.2 (304.0)            168.5 to 210.4 (188.7)
+====================  ======  ================================  ================================
+
+The top's core clock registers have their mean at 342.5 ps at SS and 207.5 ps at FF, and
+the slices' 9,700 registers at 341.8 and 207.0 ps. The slice's SRAMs are now clocked about
+40 ps at SS and 18 ps at FF ahead of its registers (Physical design derivations, The
+grade's second slice base), where release 2.3's slice clocked them after its registers.

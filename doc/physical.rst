@@ -990,3 +990,90 @@ eco2-gds         final/prf_top.gds             the grade's GDS merge
 The picture shows the used spares and the rewired nets in the top region, above slice 0.
 
 .. image:: ../runs/img/eco2-spares.png
+
+The grade's second slice base
+-----------------------------
+
+The second slice base (``prf_slice_1ghz_base2``, settings
+``flow/prf_slice_1ghz_base2.vars.tcl``) keeps release 1.2's outline and pins and holds the
+late write-back stages in place (Specification, Held write-back stages). Its top is the
+grade's third top base (``prf_top_1ghz_base3``), laid out with release 2.3's settings on the
+new slice.
+
+Area
+~~~~
+
+The frozen outline leaves little room: the slice's floorplan band is 47 to 49%, and with
+spares release 2.1's slice stood at 48.49% of its 7,303 um2 core, which leaves about 37 um2.
+For D = 4 the form built here adds four ICGx4 gates (4 x 0.306 um2), one pointer flop
+(0.365 um2) with its next-value gate, and a select conversion of a few gates for each of the
+six operands (about 0.4 um2 each), about 4.5 um2 in all. The 512 flops of stages 3 and 4
+become the 512 entry flops. Holding every stage in place would instead rotate stage 1
+through four entries per bus: two more AND-OR inputs on every one of the 768 operand bits
+(about 140 um2), a four-way pick of the write source on 256 bits (about 45 um2) and a pick
+in front of the BIST compare, about 190 um2, five times what is left. Synthesis of the form
+built gave 9,094 cells and 3,280.2 um2 against release 2.1's 9,413 cells and 3,292.9 um2,
+and the floorplan stage 47.82% of the core (48.31% with spares) against 48.00%.
+
+Gated clocks
+~~~~~~~~~~~~
+
+The four gates each drive 128 entry flops. The tree builder balances branches behind gates
+against the rest of the tree, so it needs no help: on the final slice the gated registers'
+mean arrival is within 0.5 ps of the other registers' at FF and SS (``make
+s2-clock-groups``, limits 10 and 15 ps). The price is a fourth level in the tree, 141 cells
+against release 2.1's 83, and a later register mean behind the slice's clock pin (97 ps at
+FF against 78 ps), which the top's tree views take in.
+
+The extra level also changes how the SRAMs are clocked. Each SRAM hangs on the register
+tree through a buffer of its own; at one level above the leaves it came about 12 ps after
+the registers, and its 55 ps hold time then took about 300 hold buffers on bank 1's write
+data. The base hangs the SRAMs three levels up, on the root's net, so that they are
+clocked ahead of the registers. Their inputs have about 650 ps of setup to spare, and the
+read path gains.
+
+Hold and setup margins
+~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's own registers need 10 ps of hold on the routed slice: the flat check's 5 ps,
+the 4.5 ps by which flat timing read release 2.1's slice worse than its own timing did
+(``u_wb_stages.stage[48]`` 12.1 against 16.6 ps), and 0.5 ps between the flow's and
+sign-off's extraction. Global routing to routed moved them by less than 2 ps, so the tree
+and route stages repair hold to 12 ps, against the grade's 15. Paths from the slice's inputs
+are different: their budget counts from the mean clock arrival, and the routed tree put
+that mean 13 ps earlier than the estimates did, so an input path repaired to 12 ps came out
+at -3 ps. A repair on the routed slice's extracted wires (``flow/slice_routed_hold.tcl``)
+takes them to 3 ps, which sign-off reads at 0.7 ps less and TT at 1.5 ps more.
+
+The BIST compare of capture sets the slice's setup margin. In test mode the compare reads
+the write source, and flat timing read that path 7.0 ps worse than the slice alone on one
+top of this base (slice 3, 70.3 against 77.3 ps) and 13.0 ps worse on another (35.4 against
+48.4 ps), since the inner skew of a slice follows the edge at its clock pin. The repair aims
+at 50 ps, and LVT cells take their RVT twins where 55 ps stay in the tree stage and where
+54 ps stay on the routed slice's extracted wires (40 ps for the flat check and 14 ps for
+the flat reading).
+
+Power levers
+~~~~~~~~~~~~
+
+The breakdown of release 2.1's slice (run record Power 1) put 3.82 mW in the write-back
+stages, 4.25 mW in the clock network (2.67 mW of it at the registers' clock pins), 4.05 mW
+in combinational logic and 0.32 mW in hold buffers. The held stages came first. The
+physical levers followed, one run each (run record Power 3):
+
+==========================================  ======================  ======================
+Lever                                       Estimate                Result
+==========================================  ======================  ======================
+stages 3 and 4 held in place                0.6 to 1.0 mW           -0.68 mW in the unit
+hold margin derived (12 ps, routed 3 ps)    0.1 mW                  -0.15 mW with the SRAM
+                                                                    clock ahead
+LVT to RVT where setup allows               0.1 mW, leakage         -0.14 mW, leakage -45%
+sizes recovered with the slack above 50 ps  under 0.05 mW           +0.02 mW, not kept
+RVT clock tree cells                        0.1 mW                  -0.10 mW, not kept
+==========================================  ======================  ======================
+
+The RVT clock tree was not kept because its delay scales between SS and FF unlike the top's
+LVT tree: with it the slices came out up to 21 ps apart between corners against the top,
+beyond the alignment's 10 ps at SS. Wire on the crossbar's busiest nets was not tried: the
+placer weights nets by timing only. The slice ends at 23.102 mW and 2.28 uW of leakage,
+0.10 mW and 0.11 uW over its goals, which stand in ``signoff/pending``.

@@ -532,6 +532,43 @@ than release 1.2's (739 to 741 flops). A spare takes on a function only when a l
 change wires it into the logic, and that change then comes with its own specification.
 Release 1.2 has no spare cells.
 
+Held write-back stages
+----------------------
+
+The 1.0 GHz grade's second slice base (``prf_slice_1ghz_base2``) keeps the function of
+release 2.2 at every port of the slice and of the top, and draws less in its write-back
+stages. Stages 1 and 2 of each bus stay registers: stage 2 is the SRAM write source and a
+bypass input. Stages 3 to D no longer move. Each bus keeps D-2 entries (two for D = 4), and
+in every cycle the entry after the newest takes stage 2 through its own clock gate, while
+a pointer moves instead of the data. Stage k (k >= 3) is the entry written k-3 cycles
+before the newest, so for D = 4 stage 3 is the entry that the pointer names and stage 4 the
+other.
+
+==================  ============================================================================
+Register            Behaviour
+==================  ============================================================================
+``stage[b][1]``     takes ``wb_data<b>`` every cycle, as before
+``stage[b][2]``     takes stage 1 every cycle; SRAM write source and crossbar input
+``entry[b][e]``     takes stage 2 when ``e`` is the pointer's next value, or in every cycle of
+                    shift (the gate's test enable is ``scan_en``)
+``newest``          binary pointer to the newest entry, stepping by one each cycle; every code
+                    is legal, and it returns to entry 0 while the slice's registered reset is
+                    low, only so that four-state simulation starts from a known code
+==================  ============================================================================
+
+The crossbar keeps its ten inputs in the order of the select codes: the four read ports,
+then for each bus stage 2 and its entries. A registered operand select still names a
+stage. Before the crossbar each operand's select is converted once (not per bit): a code
+that names stage k >= 3 of a bus becomes the code of that bus's entry ``newest - (k - 3)``,
+and every other code passes unchanged, codes past the last input still giving zero. The
+bypass depth, the latencies and every cycle at every port are unchanged.
+
+Neither stages nor entries are reset. After a reset, and after a scan load, stage 3 and
+stage 4 of the held slice agree with the released slice's once D cycles have passed without
+reset, and the top never selects a stage that no write-back has filled since its reset.
+In capture the gates clock the entry that the pointer names, as in function, and in shift
+every entry.
+
 Verification
 ------------
 

@@ -426,6 +426,78 @@ Area is the standard-cell area, or the die for the shape trials.
      - 0
      - 0 (sign-off deck 0)
      - SIGNOFF PASS at all seven with the release bars in 120 minutes; release 1.2's and 2.1's DEFs and ECO 2's rebuilt byte for byte
+   * - power-003 run 1, grade's settings
+     - routed
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - hold cells 4.70%
+   * - power-003 run 3, SRAM clock a level ahead
+     - sign-off
+     - --
+     - --
+     - -3.0 (input)
+     - 0
+     - 0
+     - hold cells 2.34%; slack FAIL at FF and TT
+   * - power-003 run 5, SRAM clock on the root's net
+     - routed
+     - 39.9 (BIST compare, flow)
+     - 0
+     - --
+     - 0
+     - --
+     - hold cells 2.19%
+   * - power-003 run 6, setup margin 55 ps
+     - sign-off
+     - 64.8 (capture)
+     - 0
+     - 11.2
+     - 0
+     - 0
+     - 23.244 mW, leakage 4.36 uW; goals FAIL
+   * - power-003 run 11, RVT tree, margins 50 and 48 ps
+     - power
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - 23.001 mW, leakage 1.96 uW; top not aligned at SS
+   * - power-003 final, second slice base
+     - sign-off
+     - 70.3 (capture)
+     - 0
+     - 11.6
+     - 0
+     - 0 (sign-off deck 0)
+     - 23.102 mW, leakage 2.29 uW; SIGNOFF OPEN on the two goals; cells 1,857.3 um2
+   * - power-004 run 1, tree bias 12 and 20 ps
+     - routed
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - slice 0 +6.4 ps at FF, +10.2 ps at SS against the top
+   * - power-004 run 3, on the RVT-tree slice
+     - routed
+     - --
+     - --
+     - --
+     - 0
+     - --
+     - slices +9.8 ps at FF, +31.0 ps at SS; not aligned
+   * - power-004 final, third top base
+     - sign-off
+     - 94.5 (func, capture)
+     - 0
+     - 6.2
+     - 0
+     - 0 (sign-off deck 0)
+     - 105.82 mW, leakage 3.64 uW; goals FAIL on power, leakage and setup; own checks pass; slices within 1.2 and 5.5 ps
 
 Records:
 
@@ -467,3 +539,7 @@ Records:
 - clock-002-alignment: Clock alignment 2: the tree and its trim
 - clock-003-margins: Clock alignment 3: the hold margins taken back
 - release-008-v2-3: Release 2.3
+- power-001-breakdown: Power 1: the breakdown before the change
+- power-002-held-stages: Power 2: the late write-back stages held in place
+- power-003-slice: Power 3: the second slice base, run by run
+- power-004-top: Power 4: the third top base and the two bases against release 2.3
