@@ -48,7 +48,7 @@ proc recover_lvt {slack_limit} {
     set inst_name [$inst getName]
     if {![regexp {^(.*)_ASAP7_75t_L$} $name -> stem] || [string match FILLER* $name] || [string match TAP* $name]
         || [string match ICG* $name] || [$inst isDoNotTouch] || [string match spare_* $inst_name]
-        || [string match clkbuf* $inst_name] || [string match clkload* $inst_name]} {
+        || [string match clkbuf* $inst_name] || [string match clkload* $inst_name] || [drives_clock $inst]} {
       continue
     }
     set twin [[ord::get_db] findMaster ${stem}_ASAP7_75t_R]
@@ -66,6 +66,16 @@ proc recover_lvt {slack_limit} {
     }
   }
   puts "LVT recovery: $swapped cells to RVT, $kept kept"
+}
+
+# Whether a cell drives a clock net, such as the top's trim of each slice's branch
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Worst setup slack (ps) at the cell's pins

@@ -81,7 +81,7 @@ The final slice
 ---------------
 
 The recording run of sign-off (``SIGNOFF_FLAGS=--record``; final DEF SHA-256 begins
-80a1a12d) passed every check but the two goals, which stand in ``signoff/pending``:
+f402f8a4) passed every check but the two goals, which stand in ``signoff/pending``:
 
 .. code-block:: text
 

@@ -39,7 +39,7 @@ read 43.2 ps.
 The base
 --------
 
-The recording run of sign-off (final DEF SHA-256 begins 0e35d75c) passed every check but
+The recording run of sign-off (final DEF SHA-256 begins c3ca1b1e) passed every check but
 four goals, and its levels check is open where the slice's run is:
 
 .. code-block:: text
@@ -55,7 +55,11 @@ The block's power follows the slices': four slices at 23.102 mW, 0.10 mW each ov
 goal, while the top's own power, 13.411 mW, stays within release 2.3's 13.431 mW (``make
 b3-top-power``). The top's leakage is 0.34 uW over release 2.3's because its repairs left
 0.39 uW more in LVT logic (1.35 against 0.95 uW), and the top's flow recovers SLVT only;
-an LVT recovery as the slice's is the next step. Setup at SS reads 94.5 ps in func and
+an LVT recovery as the slice's was tried on the final layout: with LVT cells taking RVT
+twins in the tree stage where 115 ps of setup at SS stay in the flow (625 swapped, 315
+kept), sign-off's power run read 3.08 uW, within the goal, but setup at SS fell to 84.8 ps
+and hold at FF to 4.8 ps, under the flat check's 5 ps, because the flow reads the input
+paths with more slack than sign-off does (below). The try was not kept. Setup at SS reads 94.5 ps in func and
 capture, 20.8 ps under release 2.3's, on ``req_valid[2]`` into ``u_arbiter.valid_q[2]``: the
 input budget counts from the mean clock arrival, which the new slice's later registers
 moved 19 ps later, while that register sits 51 ps before the mean on an early leaf. The
