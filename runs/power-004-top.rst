@@ -121,3 +121,12 @@ sign-off's 105.817 mW (+0.08%): the top's own clock network 2.69 mW, combination
 3.84 mW, register data 1.02 mW, hold buffers 0.19 mW, SRAMs 4.34 mW and ports 2.07 mW,
 against 2.65, 3.89, 0.99, 0.18, 4.39 and 2.07 mW in release 2.3; the mask bypass stages draw
 1.06 mW (1.02 mW).
+
+Releases kept
+-------------
+
+The slice's tree, route and setup scripts and the SLVT recovery gained hooks that only
+the second slice base's settings use. After them, release 1.2's three final DEFs equal its
+record (``make check-release-defs``), release 2.1's grade DEFs equal theirs (``make
+check-grade-defs``), and ECO 2's and release 2.3's final DEFs equal those of their recording
+runs (SHA-256 beginning 0cc79e69 and a4235f4b), each rebuilt by make in this work.
