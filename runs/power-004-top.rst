@@ -58,13 +58,29 @@ b3-top-power``). The top's leakage is 0.34 uW over release 2.3's because its rep
 an LVT recovery as the slice's was tried on the final layout: with LVT cells taking RVT
 twins in the tree stage where 115 ps of setup at SS stay in the flow (625 swapped, 315
 kept), sign-off's power run read 3.08 uW, within the goal, but setup at SS fell to 84.8 ps
-and hold at FF to 4.8 ps, under the flat check's 5 ps, because the flow reads the input
-paths with more slack than sign-off does (below). The try was not kept. Setup at SS reads 94.5 ps in func and
+and hold at FF to 4.8 ps, under the flat check's 5 ps, since the recovered cells sit on the
+input paths that set the setup figure (below). The try was not kept. Setup at SS reads 94.5 ps in func and
 capture, 20.8 ps under release 2.3's, on ``req_valid[2]`` into ``u_arbiter.valid_q[2]``: the
 input budget counts from the mean clock arrival, which the new slice's later registers
 moved 19 ps later, while that register sits 51 ps before the mean on an early leaf. The
-flow's own constraints read the path with slack to spare, so no repair took it up. The
-four goals stand in ``signoff/pending``.
+flow read it alike (91.9 ps), but repairs setup only to release 2.3's 10 ps margin.
+
+Two more runs tried the setup goal; sign-off's slack and power checks read them
+(``signoff run --only slack,power``, the top's own power without the slices):
+
+=========================================================  ========  =========  ========  =======
+Run                                                        setup SS  leakage    own mW    hold FF
+=========================================================  ========  =========  ========  =======
+final (setup repair to 10 ps, release 2.3's)               94.5 ps   3.64 uW    13.41     6.2 ps
+LVT recovery above 115 ps                                  84.8 ps   3.08 uW    13.37     4.8 ps
+setup repair to 110 ps in the tree stage                   113.5 ps  6.59 uW    13.75     6.1 ps
+both                                                       98.0 ps   6.29 uW    13.68     7.3 ps
+=========================================================  ========  =========  ========  =======
+
+The repair reaches the setup goal by taking LVT cells, which doubles the top's leakage and
+takes its own power over release 2.3's, and the LVT recovery meets the leakage goal by
+slowing the same input paths. Neither was kept; a repair that sizes within RVT on those
+paths is the next step. The four goals stand in ``signoff/pending``.
 
 The own checks (``make own-checks-b3``) passed on both bases' views: x check, chains
 (12 x 739, 2 x 742 and 743 flops, 0.5% apart), the shift simulation through all 15 chains,
