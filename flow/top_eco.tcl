@@ -32,6 +32,12 @@ read_routed_parasitics $results_dir/$from.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# A configuration may give LVT cells their RVT twins on the extracted wires first (the
+# grade's third base, flow/top_recovery.tcl); the wires stay
+if {[llength [info procs recover_routed_lvt]]} {
+  recover_routed_lvt $to
+}
+
 # Pins, cells and places of each net, to find the nets that the repair changes
 proc net_layout {net} {
   set pins {}
@@ -70,6 +76,12 @@ if {[llength [info procs align_slice_clocks]]} {
 set_clock_uncertainty -hold [expr {$HOLD_UNCERTAINTY + $HOLD_MARGIN_ECO}] [all_clocks]
 repair_timing -hold -hold_margin -0.001
 set_clock_uncertainty -hold $HOLD_UNCERTAINTY [all_clocks]
+
+# and may then take out hold buffers that paths short of setup in the functional mode no
+# longer need (the third base); the wires are estimated in the same way as the repair's
+if {[llength [info procs recover_hold_buffers]]} {
+  recover_hold_buffers $to
+}
 
 # New buffers go a few rows from the pin that they drive toward the middle of the
 # die: the rows under the ports are full of port and hold buffers, and the router
@@ -195,3 +207,8 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_design_area
+
+# The ends short of setup, for that recovery in the next stage
+if {[llength [info procs write_short_ends]]} {
+  write_short_ends $to
+}

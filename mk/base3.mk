@@ -47,7 +47,7 @@ B3_VARS = BUILD=$(B3) SLICE_PNR=$(S2_SLICE_PNR) SLICE_FINAL=$(S2_SLICE_FINAL) SL
     TOP_SDC=$(G1_TOP_SDC) TOP_SHIFT_SDC=constraints/prf_top_1ghz/shift.sdc \
     TOP_SIGNOFF_CONFIG=$(B3_TOP_CONFIG) TOP_SETTINGS=$(B3_TOP_SETTINGS) \
     TOP_FLOW_INPUTS="$(wildcard constraints/prf_top_1ghz/*.sdc) flow/prf_top_1ghz.vars.tcl flow/prf_top_1ghz_base2.vars.tcl \
-      flow/spare.vars.tcl flow/slice_clock_align.tcl flow/vt_recovery.tcl $(B3_TREE_VIEWS)/prf_slice_slow.lib \
+      flow/spare.vars.tcl flow/slice_clock_align.tcl flow/vt_recovery.tcl flow/top_recovery.tcl $(B3_TREE_VIEWS)/prf_slice_slow.lib \
       $(B3_TREE_VIEWS)/prf_slice_fast.lib $(B3_SLICE_MEANS)"
 
 b3_make = $(MAKE) --no-print-directory $(1) $(B3_VARS)
