@@ -560,7 +560,7 @@ Release and grade                      slice       block       run record
 =====================================  ==========  ==========  =============================
 release 2.1 and 2.2, 1.0 GHz grade     23.74 mW    108.3 mW    Speed grade 3
 release 2.3                            23.74 mW    108.38 mW   Clock alignment 3
-third top base, second slice base      23.10 mW    105.82 mW   Power 4
+third top base, second slice base      23.10 mW    105.80 mW   Power 5
 =====================================  ==========  ==========  =============================
 
 In shift the new bases drop 0.198% (VDD) and 0.232% (VSS) in the slice and 0.86% and 0.99%
@@ -573,18 +573,18 @@ over the group.
 ====================  ======  ================================  ================================
 Sinks                 Count   SS, min to max (mean)             FF, min to max (mean)
 ====================  ======  ================================  ================================
-top registers         1,341   312.8 to 373.4 (342.4)            189.7 to 225.2 (207.5)
-AXI gate's registers  54      319.8 to 372.1 (346.0)            193.4 to 224.3 (208.8)
-ring counter          5       330.8 to 377.5 (354.2)            199.2 to 226.1 (212.6)
-top SRAMs             4       345.6 to 402.2 (373.9)            208.5 to 239.2 (223.8)
+top registers         1,341   312.6 to 373.0 (342.2)            189.6 to 225.1 (207.3)
+AXI gate's registers  54      319.5 to 371.7 (345.7)            193.2 to 223.9 (208.6)
+ring counter          5       330.8 to 377.5 (354.1)            199.2 to 226.1 (212.6)
+top SRAMs             4       345.5 to 401.9 (373.7)            208.5 to 239.1 (223.7)
 u_slice0 registers    2,425   311.1 to 388.5 (344.5)            188.6 to 241.5 (207.7)
 u_slice1 registers    2,425   306.0 to 381.8 (338.6)            187.6 to 240.3 (206.7)
-u_slice2 registers    2,425   313.8 to 390.7 (346.9)            188.3 to 240.8 (207.3)
-u_slice3 registers    2,425   304.1 to 380.4 (337.0)            187.0 to 240.1 (206.3)
-slice SRAMs           64      271.4 to 339.2 (304.0)            168.5 to 210.4 (188.7)
+u_slice2 registers    2,425   313.7 to 390.7 (346.9)            188.3 to 240.8 (207.3)
+u_slice3 registers    2,425   304.1 to 380.4 (337.0)            187.0 to 240.0 (206.3)
+slice SRAMs           64      271.4 to 339.2 (304.0)            168.5 to 210.3 (188.7)
 ====================  ======  ================================  ================================
 
-The top's core clock registers have their mean at 342.5 ps at SS and 207.5 ps at FF, and
-the slices' 9,700 registers at 341.8 and 207.0 ps. The slice's SRAMs are now clocked about
+The top's core clock registers have their mean at 342.2 ps at SS and 207.3 ps at FF, and
+the slices' 9,700 registers at 341.7 and 207.0 ps (run record Power 5). The slice's SRAMs are now clocked about
 40 ps at SS and 18 ps at FF ahead of its registers (Physical design derivations, The
 grade's second slice base), where release 2.3's slice clocked them after its registers.

@@ -1077,3 +1077,36 @@ LVT tree: with it the slices came out up to 21 ps apart between corners against 
 beyond the alignment's 10 ps at SS. Wire on the crossbar's busiest nets was not tried: the
 placer weights nets by timing only. The slice ends at 23.102 mW and 2.28 uW of leakage,
 0.10 mW and 0.11 uW over its goals, which stand in ``signoff/pending``.
+
+The grade's third top base
+--------------------------
+
+The third top base (``prf_top_1ghz_base3``) is release 2.2's top laid out on the second
+slice base with release 2.3's settings, its tree views measured again on the new slice
+(run record Power 4). Two steps on the routed top are its own (``flow/top_recovery.tcl``,
+run record Power 5).
+
+The input budgets count from the mean clock arrival, and the new slice's later registers
+moved that mean about 19 ps later, so the arbiter's request inputs lost that much setup at
+SS. Those paths are short: an input buffer and one gate. The flip-flops that capture them
+sit on an early leaf, so the same paths need hold buffers at FF, and the tree stage puts
+them in on estimated wires, which read the paths more than 10 ps shorter than the routed
+wires do. A hold buffer costs its path about 2.45 times its FF delay at SS, in every size
+of the kit's buffers and delay cells, so each picosecond of surplus hold costs about 2.5 ps
+of setup. No repair takes a buffer back. After the shift mode's routed repair, the hold
+buffers on the worst hold path of each end under 115 ps of setup at SS (the goal's 105.3 ps
+and 10 ps) come out where they can, and the rest take the fastest buffer size that still
+holds. The margin is the routed repair's 6 ps and 3 ps more: on the ends so recovered,
+sign-off read hold up to 1.6 ps under the flow's estimate and flat timing up to 2.4 ps,
+since the removed buffers' nets are routed again after the estimate. The functional
+mode's hold comes from that mode's stage, which writes its short ends to a file, because
+the shift stage times only its own mode and the shift mode's repair also times the data
+pins.
+
+The repairs also leave LVT cells that release 2.3's top did not have (1.35 against 0.95 uW
+of leakage in LVT logic, run record Power 4). On the extracted wires, each LVT cell outside the clock tree and
+the spares takes its RVT twin where 110 ps of setup at SS stay. That is 4.7 ps above the
+goal, more than the 2.6 ps by which the flow's extraction read the worst input path worse
+than sign-off's. The twins share footprint and pins, so no wire changes. In the tree stage
+the same swap at 115 ps had slowed the very input paths (run record Power 4), since the
+routed repair then added hold buffers to them on top.

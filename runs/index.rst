@@ -498,6 +498,30 @@ Area is the standard-cell area, or the die for the shape trials.
      - 0
      - 0 (sign-off deck 0)
      - 105.82 mW, leakage 3.64 uW; goals FAIL on power, leakage and setup; own checks pass; slices within 1.2 and 5.5 ps
+   * - power-005 run 3, hold buffers out or BUFx2, 6 ps
+     - slack and power
+     - 114.0 (func, capture)
+     - 0
+     - 4.8
+     - 0
+     - --
+     - leakage 3.03 uW; hold at u_reset.sample_q 1.3 ps under the flow's estimate
+   * - power-005 run 4, 8 ps where axi_clk captures
+     - slack and power, flat check
+     - 114.0 (func, capture)
+     - 0
+     - 5.8
+     - 0
+     - --
+     - flat hold at FF 4.5 ps (mask_req_tag[7]), own check FAIL
+   * - power-005 final, recovery with 9 ps and seven sizes
+     - sign-off
+     - 106.9 (func, capture)
+     - 0
+     - 5.9
+     - 0
+     - 0 (sign-off deck 0)
+     - 105.80 mW, leakage 3.03 uW, own power 13.39 mW; SIGNOFF OPEN on the block power goal and levels; own checks pass
 
 Records:
 
@@ -543,3 +567,4 @@ Records:
 - power-002-held-stages: Power 2: the late write-back stages held in place
 - power-003-slice: Power 3: the second slice base, run by run
 - power-004-top: Power 4: the third top base and the two bases against release 2.3
+- power-005-top-recovery: Power 5: LVT cells and hold buffers recovered on the routed third top base
