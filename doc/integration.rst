@@ -541,6 +541,12 @@ abstracts of both levels are release 1.2's (``make b3-lef-compare``). Both level
 are their own: the slice has one more flop (the pointer), so its partial chain holds 208
 flops against 207, and a tester must load this base's chain definitions.
 
+Release 2.4 carries both bases with three goals open: the slice's power and leakage, and
+the block's power, which follows the slice's (``signoff/pending``). Their sign-off fails
+on those goals alone, so their views are built and read back (``make handoff-b3``, Liberty
+within 4.2 ps of sign-off) but not handed off, and a die that needs signed-off views takes
+release 2.3's base until the goals close (run record Release 2.4).
+
 ================================  ===========  ============================  ============================
 Release and grade                 ID           Views (``make`` target)       Chain definitions
 ================================  ===========  ============================  ============================
@@ -548,8 +554,9 @@ release 1.2, 850 MHz              0x5052_4601  ``handoff-eco1``              ``e
 release 2.1, 1.0 GHz grade        0x5052_4601  ``g1-handoff``                ``handoff/1ghz/``
 release 2.2, 1.0 GHz grade        0x5052_4602  ``handoff-eco2``              ``handoff/1ghz/``
 release 2.3, 1.0 GHz grade        0x5052_4602  ``handoff-b2``                ``handoff/base2/``
-1.0 GHz grade, third top base on  0x5052_4602  ``handoff-b3``                ``handoff/base3/`` (top and
-the second slice base                                                        slice), ``handoff/sbase2/``
+release 2.4, 1.0 GHz grade        0x5052_4602  ``handoff-b3``                ``handoff/base3/`` (top and
+(third top base on the second                                                slice), ``handoff/sbase2/``
+slice base)
 ================================  ===========  ============================  ============================
 
 **Power.** At the workload (TT, full issue and write-back with random data), from the

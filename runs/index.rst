@@ -522,6 +522,14 @@ Area is the standard-cell area, or the die for the shape trials.
      - 0
      - 0 (sign-off deck 0)
      - 105.80 mW, leakage 3.03 uW, own power 13.39 mW; SIGNOFF OPEN on the block power goal and levels; own checks pass
+   * - release-009 release 2.4
+     - GDS of release 1.1, ECO 1, the grade's base, ECO 2 and the three bases, release sign-off of all nine, four sets of hand-off views, own checks
+     - 64.8 (1.0 GHz slice, capture)
+     - 0
+     - 5.9 (third top base)
+     - 0
+     - 0 (sign-off deck 0)
+     - SIGNOFF PASS at seven with the release bars, the two new bases FAIL on their pending goals only, in 129 minutes; every DEF equal to its record or recording run
 
 Records:
 
@@ -568,3 +576,4 @@ Records:
 - power-003-slice: Power 3: the second slice base, run by run
 - power-004-top: Power 4: the third top base and the two bases against release 2.3
 - power-005-top-recovery: Power 5: LVT cells and hold buffers recovered on the routed third top base
+- release-009-v2-4: Release 2.4
