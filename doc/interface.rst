@@ -78,9 +78,10 @@ Port                   Width        Dir   Edge    Budget     Meaning
 ``wr_addr``            12           in    north   330 ps     row written in bank b
 ``wr_sel``             2            in    north   330 ps     bus (0 or 1) whose data bank b takes
 ``sel_opnd``           6 x SEL_W    in    north   330 ps     operand i select, captured at the end of R+4
-``bist_start``         1            in    north   330 ps     BIST start from the top's sequencer
-``bist_done``,         1, 1         out   north   260 ps     engine done, engine failed (registered)
-``bist_fail``
+``bist_start``         1            in    north   330 ps     from the top's sequencer; a rising edge
+                                                             starts the march
+``bist_done``,         1, 1         out   north   260 ps     engine done, engine failed (registered);
+``bist_fail``                                                both hold until the next start
 ``scan_en``,           1, 1         in    north              shift, memory bypass (case analysis)
 ``test_mode``
 ``scan_in``,           4, 4         in,   north   294 ps     three full chains and one partial chain
@@ -94,11 +95,14 @@ Port                   Width        Dir   Edge    Budget     Meaning
 
 A select code is 0 to 3 for read port 0 to 3, and 4 + b(D-1) + (k-2) for stage k (2 to D) of
 bus b. SEL_W is 3 for D = 3 and 4 for D = 4. A read port reads both 64-bit halves of its
-copy, 128 bits. The SRAM write of a bank takes the data of stage D-2 of the bus that
-``wr_sel`` names and writes both copies and both halves at the end of W+D-2. For D = 4 the
-top sends the write one cycle later than for D = 3. While ``scan_en`` is high every SRAM read
-and write enable is held low, and while ``test_mode`` is high the read data registers take
-the bank's write data instead of the SRAM output.
+copy, 128 bits. An operand that selects a read port not enabled in its R+2 has no defined
+value. The SRAM write of a bank takes the data of stage D-2 of the bus that ``wr_sel`` names
+and writes both copies and both halves at the end of W+D-2. For D = 4 the top sends the
+write one cycle later than for D = 3. A slice reset writes no SRAM row. A write already
+registered may or may not complete. While ``scan_en`` is high every SRAM read and write
+enable is held low, and while ``test_mode`` is high the read data registers take the data of
+stage D-2 of the bus that ``wr_sel`` names, whether ``wr_en`` is high or not, instead of the
+SRAM output.
 
 Registers
 ---------
@@ -208,7 +212,10 @@ Read and write of one SRAM row at one edge             never observed: that writ
 Requests while ``ready`` is low                        ignored; ``replay`` has no meaning for them
 Mask requests during BIST or FORCE_REPLAY              ``mask_replay`` in R+2
 BIST started during traffic                            see the BIST rules below
-AXI access during either reset                         not accepted; ready and valid outputs low
+AXI access during either reset                         not accepted, and the ready outputs are low.
+                                                       ``axi_rst_n`` also takes ``axi_bvalid`` and
+                                                       ``axi_rvalid`` low. A response already valid
+                                                       when ``rst_n`` falls completes.
 =====================================================  ===============================================
 
 The data cycle of a read's own tag decides, not the order of issue. For D = 3 the sources
@@ -233,8 +240,9 @@ The slave takes a write when ``axi_awvalid`` and ``axi_wvalid`` are both high. I
 handshake completes at that edge (H below), and ``axi_bvalid`` rises at H and holds until
 ``axi_bready``. A read is taken one AXI cycle after ``axi_arvalid``, its data is sampled at
 the handshake edge, and ``axi_rvalid`` rises then and holds until ``axi_rready``. Each
-channel has one transfer in flight, and reads and writes run independently. A read and a
-write handshaked at the same edge read the value before the write.
+channel has one transfer in flight, and reads and writes run independently. A channel's next
+transfer is handshaked at the second AXI edge after its response handshake at the earliest.
+A read and a write handshaked at the same edge read the value before the write.
 
 A write acts at these edges:
 
@@ -304,15 +312,15 @@ With H the handshake of a START written while BIST is idle:
   lasts. Requests before that are served normally, and their operands are right.
 - Write-backs whose tag cycle begins at H+2 or later are dropped while BUSY lasts. Those taken
   before are written before the march starts.
-- The march starts after the drain. BUSY falls, and DONE and FAIL are set, once all five
-  engines have finished, about 1,300 core cycles after H.
+- The march starts after the drain. Once all five engines have finished, BUSY falls at edge
+  F = H+1292, and DONE and FAIL are set at the same edge.
 - The unit bit of a slice whose march found a mismatch reads 1 from cycle H+655 on, when the
   top collects the results of the slices' marches (640 cycles each), while BUSY is still high
   for the longer mask march. Before H+655 the unit bits read 0. The mask bit is set with DONE
   and FAIL. A unit bit that reads 1 while BUSY is high is final; the whole result is known
   once BUSY has fallen.
-- With F the edge at which BUSY falls, requests whose cycle R+1 begins at F or later are served,
-  and write-backs whose tag cycle begins at F or later are taken.
+- Requests whose cycle R+1 begins at F or later are served, and write-backs whose tag cycle
+  begins at F or later are taken.
 - After BIST every vector and mask register reads 0 until written, including those written
   just before START.
 
@@ -345,22 +353,25 @@ Resets
 
 Edges E and A are defined in the specification (E samples ``rst_n`` at its new level, A is E
 or the AXI edge after it). When ``rst_n`` falls, the AXI ready outputs are low from A and
-``ready`` is low from A+1. A request or write-back taken in the cycle beginning at A, or
-earlier, may still be in flight when the core enters reset at A+4. It is lost: its
-``replay`` and operand carry no meaning, and whether its write happened does not matter,
-because every register is undefined after a core reset until written. When ``rst_n`` rises,
+``ready`` is low from A+1. Requests taken in A-2 or earlier are served as usual, with the data
+of every write-back taken up to A. Requests taken in A-1 and A are lost: their ``replay`` and
+operands carry no meaning. Whether a write-back's write happened does not matter, because
+every register is undefined after a core reset until written. When ``rst_n`` rises,
 ``ready`` is high from A+4, and the cycle beginning at A+4 is the first in which requests,
 mask requests and write-back tags are taken. The AXI port is open from A+4, and its first
-handshake comes at an AXI edge after it. The minimum length of ``rst_n`` low is 16 core
-cycles.
+handshake comes at an AXI edge after it. A transfer whose valids are high before A+4 is
+handshaked at edge A+6 or A+8. Which one is free. A fall of ``rst_n`` before ``ready`` has
+risen keeps ``ready`` low and the AXI port closed. The minimum length of ``rst_n`` low is 16
+core cycles.
 
 ``axi_rst_n`` closes the AXI port in the cycle in which it is low: the ready outputs and
 ``axi_bvalid`` and ``axi_rvalid`` are low at once, and the slave and CONFIG are reset at the
 first AXI edge with ``axi_rst_n`` low. A transfer in progress is dropped. A write whose
 handshake came before the reset still acts on the core registers, but its response is lost.
 After the reset the slave takes a transfer one AXI cycle after it sees its valids, as
-always. Vector and mask traffic continue, with CONFIG back at its reset value. The minimum
-length of ``axi_rst_n`` low is 2 AXI cycles (4 core cycles).
+always. Vector and mask traffic continue, with CONFIG back at its reset value. The core uses
+CONFIG's reset value from the cycle after the first AXI edge with ``axi_rst_n`` low, as after
+a CONFIG write. The minimum length of ``axi_rst_n`` low is 2 AXI cycles (4 core cycles).
 
 Scan
 ----
@@ -379,16 +390,18 @@ Test mode
 With ``test_mode`` high and ``scan_en`` low (capture) the core works as in func mode, except
 for the memory bypass: every read data register, in the slices' banks and in both mask
 copies, takes the data on its SRAM's write port in place of the SRAM output. The register
-loads in R+4 for a request taken in R. A mask operand that a bypass stage supplies is
-unchanged: the bypass window is the same as in func mode, W from R+5-D to R+3, so a write of
-its tag with W = R+5-D comes from bypass stage D. Any other mask operand of a granted mask
-request shows, on all 64 bits, the value that ``mask_wb_data`` had in cycle R+6-D, whether
-``mask_wb_valid`` was high or not, because the data stages load in every cycle. For D = 4
-that is ``mask_wb_data`` of R+2. The same holds for a mask request granted just before a
-START, whose R+4 falls while BIST is pending: the mask engine drives the write port only once
-its march runs, eight cycles after BUSY rises, and by then every granted mask request has
-passed R+4. The SRAMs are still written in capture, so their contents are undefined after a
-scan test.
+loads in R+4 for a request taken in R. An operand, vector or mask, that a bypass stage
+supplies is unchanged: the bypass window is the same as in func mode, W from R+5-D to R+3, so
+a write of its tag with W = R+5-D comes from bypass stage D. Any other vector operand of a
+granted request shows ``wb_data<b>`` of cycle R+6-D, where b is 1 when bus 1 alone wrote its
+bank with tag cycle R+5-D and 0 otherwise. For D = 4 that is data of R+2. Any other mask
+operand of a granted mask request shows, on all 64 bits, the value that ``mask_wb_data`` had
+in cycle R+6-D, whether ``mask_wb_valid`` was high or not, because the data stages load in
+every cycle. For D = 4 that is ``mask_wb_data`` of R+2. The same holds for a mask request
+granted just before a START, whose R+4 falls while BIST is pending: the mask engine drives the
+write port only once its march runs, eight cycles after BUSY rises, and by then every granted
+mask request has passed R+4. The SRAMs are still written in capture, so their contents are
+undefined after a scan test.
 
 After a scan shift every register of both clock domains holds what was shifted in, CONFIG,
 ERROR, the counters and the BIST state included, and every output other than ``scan_out``

@@ -310,9 +310,9 @@ last slice register and the seven cycles of the read pipeline together, so every
 and write-back that was accepted before ``ready`` fell has ended, or has been stopped,
 before ``ready`` rises again, in both AXI phases. A core reset alone resets every register
 of the core domain in the top and the slices: the pipelines, counters, ERROR, the BIST state
-and its results. It does not clear the SRAMs. Requests and write-backs in flight are lost,
-and the register contents are undefined after a core reset until written. CONFIG and the
-AXI slave keep their state, and a response already valid completes.
+and its results. It does not clear the SRAMs, and the register contents are undefined after
+a core reset until written. CONFIG and the AXI slave keep their state, and a response already
+valid completes.
 
 ``axi_rst_n`` is sampled at ``axi_clk`` edges and resets the AXI slave and CONFIG only. The
 AXI ready and valid outputs are also gated by ``axi_rst_n`` at once, so no transfer is
@@ -329,8 +329,9 @@ Mode       ``test_mode``  ``scan_en``  Behaviour
 =========  =============  ===========  ========================================================
 func       0              0            all gates open, ``core_clk`` and ``axi_clk`` timed
 capture    1              0            at-speed capture; the read data registers take the
-                                       bank's write data instead of the SRAM output (memory
-                                       bypass), so the crossbar is testable without the SRAMs
+                                       data on the SRAM write port instead of the SRAM output
+                                       (memory bypass), so the crossbar is testable without
+                                       the SRAMs
 shift      1              1            ring counter opens one gate per tester cycle; every
                                        SRAM read and write enable is held low
 =========  =============  ===========  ========================================================
@@ -564,8 +565,9 @@ and every other code passes unchanged, codes past the last input still giving ze
 bypass depth, the latencies and every cycle at every port are unchanged.
 
 Neither stages nor entries are reset. After a reset, and after a scan load, stage 3 and
-stage 4 of the held slice agree with the released slice's once D cycles have passed without
-reset, and the top never selects a stage that no write-back has filled since its reset.
+stage 4 of the held slice agree with the released slice's once D cycles have passed since the
+first cycle with the slice's ``rst_n`` pin high, or with ``scan_en`` low after a scan load.
+The top never selects a stage that no write-back has filled since its reset.
 In capture the gates clock the entry that the pointer names, as in function, and in shift
 every entry.
 
