@@ -154,9 +154,12 @@ Requests and replay
 -------------------
 
 A request i is taken in cycle R when ``req_valid[i]`` and ``ready`` are both high in R. It is
-granted or replayed by the grant rule: a group of equal tags takes the age and index of its
-oldest member (equal ages go to the lower index), each bank grants its two oldest groups,
-and every member of a granted group is granted. ``replay[i]`` in R+2 is 1 exactly when
+granted or replayed by the grant rule: a group of equal tags takes the age and tie position
+of its oldest member, each bank grants its two oldest groups, and every member of a granted
+group is granted. Between equal ages the tie order decides. It is an order of the six request
+slots, 0 to 5 after a core reset, and at the end of every cycle R+1 without a refusal the
+slots granted in it move behind all the others, keeping their order among themselves.
+``replay[i]`` in R+2 is 1 exactly when
 request i was taken in R and not granted, and 0 for a request not valid in R. A request
 issued while ``ready`` is low is ignored, and ``replay`` two cycles later carries no meaning
 for it.
@@ -165,8 +168,11 @@ Every request taken in R is refused (replayed) when BIST is busy or FORCE_REPLAY
 in its cycle R+1. A replayed request must be issued again by the scheduler, and the register
 file keeps no state for it. Progress rests on the ages: a request issued again must carry a
 larger age than before, or 15, and a request issued for the first time must carry less
-than 15. Under this rule a request that is not refused is granted after a bounded number of
-replays.
+than 15. Under this rule a request that is issued again in the same slot until it is granted
+gets its grant after at most 17 replays by arbitration, at most 2 of them at age 15, and
+replays in cycles with a refusal are not counted. A request at
+15 that loses has two slots ahead of it in the tie order, and both are granted and move
+behind it, while no slot passes a slot that is not granted.
 
 Operands
 --------
@@ -196,7 +202,8 @@ Case                                                   Outcome
 =====================================================  ===============================================
 Equal tags among the requests of one cycle             one group; all granted or all replayed; each
                                                        gets the operand
-Equal ages of different groups                         the group of the lower index is older
+Equal ages of different groups                         the group whose oldest member comes first
+                                                       in the tie order is older
 More than two tags in one bank                         the two oldest groups granted, the rest
                                                        replayed; CNT_CONFLICT counts the cycle once
 Six requests, at most two tags per bank                all granted

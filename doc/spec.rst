@@ -105,25 +105,37 @@ Grant and replay
 ----------------
 
 A group is the set of valid requests of one cycle that carry the same tag. Age is 4 bits
-and a larger value is older. A group takes the age and the index of its oldest member,
-where equal ages go to the lower request index. Groups are ordered by age and then by that
-index, so no two groups tie. Each bank grants its two oldest groups, and every member of a
-granted group is granted. Every other valid request gets ``replay`` in R+2. The older
+and a larger value is older. Equal ages go by the tie order, an order of the six request
+slots that the core reset sets to 0, 1, 2, 3, 4, 5. A group takes the age and the tie
+position of its oldest member, so no two groups tie. Each bank grants its two oldest groups,
+and every member of a granted group is granted. Every other valid request gets ``replay`` in R+2. The older
 granted group of a bank reads copy 0 (read port 2b), the other copy 1 (port 2b+1). Six
 operands are granted in a cycle when, after grouping, no bank holds more than two distinct
 tags.
 
-For example, requests 0 (tag A, age 9), 1 (C, 5), 3 (B, 8) and 4 (C, 8) in one bank form
-groups A (9, index 0), B (8, index 3) and C (8, index 4). A and B are granted and requests 1
-and 4 are replayed. Had a group taken its lowest member index, C would rank as index 1 and
-request 3 would be replayed instead.
+For example, with the tie order as the reset leaves it, requests 0 (tag A, age 9), 1 (C, 5),
+3 (B, 8) and 4 (C, 8) in one bank form groups A (9, slot 0), B (8, slot 3) and C (8, slot 4).
+A and B are granted and requests 1 and 4 are replayed. Had a group taken its first member in
+the tie order, C would rank as slot 1 and request 3 would be replayed instead.
+
+At the end of every cycle R+1 without a refusal, the slots granted in it move behind all the
+others. The granted slots keep their order among themselves, and so do the others. A cycle
+with a refusal or without a grant leaves the order as it is. This bounds the replays. A
+request at age 15 that loses has two slots ahead of it, the oldest members of the two
+granted groups, and both move behind it, while no slot can pass a slot that is not granted.
+It therefore loses at most twice at 15. Since the scheduler raises the age at every reissue
+below 15, a request that is issued again in the same slot until it is granted gets its grant
+after at most 17 replays by arbitration, at most 2 of them at age 15. Replays in cycles with a refusal are not counted. Under the fixed index order that
+the tie order starts from, a slot behind two others that keep bringing requests at 15 into
+its bank would lose forever.
 
 The register file keeps no state for a replayed request, and the scheduler must issue it
 again. While BIST is busy or CONFIG.FORCE_REPLAY is set, every valid request is refused in
 its cycle R+1 and replayed. The arbiter never builds the groups. It compares requests
 pairwise: request j outranks request i's group when it is in the same bank and older than
 every member of that group, and i is refused when requests of two other tags outrank it.
-This gives the same order as the group rule. The protocol model ranks the groups by their
+This gives the same order as the group rule. The tie order is held as 15 bits, one for each
+pair of slots, and of each pair the slot granted alone goes behind. The protocol model ranks the groups by their
 oldest members and checks its grants against the rule written per tag. It does not model
 the arbiter's matrices, which the testbench checks against its reference model.
 
@@ -576,13 +588,12 @@ Verification
 
 The grant, replay and bypass rules are the contract with the scheduler, so they were
 model-checked in Murphi before the arbiter and bypass RTL were written. ``make model`` runs
-both models with Rumur (Debian package ``rumur``), compiled with ``-O2 -mcx16`` on 8 threads,
-outside CI. Every idle field is undefined, so states differ only where the design does. Each
+both models with Rumur (Debian package ``rumur``), compiled with ``-O2 -mcx16``, outside CI. Every idle field is undefined, so states differ only where the design does. Each
 run has five minutes. The testbench is self-checking against a reference model written from
 this specification, and one of its runs is the sustained workload.
 
 **Protocol model** (``murphi/prf_protocol.m``). Four request slots, two banks of three rows,
-ages 0 to 2, and a BIST sequencer. Each slot belongs to one operation of the scheduler. A
+ages 0 to 2, the tie order of the four slots, and a BIST sequencer. Each slot belongs to one operation of the scheduler. A
 free operation may issue a request with any tag and an age below the top age. A replay
 arrives at R+2, and the operation issues the request again in the next cycle, one age step
 older. A reply that the scheduler does not expect, or a valid request that gets no reply at
@@ -591,7 +602,8 @@ equal tags get equal answers, each bank grants at most two groups and exactly
 min(2, groups) when not refusing, a granted group is older than every replayed group of its
 bank (the rule written per tag, apart from the ranking that makes the grants), the older
 granted group reads copy 0, nothing is granted while BIST is busy, and no
-request is replayed more than twice in a row outside BIST. It leaves out write-backs, the
+request is replayed by arbitration more than three times, replays in refusal cycles not
+counted. It leaves out write-backs, the
 mask path, FORCE_REPLAY (which refuses through the same path as BIST), ``ready`` and resets,
 and slots 4 and 5.
 
@@ -615,18 +627,19 @@ bus), the memory bypass of test mode, the shift enables, resets, ``ready``, coun
 ERROR, and the per-slice copies of the broadcast (one slice stands for all). The march is
 two cycles: the first makes every SRAM cell unknown and the second leaves zeros.
 
-One run of ``make model`` (Rumur 2025.02.02, on this machine while other jobs ran) gave:
+One run of ``make model THREADS=4`` (Rumur 2025.02.02, on this machine while other jobs ran)
+gave:
 
 ======================  =============================================  ============  =======
 Run                     Size                                           States        Time
 ======================  =============================================  ============  =======
-``protocol``            4 slots, 3 rows per bank, ages 0 to 2, BIST    7,235,274     77 s
-``pipeline_d3``         D = 3, 2 reads and 2 write-backs in flight     9,461,809     61 s
-``pipeline_d3_bist``    D = 3, 1 read, 2 write-backs, BIST             1,409,620     10 s
-``pipeline_d3_writes``  D = 3, 1 read, 3 write-backs                   5,264,437     33 s
-``pipeline_d4``         D = 4, 2 reads, 2 write-backs                  17,981,449    119 s
-``pipeline_d4_bist``    D = 4, 1 read, 2 write-backs, BIST             2,799,840     19 s
-``pipeline_d4_writes``  D = 4, 1 read, 3 write-backs                   13,900,485    99 s
+``protocol``            4 slots, 3 rows per bank, ages 0 to 2, BIST    9,955,382     174 s
+``pipeline_d3``         D = 3, 2 reads and 2 write-backs in flight     9,461,809     85 s
+``pipeline_d3_bist``    D = 3, 1 read, 2 write-backs, BIST             1,409,620     13 s
+``pipeline_d3_writes``  D = 3, 1 read, 3 write-backs                   5,264,437     51 s
+``pipeline_d4``         D = 4, 2 reads, 2 write-backs                  17,981,449    186 s
+``pipeline_d4_bist``    D = 4, 1 read, 2 write-backs, BIST             2,799,840     30 s
+``pipeline_d4_writes``  D = 4, 1 read, 3 write-backs                   13,900,485    149 s
 ======================  =============================================  ============  =======
 
 None found an error. With BIST, two reads and two write-backs the pipeline model passed at
@@ -640,7 +653,8 @@ Wrong rule                                               Model       Failed chec
 three groups granted per bank                            protocol    more than two groups in one bank
 group takes its lowest member index                      protocol    older group not on copy 0
 grants while BIST is busy                                protocol    grant while BIST is busy
-replay bound of 1                                        protocol    replayed beyond the bound
+fixed index tie (scheduler on one bank at a time)         protocol    replayed beyond the bound
+replay bound of 0                                        protocol    replayed beyond the bound
 select takes the oldest matching stage                   pipeline    operand not the latest value
 select ignores stage D                                   pipeline    operand not the latest value
 SRAM written at W+D-1 from stage D-1                     pipeline    operand not the latest value
@@ -651,15 +665,22 @@ march one edge early (D = 3, and D = 4)                  pipeline    functional 
 =======================================================  ==========  ==========================================
 
 **What the models found.** The first protocol model counted every replay outside BIST
-against a bound, and it failed: during a BIST the refused requests of all slots age alike,
-reach the top age, and after BIST the index tie goes against the highest slot. A short BIST
-run after each such grant replays that slot again every time. Refusal by FORCE_REPLAY does
-the same. The register file follows its rule exactly here, and progress then rests on the
-scheduler, so we count replays from the last refusal on. Between refusals the bound holds,
-and at the model's size it is two replays in a row (a bound of one fails). The pipeline model
-found no fault in the plan. It fixed the drain before the march at its minimum (above), and
-it shows that the SRAM must be written from stage D-2, which holds the data of W during
-W+D-2, and not from stage D-1.
+against a bound, and it failed on the fixed index tie of the first grant rule. During a BIST
+the refused requests of all slots age alike and reach the top age, and after it the tie goes
+against the highest slot again. A short BIST after each such grant replays that slot every
+time, and refusal by FORCE_REPLAY does the same. This led to the tie order (Grant and
+replay). The protocol model now holds the tie order of its four slots and counts every
+replay by arbitration across refusals, since a refusal neither moves the order nor lowers an
+age. At the model's size the bound is three: once at each of ages 0 and 1, and once at the
+top age 2, where at most three slots are ahead of a request and each loss sends two of them
+behind it. The model passes with it, and its copy with the fixed index tie fails once the
+scheduler is kept to one bank at a time (with both banks that copy ran past five minutes
+without a verdict). No request was replayed by arbitration more than once, and bounds of two
+and one pass as well. A new request in the model has age 0 or 1, so it never outranks a
+request that has already lost once, and after such a loss only one other slot can still be
+older. The pipeline model found no fault in the plan. It fixed the drain before the march at
+its minimum (above), and it shows that the SRAM must be written from stage D-2, which holds
+the data of W during W+D-2, and not from stage D-1.
 
 **What we had to decide.** The scheduler's reissue rule: a replayed request is issued again
 with a larger age than before, up to the top age, and a request issued for the first time
@@ -671,8 +692,10 @@ decided in R+1 and a write-back's fate in W-1, as in the RTL.
 
 **Testbench cases from the models.** Each counterexample becomes a case of the testbench run
 ``test=protocol`` (tags as 7-bit values, bank = tag[0]), and ``model_bist_edges`` a part of
-``test=bist``. Each was seen to fail on the design fault it aims at, in a scratch copy of the
-RTL:
+``test=bist``. A case whose replays depend on the tie order first grants one request alone in
+each slot, slot 0 first, in the six cycles before its cycle 0, which leaves the order at 0 to 5
+whatever the cases before it did. Each was seen to fail on the design fault it aims at, in a
+scratch copy of the RTL:
 
 ============================  ==================================================  ===========================
 Case                          Stimulus                                            Expected
@@ -680,7 +703,8 @@ Case                          Stimulus                                          
 ``model_top_age_tie``         requests 1, 3 and 5 in one cycle, tags 2, 4, 6,     request 5 replayed
                               all age 15
 ``model_second_tie``          cycle 0: requests 0 to 3 with tags 3, 1, 5, 5, age  requests 2 and 3 replayed
-                              0; cycle 3: tags 1, 3, 5, 5, age 1                  in cycles 2 and 5
+                              0; cycle 3: tags 1, 3, 5, 5, age 1                  in cycle 2, request 1 in
+                                                                                  cycle 5
 ``model_three_groups``        requests 0 (tag 3, age 0), 1 (3, 1), 2 (5, 0),      request 3 replayed
                               3 (1, 0)
 ``model_copy_order``          requests 0 (tag 3, age 0), 1 (5, 1), 2 (3, 0),      all granted; port 2 of each
@@ -715,9 +739,11 @@ Run                    What it checks
 ``workload``           six operands and two write-backs in every cycle, read and bypass latency,
                        AXI reads in the background
 ``random`` (seeds 1,   requests over small pools of tags with bank conflicts, equal tags and ages,
-2)                     write-back conflicts, FORCE_REPLAY toggled, AXI reads and writes
-``directed``           reads of one tag around its write-backs at every offset, ties of the grant
-                       rule, write-back conflicts in both banks
+2)                     write-back conflicts, FORCE_REPLAY toggled, AXI reads and writes, then
+                       requests held in their slots until granted, issued again older or at 15
+``directed``           the scheduler's reissue loop at age 15 from the reset's tie order, reads of
+                       one tag around its write-backs at every offset, ties of the grant rule in
+                       set tie orders and after a refused cycle, write-back conflicts in both banks
 ``reset`` (seeds 1,    core and AXI resets at both AXI phases and their minimum lengths, in
 2)                     mid-traffic and in every cycle of a transfer
 ``axi``                register map, access rules, write effects against events at their edges,
@@ -729,6 +755,19 @@ Run                    What it checks
                        functional operation
 ``capture_mask``       mask operands in capture mode, case by case and under random traffic
 =====================  ==========================================================================
+
+**Replay bound.** The reference model keeps the tie order and moves it after every cycle R+1
+without a refusal. Where the testbench leaves the refusal open, a replay of every valid
+request counts as one, since arbitration always grants some request. In every run the model
+counts, per slot, the replays by arbitration at age 15 since the slot's last grant, and a
+third fails the run. The run ``directed`` begins with the scheduler's loop: six requests of
+bank 0 (tags 0 to 10) issued every third cycle for 48 rounds, a replayed request issued
+again at age 15 and a granted slot given a new request at age 0, and every request must be
+granted within 17 replays, at most 2 of them at 15. The loop repeats every three rounds,
+granting requests 0 and 1, then 2 and 3, then 4 and 5. The run ``random`` ends with 800
+cycles of requests held in their slots under the same bound. On the RTL with the index tie
+the loop fails with requests 4 and 5 never granted, and every run but ``workload`` fails on
+the model's replays.
 
 **Return from a scan shift.** The run ``capture`` shifts for 3 and then 7 whole rounds in
 mid-traffic, changing the scan inputs once a round after slice 3's pulse, and ends each
@@ -865,7 +904,9 @@ prf_slice    all      29 of 30 (96.7%)       29 of 30 (96.7%)       30 of 30
 prf_slice    control  14 of 20 (70%)         14 of 20 (70%)         18 of 20
 ===========  =======  =====================  =====================  ==========================
 
-The last column counts the survivors that the fault run catches as well; it is the
+The draw at ``prf_top`` includes the tie order's update condition twice, and the runs
+``directed`` and ``protocol`` catch both. The last column counts the survivors that the
+fault run catches as well; it is the
 project's own figure, not sign-off's, since sign-off's bench may not reach inside the design.
 ``make tb-faults-mutants`` applies each survivor that the fault run catches, kept as a patch
 in ``tests/mutants``, to a copy of the RTL, and requires the fault run to end on BENCH FAIL.

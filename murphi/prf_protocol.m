@@ -5,31 +5,30 @@ const
   NUM_ROWS     : 3;
   AGE_MAX      : 2;
   DRAIN        : 2;
-  REPLAY_BOUND : 2;
+  -- Arbitration replays a request at most once at each age below the top, and at most
+  -- (NUM_SLOTS - 1) / 2 times at the top age, because each of those sends at least two
+  -- slots from ahead of it to behind it.
+  REPLAY_BOUND : AGE_MAX + (NUM_SLOTS - 1) / 2;
 
 type
-  Slot      : 0..NUM_SLOTS-1;
-  Cursor    : 0..NUM_SLOTS;
+  Slot      : scalarset(NUM_SLOTS);
+  Place     : 0..NUM_SLOTS-1;
   Bank      : scalarset(2);
   Row       : scalarset(NUM_ROWS);
   Tag       : record bank : Bank; row : Row; end;
   Age       : 0..AGE_MAX;
   NewAge    : 0..AGE_MAX-1;
   Rank      : 0..NUM_SLOTS;
-  Count     : 0..REPLAY_BOUND;
+  -- one above the bound, so that the invariant and not a range error reports it
+  Count     : 0..REPLAY_BOUND+1;
   Answer    : enum { NONE, GRANT, REPLAY };
-  Phase     : enum { FREE, ON_PINS, IN_REQUEST, IN_ANSWER };
+  Phase     : enum { FREE, RESTING, ON_PINS, IN_REQUEST, IN_ANSWER };
   BistState : enum { IDLE, PENDING, RUNNING };
 
   Request : record
     valid : boolean;
     tag   : Tag;
     age   : Age;
-  end;
-
-  Reply : record
-    kind    : Answer;
-    refused : boolean;
   end;
 
   Operation : record
@@ -42,14 +41,16 @@ type
 var
   -- scheduler side
   op       : array [Slot] of Operation;
-  cursor   : Cursor;
 
   -- request pins in the current cycle R
   pins     : array [Slot] of Request;
 
   -- register file: request register (R+1) and replay register (R+2)
   request  : array [Slot] of Request;
-  reply    : array [Slot] of Reply;
+  reply    : array [Slot] of Answer;
+
+  -- tie order: slots ahead of each slot
+  place    : array [Slot] of Place;
 
   -- BIST sequencer
   bist     : BistState;
@@ -61,21 +62,21 @@ begin
   return tag.bank;
 end;
 
-function NextFree(from : Cursor) : Cursor;
-var
-  k : Cursor;
+function Ahead(a : Slot; b : Slot) : boolean;
 begin
-  k := from;
-  while k < NUM_SLOTS & op[k].phase != FREE do
-    k := k + 1;
-  end;
-  return k;
+  return place[a] < place[b];
 end;
 
 
 -- Grant logic, written the way the arbiter computes it
 
--- oldest member of request i's group, lower index on equal ages
+function LeaderBeats(a : Slot; b : Slot) : boolean;
+begin
+  return request[a].age > request[b].age
+         | (request[a].age = request[b].age & Ahead(a, b));
+end;
+
+-- oldest member of request i's group
 function Leader(i : Slot) : Slot;
 var
   best : Slot;
@@ -83,53 +84,45 @@ begin
   best := i;
   for j : Slot do
     if request[j].valid then
-      if request[j].tag = request[i].tag then
-        if request[j].age > request[best].age
-           | (request[j].age = request[best].age & j < best) then
-          best := j;
-        end;
+      if request[j].tag = request[i].tag & LeaderBeats(j, best) then
+        best := j;
       end;
     end;
   end;
   return best;
 end;
 
-function LeaderBeats(a : Slot; b : Slot) : boolean;
-begin
-  return request[a].age > request[b].age
-         | (request[a].age = request[b].age & a < b);
-end;
-
--- groups of the same bank that are older than request i's group
-function GroupRank(i : Slot) : Rank;
+-- groups of the same bank that are older than each request's group
+procedure RankGroups(var rank : array [Slot] of Rank);
 var
-  n    : Rank;
-  mine : Slot;
+  leader : array [Slot] of Slot;
 begin
-  n := 0;
-  mine := Leader(i);
-  for j : Slot do
-    if request[j].valid then
-      if BankOf(request[j].tag) = BankOf(request[i].tag)
-         & Leader(j) = j & j != mine then
-        if LeaderBeats(j, mine) then
-          n := n + 1;
-        end;
-      end;
+  for i : Slot do
+    if request[i].valid then
+      leader[i] := Leader(i);
     end;
   end;
-  return n;
+  for i : Slot do
+    if request[i].valid then
+      rank[i] := 0;
+      for j : Slot do
+        if request[j].valid & leader[j] = j & j != leader[i]
+           & BankOf(request[j].tag) = BankOf(request[i].tag) then
+          if LeaderBeats(j, leader[i]) then
+            rank[i] := rank[i] + 1;
+          end;
+        end;
+      end;
+    else
+      undefine rank[i];
+    end;
+  end;
 end;
 
 -- BIST refuses every request in its grant cycle R+1
 function Refusing() : boolean;
 begin
   return bist != IDLE;
-end;
-
-function Granted(i : Slot) : boolean;
-begin
-  return request[i].valid & !Refusing() & GroupRank(i) < 2;
 end;
 
 
@@ -153,55 +146,58 @@ begin
   return age;
 end;
 
-function TagIndex(tag : Tag) : Slot;
+-- first in tie order of the tag's oldest members
+function TagFirst(tag : Tag) : Slot;
 var
-  index : Slot;
+  first : Slot;
+  found : boolean;
+  age   : Age;
 begin
-  index := NUM_SLOTS - 1;
+  found := false;
+  age := TagAge(tag);
   for j : Slot do
-    if request[j].valid & request[j].tag = tag & request[j].age = TagAge(tag)
-       & j < index then
-      index := j;
+    if request[j].valid & request[j].tag = tag & request[j].age = age then
+      if !found | Ahead(j, first) then
+        first := j;
+        found := true;
+      end;
     end;
   end;
-  return index;
+  return first;
 end;
 
 function TagOlder(a : Tag; b : Tag) : boolean;
 begin
   return TagAge(a) > TagAge(b)
-         | (TagAge(a) = TagAge(b) & TagIndex(a) < TagIndex(b));
+         | (TagAge(a) = TagAge(b) & Ahead(TagFirst(a), TagFirst(b)));
 end;
 
-function TagGranted(tag : Tag; next : array [Slot] of Reply) : boolean;
+function TagGranted(tag : Tag; var next : array [Slot] of Answer) : boolean;
 begin
   return exists j : Slot do
-    request[j].valid & request[j].tag = tag & next[j].kind = GRANT
+    request[j].valid & request[j].tag = tag & next[j] = GRANT
   end;
 end;
 
-procedure CheckReplies(next : array [Slot] of Reply);
+procedure CheckReplies(var next : array [Slot] of Answer; var rank : array [Slot] of Rank);
 var
   granted  : 0..NUM_ROWS;
   distinct : 0..NUM_ROWS;
   wanted   : 0..NUM_ROWS;
+  present  : array [Row] of boolean;
+  served   : array [Row] of boolean;
   t        : Tag;
   g        : Tag;
   r        : Tag;
 begin
   for i : Slot do
     if request[i].valid then
-      assert next[i].kind != NONE "valid request without an answer";
+      assert next[i] != NONE "valid request without an answer";
     else
-      assert next[i].kind = NONE "answer to an invalid request";
+      assert next[i] = NONE "answer to an invalid request";
     end;
     if Refusing() then
-      assert next[i].kind != GRANT "grant while BIST is busy";
-    end;
-    for j : Slot do
-      if request[i].valid & request[j].valid & request[i].tag = request[j].tag then
-        assert next[i].kind = next[j].kind "equal tags answered differently";
-      end;
+      assert next[i] != GRANT "grant while BIST is busy";
     end;
   end;
 
@@ -211,11 +207,13 @@ begin
     for row : Row do
       t.bank := b;
       t.row := row;
-      if TagValid(t) then
+      present[row] := TagValid(t);
+      served[row] := present[row] & TagGranted(t, next);
+      if present[row] then
         distinct := distinct + 1;
-        if TagGranted(t, next) then
-          granted := granted + 1;
-        end;
+      end;
+      if served[row] then
+        granted := granted + 1;
       end;
     end;
     assert granted <= 2 "more than two groups granted in one bank";
@@ -227,17 +225,21 @@ begin
       wanted := distinct;
     end;
     assert granted = wanted "bank left a read port idle";
-  end;
 
-  for b : Bank do
+    for i : Slot do
+      if request[i].valid & BankOf(request[i].tag) = b then
+        assert (next[i] = GRANT) = served[request[i].tag.row]
+          "equal tags answered differently";
+      end;
+    end;
+
     for row_g : Row do
       for row_r : Row do
-        g.bank := b;
-        g.row := row_g;
-        r.bank := b;
-        r.row := row_r;
-        if TagValid(g) & TagValid(r) & row_g != row_r
-           & TagGranted(g, next) & !TagGranted(r, next) & !Refusing() then
+        if served[row_g] & present[row_r] & !served[row_r] then
+          g.bank := b;
+          g.row := row_g;
+          r.bank := b;
+          r.row := row_r;
           assert TagOlder(g, r) "a younger group was granted over an older one";
         end;
       end;
@@ -247,12 +249,12 @@ begin
   -- the older granted group of a bank reads copy 0
   for i : Slot do
     for j : Slot do
-      if next[i].kind = GRANT & next[j].kind = GRANT
+      if next[i] = GRANT & next[j] = GRANT
          & request[i].tag != request[j].tag
          & BankOf(request[i].tag) = BankOf(request[j].tag) then
-        assert GroupRank(i) != GroupRank(j) "two groups on one read copy";
+        assert rank[i] != rank[j] "two groups on one read copy";
         if TagOlder(request[i].tag, request[j].tag) then
-          assert GroupRank(i) = 0 "older group not on copy 0";
+          assert rank[i] = 0 "older group not on copy 0";
         end;
       end;
     end;
@@ -264,28 +266,37 @@ end;
 -- young age. A replayed request goes out again in the cycle after the
 -- replay arrives, one step older.
 
-ruleset bank : Bank; row : Row; age : NewAge do
+-- Free slots decide one at a time in tie order, so a cycle's choices
+-- make one chain of states.
+function NextToDecide(k : Slot) : boolean;
+begin
+  return op[k].phase = FREE
+         & forall j : Slot do op[j].phase != FREE | !Ahead(j, k) end;
+end;
+
+ruleset k : Slot; bank : Bank; row : Row; age : NewAge do
   rule "issue"
-    cursor < NUM_SLOTS
+    NextToDecide(k)
   ==>
   begin
-    pins[cursor].valid := true;
-    pins[cursor].tag.bank := bank;
-    pins[cursor].tag.row := row;
-    pins[cursor].age := age;
-    op[cursor].phase := ON_PINS;
-    op[cursor].tag := pins[cursor].tag;
-    op[cursor].age := age;
-    op[cursor].replays := 0;
-    cursor := NextFree(cursor + 1);
+    pins[k].valid := true;
+    pins[k].tag.bank := bank;
+    pins[k].tag.row := row;
+    pins[k].age := age;
+    op[k].phase := ON_PINS;
+    op[k].tag := pins[k].tag;
+    op[k].age := age;
+    op[k].replays := 0;
   end;
 end;
 
-rule "stay idle"
-  cursor < NUM_SLOTS
-==>
-begin
-  cursor := NextFree(cursor + 1);
+ruleset k : Slot do
+  rule "stay idle"
+    NextToDecide(k)
+  ==>
+  begin
+    op[k].phase := RESTING;
+  end;
 end;
 
 
@@ -293,17 +304,20 @@ end;
 
 ruleset start : boolean; finish : boolean do
   rule "clock"
-    cursor = NUM_SLOTS
+    forall k : Slot do op[k].phase != FREE end
     & (start -> bist = IDLE)
     & (finish -> bist = RUNNING)
   ==>
   var
-    next_reply   : array [Slot] of Reply;
+    next_reply   : array [Slot] of Answer;
     next_pins    : array [Slot] of Request;
+    next_place   : array [Slot] of Place;
+    rank         : array [Slot] of Rank;
+    waiting      : 0..NUM_SLOTS;
   begin
     -- answers at the scheduler (R+2)
     for k : Slot do
-      if reply[k].kind != NONE then
+      if reply[k] != NONE then
         if op[k].phase != IN_ANSWER then
           error "answer the scheduler does not expect";
         end;
@@ -313,19 +327,39 @@ ruleset start : boolean; finish : boolean do
     end;
 
     -- grant (R+1)
+    RankGroups(rank);
     for k : Slot do
       if !request[k].valid then
-        next_reply[k].kind := NONE;
-        undefine next_reply[k].refused;
-      elsif Granted(k) then
-        next_reply[k].kind := GRANT;
-        next_reply[k].refused := false;
+        next_reply[k] := NONE;
+      elsif !Refusing() & rank[k] < 2 then
+        next_reply[k] := GRANT;
       else
-        next_reply[k].kind := REPLAY;
-        next_reply[k].refused := Refusing();
+        next_reply[k] := REPLAY;
+        if !Refusing() then
+          op[k].replays := op[k].replays + 1;
+        end;
       end;
     end;
-    CheckReplies(next_reply);
+    CheckReplies(next_reply, rank);
+
+    -- tie order: granted slots go behind the others, keeping their order
+    waiting := 0;
+    for k : Slot do
+      if next_reply[k] != GRANT then
+        waiting := waiting + 1;
+      end;
+    end;
+    for k : Slot do
+      next_place[k] := 0;
+      for j : Slot do
+        if Ahead(j, k) & ((next_reply[j] = GRANT) = (next_reply[k] = GRANT)) then
+          next_place[k] := next_place[k] + 1;
+        end;
+      end;
+      if next_reply[k] = GRANT then
+        next_place[k] := next_place[k] + waiting;
+      end;
+    end;
 
     -- scheduler reaction
     for k : Slot do
@@ -334,21 +368,12 @@ ruleset start : boolean; finish : boolean do
       undefine next_pins[k].age;
       switch op[k].phase
       case IN_ANSWER:
-        if reply[k].kind = GRANT then
+        if reply[k] = GRANT then
           op[k].phase := FREE;
           undefine op[k].tag;
           undefine op[k].age;
           undefine op[k].replays;
         else
-          -- BIST ages every waiting request alike, so we count
-          -- replays from the last refusal on
-          if reply[k].refused then
-            op[k].replays := 0;
-          elsif op[k].replays = REPLAY_BOUND then
-            error "request replayed beyond the bound";
-          else
-            op[k].replays := op[k].replays + 1;
-          end;
           if op[k].age < AGE_MAX then
             op[k].age := op[k].age + 1;
           end;
@@ -361,12 +386,15 @@ ruleset start : boolean; finish : boolean do
         op[k].phase := IN_ANSWER;
       case ON_PINS:
         op[k].phase := IN_REQUEST;
+      case RESTING:
+        op[k].phase := FREE;
       else
       end;
     end;
 
     -- registers
     reply := next_reply;
+    place := next_place;
     request := pins;
     pins := next_pins;
 
@@ -389,14 +417,17 @@ ruleset start : boolean; finish : boolean do
         bist := IDLE;
       end;
     end;
-
-    cursor := NextFree(0);
   end;
 end;
 
 
+-- Slots are a scalarset, so Rumur merges states that differ only by a renaming of
+-- slots and their places. Any reset order is one such renaming of the index order.
 startstate "after reset"
+var
+  position : Place;
 begin
+  position := 0;
   for k : Slot do
     op[k].phase := FREE;
     undefine op[k].tag;
@@ -408,12 +439,14 @@ begin
     request[k].valid := false;
     undefine request[k].tag;
     undefine request[k].age;
-    reply[k].kind := NONE;
-    undefine reply[k].refused;
+    reply[k] := NONE;
+    place[k] := position;
+    if position < NUM_SLOTS - 1 then
+      position := position + 1;
+    end;
   end;
   bist := IDLE;
   undefine drain;
-  cursor := 0;
 end;
 
 
@@ -421,5 +454,10 @@ invariant "one request in flight per slot"
   forall k : Slot do
     (op[k].phase = ON_PINS) = pins[k].valid
     & (op[k].phase = IN_REQUEST) = request[k].valid
-    & (op[k].phase = IN_ANSWER) = (reply[k].kind != NONE)
+    & (op[k].phase = IN_ANSWER) = (reply[k] != NONE)
+  end;
+
+invariant "request replayed beyond the bound"
+  forall k : Slot do
+    isundefined(op[k].replays) | op[k].replays <= REPLAY_BOUND
   end;

@@ -1,7 +1,9 @@
 // Request register and read arbiter.
 // Requests registered at the end of R are arbitrated in R+1: each bank grants its two oldest
-// groups of equal tags, a group ranking by its oldest member (ties to the lower index), and
-// every other valid request is replayed. For depth the groups are never built. Request j
+// groups of equal tags, a group ranking by its oldest member, and every other valid request
+// is replayed. Equal ages go by the tie order, an order of the six request slots that starts
+// as the index order; every slot granted in a cycle without a refusal moves behind every slot
+// that was not, keeping its order among the granted ones. For depth the groups are never built. Request j
 // outranks i's group when j is older than every member of it, and i is refused when two other
 // tags of its bank hold such a request, so every matrix is pairwise and built in parallel.
 // The older granted group of a bank reads copy 0 and the other copy 1.
@@ -29,7 +31,12 @@ module prf_top_arbiter
 
   logic [NUM_REQ-1:0][NUM_REQ-1:0]   same_tag;
   logic [NUM_REQ-1:0][NUM_REQ-1:0]   same_bank;
+  logic [NUM_REQ-1:0][NUM_REQ-1:0]   ahead;
   logic [NUM_REQ-1:0][NUM_REQ-1:0]   older;
+  logic [NUM_REQ-1:0]                served;
+  // Tie order: bit P(j,i) = j*(2*NUM_REQ-j-1)/2 + i-j-1 of each pair j < i is high while j goes
+  // before i
+  logic [NUM_REQ*(NUM_REQ-1)/2-1:0]  tie_q;
   logic [NUM_REQ-1:0][NUM_REQ-1:0]   outranks;
   logic [NUM_REQ-1:0]                oldest;
   logic [NUM_REQ-1:0]                behind_one;
@@ -67,10 +74,13 @@ module prf_top_arbiter
         same_tag[j][i] = valid_q[j] & valid_q[i] & (tag_q[j] == tag_q[i]);
         same_bank[j][i] = valid_q[j] & valid_q[i] & (tag_q[j][0] == tag_q[i][0]);
         if (j < i) begin
-          older[j][i] = age_q[j] >= age_q[i];
+          ahead[j][i] = tie_q[j * (2 * NUM_REQ - j - 1) / 2 + i - j - 1];
+        end else if (j > i) begin
+          ahead[j][i] = ~tie_q[i * (2 * NUM_REQ - i - 1) / 2 + j - i - 1];
         end else begin
-          older[j][i] = age_q[j] > age_q[i];
+          ahead[j][i] = 1'b0;
         end
+        older[j][i] = (age_q[j] > age_q[i]) | ((age_q[j] == age_q[i]) & ahead[j][i]);
       end
     end
   end
@@ -109,6 +119,24 @@ module prf_top_arbiter
     for (int i = 0; i < NUM_REQ; i++) begin
       grant[i] = valid_q[i] & ~behind_two[i];
       port[i] = {tag_q[i][0], behind_one[i]};
+    end
+  end
+
+  // Tie order, moved at the end of R+1: of each pair, the slot granted alone goes behind.
+  // A cycle with a refusal grants nothing.
+  assign served = grant & {NUM_REQ{~refuse}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tie_q <= '1;
+    end else begin
+      for (int j = 0; j < NUM_REQ; j++) begin
+        for (int i = j + 1; i < NUM_REQ; i++) begin
+          if (served[j] != served[i]) begin
+            tie_q[j * (2 * NUM_REQ - j - 1) / 2 + i - j - 1] <= served[i];
+          end
+        end
+      end
     end
   end
 

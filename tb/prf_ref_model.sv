@@ -91,6 +91,13 @@ package prf_ref_pkg;
 
     prf_slot_t     ring [16];
 
+    // Tie order of the request slots, front first, and the arbitration replays at age 15 of
+    // each slot since its last grant
+    int            tie_order [NREQ];
+    int            top_age_replays [NREQ];
+    int unsigned   n_top_age_replays;
+    int            most_top_age_replays;
+
     // Set by the testbench where the specification leaves the outcome open
     bit            replay_either;
     bit            wb_either;
@@ -180,6 +187,9 @@ package prf_ref_pkg;
       end
       foreach (history[k])
         history[k] = '0;
+      reset_tie_order();
+      n_top_age_replays = 0;
+      most_top_age_replays = 0;
       foreach (bank_write_cycle[k]) begin
         bank_write_cycle[k] = -1;
         bank_write_valid[k] = '0;
@@ -239,15 +249,19 @@ package prf_ref_pkg;
     // Grant rule
     //
     // A group is the set of valid requests with one tag. It takes the age and
-    // the index of its oldest member, the lower index winning a tie. Each bank
-    // grants its two best groups: older first, then the lower index.
+    // the slot of its oldest member, equal ages going by the tie order. Each bank
+    // grants its two best groups: older first, then earlier in the tie order.
     static function bit [NREQ-1:0] grant(bit [NREQ-1:0] valid,
                                           bit [NREQ-1:0][6:0] tag,
-                                          bit [NREQ-1:0][3:0] age);
+                                          bit [NREQ-1:0][3:0] age,
+                                          int order [NREQ]);
       int eldest [NREQ];
+      int place [NREQ];
       bit [NREQ-1:0] granted;
       bit [NREQ-1:0] is_eldest;
 
+      foreach (order[p])
+        place[order[p]] = p;
       granted = '0;
       is_eldest = '0;
       for (int i = 0; i < NREQ; i++) begin
@@ -255,7 +269,7 @@ package prf_ref_pkg;
         if (valid[i]) begin
           for (int j = 0; j < NREQ; j++) begin
             if (valid[j] && tag[j] == tag[i]) begin
-              if (age[j] > age[eldest[i]] || (age[j] == age[eldest[i]] && j < eldest[i]))
+              if (age[j] > age[eldest[i]] || (age[j] == age[eldest[i]] && place[j] < place[eldest[i]]))
                 eldest[i] = j;
             end
           end
@@ -272,13 +286,70 @@ package prf_ref_pkg;
         better = 0;
         for (int m = 0; m < NREQ; m++) begin
           if (is_eldest[m] && m != l && tag[m][0] == tag[l][0]) begin
-            if (age[m] > age[l] || (age[m] == age[l] && m < l))
+            if (age[m] > age[l] || (age[m] == age[l] && place[m] < place[l]))
               better++;
           end
         end
         granted[i] = (better < 2);
       end
       return granted;
+    endfunction
+
+    function void reset_tie_order();
+      foreach (tie_order[p]) begin
+        tie_order[p] = p;
+        top_age_replays[p] = 0;
+      end
+    endfunction
+
+    // Arbitration of the requests in ring entry k, whose replay was seen. In a cycle R+1
+    // without a refusal the slots granted go behind the others, both keeping their order.
+    // Where the refusal is left open, a replay of every valid request means one, because
+    // arbitration always grants some request.
+    //
+    // A slot replayed by arbitration at age 15 had two granted slots ahead of it, and no slot
+    // passes one that is not granted, so this happens at most twice between its grants.
+    function void arbitrated(int k, logic [NREQ-1:0] seen);
+      bit [NREQ-1:0] replayed;
+      bit [NREQ-1:0] served;
+      int order [$];
+
+      replayed = $isunknown(seen) ? '1 : seen;
+      if (ring[k].valid == '0 || ring[k].mode == REPLAY_ALL)
+        return;
+      if (ring[k].mode == REPLAY_EITHER && (replayed & ring[k].valid) == ring[k].valid)
+        return;
+
+      served = ring[k].valid & ring[k].granted;
+      foreach (tie_order[p])
+        if (!served[tie_order[p]])
+          order.push_back(tie_order[p]);
+      foreach (tie_order[p])
+        if (served[tie_order[p]])
+          order.push_back(tie_order[p]);
+      foreach (tie_order[p])
+        tie_order[p] = order[p];
+
+      for (int i = 0; i < NREQ; i++) begin
+        if (!ring[k].valid[i])
+          continue;
+        if (!replayed[i]) begin
+          top_age_replays[i] = 0;
+        end
+        else if (ring[k].age[i] == 4'd15) begin
+          top_age_replays[i]++;
+          n_top_age_replays++;
+          if (top_age_replays[i] > most_top_age_replays)
+            most_top_age_replays = top_age_replays[i];
+          if (top_age_replays[i] > 2) begin
+            string msg;
+            msg = $sformatf("request %0d of cycle %0d replayed by arbitration at age 15 %0d times since its slot was last granted, at most 2 allowed",
+                            i, ring[k].cycle, top_age_replays[i]);
+            error(msg);
+            $error("%s", msg);
+          end
+        end
+      end
     endfunction
 
     // Some bank sees more than two distinct tags
@@ -418,6 +489,7 @@ package prf_ref_pkg;
       ready_seen_low = 1'b0;
       foreach (ring[k])
         ring[k].live = 1'b0;
+      reset_tie_order();
       foreach (vknown[t]) begin
         vknown[t] = 1'b0;
         mknown[t] = 1'b0;
@@ -561,7 +633,6 @@ package prf_ref_pkg;
       ring[k].valid = s.req_valid;
       ring[k].tag = s.req_tag;
       ring[k].age = s.req_age;
-      ring[k].granted = grant(s.req_valid, s.req_tag, s.req_age);
       ring[k].mvalid = s.mask_req_valid;
       ring[k].mtag = s.mask_req_tag;
       if (bank_conflict(s.req_valid, s.req_tag))
@@ -634,6 +705,8 @@ package prf_ref_pkg;
 
       r = int'((n - 2) & 15);
       if (ring[r].live && ring[r].accepted && ring[r].cycle == n - 2) begin
+        ring[r].granted = grant(ring[r].valid, ring[r].tag, ring[r].age, tie_order);
+        arbitrated(r, o.replay);
         normal = ring[r].valid & ~ring[r].granted;
         all = ring[r].valid;
         if ($isunknown(o.replay)) begin

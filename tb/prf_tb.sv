@@ -913,6 +913,9 @@ module prf_tb;
                model.n_test_mode_mask_checks[MASK_TM_READ_REGISTER], model.n_test_mode_mask_errors[MASK_TM_READ_REGISTER],
                model.n_test_mode_mask_checks[MASK_TM_BYPASS], model.n_test_mode_mask_errors[MASK_TM_BYPASS],
                model.n_test_mode_mask_checks[MASK_TM_BIST_PENDING], model.n_test_mode_mask_errors[MASK_TM_BIST_PENDING]);
+    if (model.n_top_age_replays != 0)
+      $display("CHECKS arbitration replays at age 15 %0d, at most %0d for one slot between its grants",
+               model.n_top_age_replays, model.most_top_age_replays);
     if (total_errors() != 0)
       $display("BENCH FAIL %s: %0d errors", test_name, total_errors());
     else
@@ -928,6 +931,70 @@ module prf_tb;
     run(2);
     check(obs.replay === expected,
           $sformatf("%s: replay %b, expected %b", what, obs.replay, expected));
+  endtask
+
+  // One request granted alone in each slot in turn leaves the tie order as given
+  task automatic set_tie_order(int order [NREQ]);
+    foreach (order[p]) begin
+      put_req(order[p], 7'd100, 0);
+      step();
+    end
+  endtask
+
+  // The scheduler's loop at the top age: six requests of bank 0 issued every third cycle, the
+  // replay read two cycles after each issue, a replayed request issued again at age 15 and a
+  // granted slot given a new request at age 0. Every request must be granted after at most
+  // 17 replays by arbitration, at most 2 of them at age 15.
+  task automatic top_age_reissue(int rounds);
+    bit [NREQ-1:0] waiting;
+    longint first_issue [NREQ];
+    int replays [NREQ];
+    int top_replays [NREQ];
+    int granted;
+    int most;
+
+    read_expect(A_CONFIG, 32'h1, "CONFIG before the top-age reissue loop");
+    read_expect(A_STATUS, 32'h1, "STATUS before the top-age reissue loop");
+    waiting = '0;
+    granted = 0;
+    most = 0;
+    for (int round = 0; round < rounds; round++) begin
+      for (int i = 0; i < NREQ; i++)
+        put_req(i, 2 * i, waiting[i] ? 15 : 0);
+      step();
+      for (int i = 0; i < NREQ; i++) begin
+        if (!waiting[i]) begin
+          first_issue[i] = cycle;
+          replays[i] = 0;
+          top_replays[i] = 0;
+        end
+      end
+      run(2);
+
+      for (int i = 0; i < NREQ; i++) begin
+        tb_checks++;
+        if (obs.replay[i] === 1'b0) begin
+          waiting[i] = 1'b0;
+          granted++;
+          continue;
+        end
+        replays[i]++;
+        if (waiting[i])
+          top_replays[i]++;
+        waiting[i] = 1'b1;
+        if (replays[i] > most)
+          most = replays[i];
+        if (replays[i] > 17 || top_replays[i] > 2) begin
+          string msg;
+          msg = $sformatf("top-age reissue: request %0d (tag %0d) issued in cycle %0d is not granted after %0d replays, %0d of them at age 15 (at most 17 and 2)",
+                          i, 2 * i, first_issue[i], replays[i], top_replays[i]);
+          fail(msg);
+          $error("%s", msg);
+        end
+      end
+    end
+    $display("CHECKS top_age_reissue: %0d rounds, %0d requests granted, at most %0d replays of one request",
+             rounds, granted, most);
   endtask
 
   // Reads of one tag in every cycle around a run of write-backs to it
@@ -1033,6 +1100,95 @@ module prf_tb;
     finish_test(window * NREQ, window * NMASK, 5);
   endtask
 
+  // Random requests that stay in their slots: a replayed request is issued again in its own
+  // slot once its replay has been seen, and the slot issues nothing else meanwhile. It comes
+  // one to three ages older or at 15, or with to_top always at 15, when each slot also has a
+  // tag of its own and most requests go to bank 0 in one round every third cycle. Every
+  // request must be granted after at most 17 replays by arbitration, at most 2 of them at
+  // age 15. A cycle whose every request is replayed was refused, and its replays don't count.
+  task automatic held_requests(int cycles, bit to_top);
+    bit [6:0] tags [NREQ];
+    int phase [NREQ];
+    bit [6:0] tag [NREQ];
+    bit [3:0] age [NREQ];
+    longint issued [NREQ];
+    longint first_issue [NREQ];
+    bit [NREQ-1:0] again;
+    int replays [NREQ];
+    int top_replays [NREQ];
+    int granted;
+    int most;
+    int most_top;
+
+    foreach (tags[k])
+      tags[k] = {6'(10 * k + int'(rng.below(10))), 1'(rng.chance(to_top ? 10 : 25))};
+    foreach (issued[i]) begin
+      issued[i] = -1;
+      phase[i] = rng.chance(to_top ? 90 : 70) ? 0 : 1 + int'(rng.below(2));
+    end
+    again = '0;
+    granted = 0;
+    most = 0;
+    most_top = 0;
+    for (int n = 0; n < cycles; n++) begin
+      for (int i = 0; i < NREQ; i++) begin
+        int pick;
+        if (again[i]) begin
+          put_req(i, tag[i], age[i]);
+          again[i] = 1'b0;
+          issued[i] = cycle + 1;
+        end
+        else if (issued[i] < 0 && n < cycles - 3 && (cycle + 1) % 3 == phase[i] && rng.chance(to_top ? 90 : 80)) begin
+          pick = int'(rng.below(4));
+          tag[i] = tags[to_top ? i : pick];
+          age[i] = 4'(rng.below(15));
+          replays[i] = 0;
+          top_replays[i] = 0;
+          first_issue[i] = cycle + 1;
+          put_req(i, tag[i], age[i]);
+          issued[i] = cycle + 1;
+        end
+      end
+      step();
+
+      for (int i = 0; i < NREQ; i++) begin
+        bit [NREQ-1:0] valid;
+        int step_up;
+        if (issued[i] != cycle - 2)
+          continue;
+        issued[i] = -1;
+        valid = stim_history[(cycle - 2) & 3].req_valid;
+        tb_checks++;
+        if (obs.replay[i] === 1'b0) begin
+          granted++;
+          continue;
+        end
+        step_up = 1 + int'(rng.below(3));
+        if ((obs.replay & valid) !== valid) begin
+          replays[i]++;
+          if (age[i] == 4'd15)
+            top_replays[i]++;
+        end
+        if (replays[i] > most)
+          most = replays[i];
+        if (top_replays[i] > most_top)
+          most_top = top_replays[i];
+        if (replays[i] > 17 || top_replays[i] > 2) begin
+          string msg;
+          msg = $sformatf("held requests: request %0d (tag %0d) issued in cycle %0d is not granted after %0d replays, %0d of them at age 15 (at most 17 and 2)",
+                          i, tag[i], first_issue[i], replays[i], top_replays[i]);
+          fail(msg);
+          $error("%s", msg);
+        end
+        age[i] = to_top || age[i] >= 4'd13 ? 4'd15 : age[i] + 4'(step_up);
+        again[i] = 1'b1;
+      end
+    end
+    run(3);
+    $display("CHECKS held_requests %0s: %0d cycles, %0d requests granted, at most %0d replays of one request, %0d at age 15",
+             to_top ? "at the top age" : "from any age", cycles, granted, most, most_top);
+  endtask
+
   // Random traffic with bank conflicts, equal tags and ages, and FORCE_REPLAY toggled
   task automatic test_random();
     int sizes [6];
@@ -1058,6 +1214,11 @@ module prf_tb;
         set_force_replay(1'b0);
       end
     end
+
+    // Requests held in their slots until granted, as the scheduler holds them
+    traffic = TRAFFIC_NONE;
+    held_requests(400, 1'b0);
+    held_requests(400, 1'b1);
     idle(12);
     check_counters("after random traffic");
     check(model.n_replays > 0, "random traffic produced no replay");
@@ -1072,6 +1233,9 @@ module prf_tb;
 
     power_up();
     init_registers();
+
+    // From the reset's tie order, before any other request
+    top_age_reissue(48);
 
     // Back-to-back writes of one tag, read at every offset
     write_offsets(7'd10, 0);
@@ -1093,23 +1257,50 @@ module prf_tb;
     put_req(5, 7'd36, 9);
     issue_expect_replay(6'b001100, "groups A(3,9) B(8,8) C(1,9)");
 
-    // Equal ages: ties go to the lower index
+    // Equal ages go by the tie order, and the slots granted move behind the others
+    set_tie_order('{0, 1, 2, 3, 4, 5});
     for (int i = 0; i < NREQ; i++)
       put_req(i, 2 * i + 40, 7);
     issue_expect_replay(6'b111100, "six tags of bank 0, equal ages");
     for (int i = 0; i < NREQ; i++)
+      put_req(i, 2 * i + 40, 7);
+    issue_expect_replay(6'b110011, "six tags of bank 0, equal ages, tie order 2 3 4 5 0 1");
+    for (int i = 0; i < NREQ; i++)
+      put_req(i, 2 * i + 40, 7);
+    issue_expect_replay(6'b001111, "six tags of bank 0, equal ages, tie order 4 5 0 1 2 3");
+
+    // At the top age requests 4 and 5 are replayed twice, the bound, before their grant
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < NREQ; i++)
+        put_req(i, 2 * i + 40, 15);
+      issue_expect_replay(round == 0 ? 6'b111100 : round == 1 ? 6'b110011 : 6'b001111,
+                          $sformatf("six tags of bank 0 at age 15, round %0d", round));
+    end
+    for (int i = 0; i < NREQ; i++)
       put_req(i, i + 60, 7);
     issue_expect_replay(6'b110000, "three tags per bank, equal ages");
+    for (int i = 0; i < NREQ; i++)
+      put_req(i, i + 60, 7);
+    issue_expect_replay(6'b001100, "three tags per bank, equal ages, tie order 4 5 0 1 2 3");
     for (int i = 0; i < NREQ; i++)
       put_req(i, 2 * i + 41, 14 - i / 2);
     issue_expect_replay(6'b111100, "six tags of bank 1, ages in pairs");
 
-    // Group tie: requests 0 (A, 9), 1 (C, 5), 3 (B, 8), 4 (C, 8) in one bank
+    // Group tie: requests 0 (A, 9), 1 (C, 5), 3 (B, 8), 4 (C, 8) in one bank. C ranks by
+    // request 4, which goes after request 3 in the index order and before it reversed.
+    set_tie_order('{0, 1, 2, 3, 4, 5});
     put_req(0, 7'd50, 9);
     put_req(1, 7'd54, 5);
     put_req(3, 7'd52, 8);
     put_req(4, 7'd54, 8);
     issue_expect_replay(6'b010010, "group tie in bank 0");
+    set_tie_order('{5, 4, 3, 2, 1, 0});
+    put_req(0, 7'd50, 9);
+    put_req(1, 7'd54, 5);
+    put_req(3, 7'd52, 8);
+    put_req(4, 7'd54, 8);
+    issue_expect_replay(6'b001000, "group tie in bank 0, tie order 5 4 3 2 1 0");
+    set_tie_order('{0, 1, 2, 3, 4, 5});
     put_req(0, 7'd51, 9);
     put_req(1, 7'd55, 5);
     put_req(2, 7'd50, 0);
@@ -1117,11 +1308,29 @@ module prf_tb;
     put_req(4, 7'd55, 8);
     put_req(5, 7'd52, 0);
     issue_expect_replay(6'b010010, "group tie in bank 1, bank 0 with two tags");
+    set_tie_order('{0, 1, 2, 3, 4, 5});
     put_req(0, 7'd50, 8);
     put_req(1, 7'd54, 8);
     put_req(3, 7'd52, 8);
     put_req(4, 7'd54, 8);
     issue_expect_replay(6'b001000, "group tie with all ages equal");
+    set_tie_order('{5, 4, 3, 2, 1, 0});
+    put_req(0, 7'd50, 8);
+    put_req(1, 7'd54, 8);
+    put_req(3, 7'd52, 8);
+    put_req(4, 7'd54, 8);
+    issue_expect_replay(6'b000001, "group tie with all ages equal, tie order 5 4 3 2 1 0");
+
+    // A refused cycle leaves the tie order as it is
+    set_tie_order('{0, 1, 2, 3, 4, 5});
+    set_force_replay(1'b1);
+    for (int i = 0; i < NREQ; i++)
+      put_req(i, 2 * i + 40, 7);
+    issue_expect_replay(6'b111111, "six tags of bank 0 refused by FORCE_REPLAY");
+    set_force_replay(1'b0);
+    for (int i = 0; i < NREQ; i++)
+      put_req(i, 2 * i + 40, 7);
+    issue_expect_replay(6'b111100, "six tags of bank 0 after a refused cycle");
 
     // Invalid requests never replay, whatever their tag
     put_req(0, 7'd2, 1);
@@ -2292,12 +2501,17 @@ module prf_tb;
 
   // Play one case, checking its replay lines by hand and everything else by the model
   task automatic play_case(string name, case_event_t events [$]);
+    int first;
     int last;
+    first = 0;
     last = 0;
-    foreach (events[k])
+    foreach (events[k]) begin
+      if (events[k].cyc < first)
+        first = events[k].cyc;
       if (events[k].cyc > last)
         last = events[k].cyc;
-    for (int c = 0; c <= last + 8; c++) begin
+    end
+    for (int c = first; c <= last + 8; c++) begin
       foreach (events[k]) begin
         if (events[k].cyc != c)
           continue;
@@ -2364,6 +2578,8 @@ module prf_tb;
         continue;
       end
       e = '{words[0].atoi(), words.size() > 1 ? words[1] : "", 0, 0, 0, ""};
+      if (words[0][0] == "-")
+        e.cyc = -words[0].substr(1, words[0].len() - 1).atoi();
       if (words.size() > 2)
         e.a = words[2].atoi();
       if (words.size() > 3)
