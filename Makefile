@@ -48,12 +48,11 @@ SIGNOFF_OUT := $(BUILD)/signoff-runs
 help:
 	@echo "make ci          what CI runs: lock, design and bench checks, slice flow to global placement, equivalence, early sign-off"
 	@echo "make bench       sign-off's design and bench checks at both levels"
-	@echo "make signoff     release 1.2 and the 1.0 GHz grade from a clean checkout to GDS, their sign-off, hand-off views and own checks"
+	@echo "make signoff     the 850 MHz top with ECO 1 and the 1.0 GHz grade's bases from a clean checkout to GDS, their sign-off, hand-off views and own checks"
 	@echo "make handoff     the top's hand-off views in build/handoff, each read back once"
-	@echo "make eco1-gds    the release's top with ECO 1 applied (mk/eco.mk)"
-	@echo "make g1-layout   the 1.0 GHz grade's slice and top to GDS in build/1ghz (mk/grade.mk)"
-	@echo "make g1-handoff  the 1.0 GHz grade's hand-off views in build/1ghz/handoff, read back (mk/grade_handoff.mk)"
-	@echo "make eco2-gds    ECO 2 on the grade's routed top (mk/eco2.mk); signoff-eco2, handoff-eco2, own-checks-eco2"
+	@echo "make eco1-gds    the 850 MHz top with ECO 1 applied (mk/eco.mk)"
+	@echo "make g1-layout   the 1.0 GHz grade's slice and first top to GDS in build/1ghz (mk/grade.mk)"
+	@echo "make b2-layout   the grade's second top base on that slice in build/base2 (mk/base2.mk); b2-signoff, handoff-b2, own-checks-b2"
 	@echo "make s2-layout   the grade's second slice base to GDS in build/sbase2 (mk/sbase2.mk); s2-signoff, s2-proof"
 	@echo "make b3-layout   the grade's third top base on it in build/base3 (mk/base3.mk); b3-signoff, handoff-b3, own-checks-b3"
 	@echo "make power-breakdown-slice  power by group and unit (mk/power_breakdown.mk); s2-power-breakdown, b3-power-breakdown"
@@ -146,16 +145,13 @@ signoff-top: finish-top gds-top $(SRAM_POWER_VIEWS)
 	signoff run signoff/prf_top.toml $(SIGNOFF_BARS) -j $(THREADS) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff-top.txt
 
 # Every part runs whatever an earlier one gave; the target fails if any of them failed.
-# Release 1.2: the release's top is built and signed off as it stands, then its ECO
-# (mk/eco.mk), from whose database the hand-off views and the own checks come, and its
-# final DEFs are compared with the release record's checksums. Then the 1.0 GHz grade's
-# base (mk/grade.mk), whose sign-off compares its pins and outline with release 1.2's and
-# whose DEFs must be release 2.1's, and ECO 2 on it (mk/eco2.mk), whose views release 2.2
-# hands off. Then the grade's second top base (mk/base2.mk), with its clock and hold
-# reports beside release 2.1's, and last the grade's second slice base and third top base
-# (mk/sbase2.mk, mk/base3.mk), from whose databases the grade's views and own checks now
-# come, with the held stages' proof. The views follow each top's run, since their
-# comparison reads its report.
+# Release 1.2's function at 850 MHz: the top is laid out and signed off, then ECO 1 on it
+# (mk/eco.mk), from whose database the hand-off views and the own checks come. Then the
+# 1.0 GHz grade's slice (mk/grade.mk), the grade's second top base on it (mk/base2.mk),
+# with the hold-by-class check's bad input, and last the grade's second
+# slice base and third top base (mk/sbase2.mk, mk/base3.mk) with the held stages' proof.
+# The views follow each top's run, since their comparison reads its report, and every
+# final DEF is compared with the release record's checksums at the end.
 signoff:
 	status=0; \
 	$(MAKE) signoff-slice || status=1; \
@@ -163,41 +159,29 @@ signoff:
 	$(MAKE) signoff-eco1 || status=1; \
 	$(MAKE) handoff-eco1 || status=1; \
 	$(MAKE) own-checks-eco1 || status=1; \
-	$(MAKE) check-release-defs || status=1; \
 	$(MAKE) g1-signoff-slice || status=1; \
-	$(MAKE) g1-signoff-top || status=1; \
-	$(MAKE) check-grade-defs || status=1; \
-	$(MAKE) signoff-eco2 || status=1; \
-	$(MAKE) handoff-eco2 || status=1; \
-	$(MAKE) eco2-lef-compare || status=1; \
-	$(MAKE) own-checks-eco2 || status=1; \
 	$(MAKE) b2-signoff || status=1; \
 	$(MAKE) handoff-b2 || status=1; \
 	$(MAKE) b2-lef-compare || status=1; \
 	$(MAKE) own-checks-b2 || status=1; \
-	$(MAKE) b2-reports || status=1; \
+	$(MAKE) hold-classes-case || status=1; \
 	$(MAKE) s2-signoff || status=1; \
 	$(MAKE) b3-signoff || status=1; \
 	$(MAKE) handoff-b3 || status=1; \
 	$(MAKE) b3-lef-compare || status=1; \
 	$(MAKE) own-checks-b3 || status=1; \
 	$(MAKE) s2-proof s2-proof-case || status=1; \
+	$(MAKE) check-release-defs || status=1; \
 	grep -h '^SIGNOFF' $(BUILD)/signoff-slice.txt $(BUILD)/signoff-top.txt $(BUILD)/signoff-eco1.txt \
-	  $(BUILD)/signoff-slice-1ghz.txt $(BUILD)/signoff-top-1ghz.txt $(BUILD)/signoff-eco2.txt \
-	  $(BUILD)/signoff-base2.txt $(BUILD)/signoff-slice-base2.txt $(BUILD)/signoff-base3.txt || status=1; \
+	  $(BUILD)/signoff-slice-1ghz.txt $(BUILD)/signoff-base2.txt $(BUILD)/signoff-slice-base2.txt \
+	  $(BUILD)/signoff-base3.txt || status=1; \
 	exit $$status
 
-# Release 1.2's final DEFs against the checksums of its release record
-RELEASE_DEFS := runs/release-1.2-defs.sha256
+# Every final DEF against the checksums of the release record
+RELEASE_DEFS := runs/release-3.0-defs.sha256
 .PHONY: check-release-defs check-release-defs-case
 check-release-defs:
 	sha256sum --check --strict $(RELEASE_DEFS)
-
-# The grade's base: its final DEFs against release 2.1's record
-GRADE_DEFS := runs/release-2.1-defs.sha256
-.PHONY: check-grade-defs
-check-grade-defs:
-	sha256sum --check --strict $(GRADE_DEFS)
 
 # The same comparison must fail on a list with one digit of the slice's checksum changed
 check-release-defs-case:
@@ -237,7 +221,7 @@ early-eco1: eco1-synth $(SRAM_POWER_VIEWS)
 	signoff run signoff/prf_top_eco1.toml --early $(ECO1_SYNTH)/prf_top.v --out $(SIGNOFF_OUT)/prf_top_eco1-early
 
 ci: ci-bench-top ci-bench-slice ci-flow early-top tb-faults ci-bench-eco1 early-eco1 eco1-tb eco1-tb-base \
-    ci-g1-bench ci-g1-flow ci-bench-eco2 early-eco2 eco2-tb-base b2-early s2-early s2-proof s2-proof-case
+    ci-g1-bench ci-g1-flow ci-bench-b2 eco2-tb-base b2-early s2-early s2-proof s2-proof-case
 
 # The place of ECO 1 in the top, its new cells highlighted (committed as runs/img/eco1-cells.png)
 .PHONY: picture-eco1

@@ -74,6 +74,13 @@ b2-layout: g1-layout eco2-synth b2-tree-views
 b2-signoff: b2-layout eco1-gds $(SRAM_POWER_VIEWS)
 	signoff run $(B2_TOP_CONFIG) $(SIGNOFF_BARS) -j $(THREADS) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff-base2.txt
 
+# Sign-off's design, bench and coverage checks on ECO 2's patched sources, in CI after ECO 1's
+# mutant run, so that the two sign-off runs don't overload the machine
+.PHONY: ci-bench-b2
+ci-bench-b2: ci-bench-eco1 eco2-src $(SRAM_POWER_VIEWS)
+	signoff run $(B2_TOP_CONFIG) --only lock,design,bench,coverage -j $(THREADS) \
+	  --out $(SIGNOFF_OUT)/prf_top_1ghz_base2-ci
+
 # Early check: the base's constraints on ECO 2's synthesized netlist
 b2-early: eco2-synth $(SRAM_POWER_VIEWS)
 	signoff run $(B2_TOP_CONFIG) --early $(B2_NETLIST) --out $(SIGNOFF_OUT)/prf_top_1ghz_base2-early
@@ -87,12 +94,10 @@ B2_VIEW_VARS = TOP_DB=$(B2_TOP_PNR)/6_final.odb HANDOFF_TOP_FINAL=$(B2_TOP_FINAL
 b2_handoff_make = $(MAKE) --no-print-directory $(1) $(G1_HANDOFF_VARS) $(B2_VARS) $(B2_VIEW_VARS) \
     HANDOFF_COMMITTED=handoff/base2 COMPARED_PORTS="$(B2_COMPARED_PORTS)"
 
-# Sign-off lists a port's hold only among its worst paths. On the base it lists no write
-# data bit, so axi_wvalid (listed at every corner) stands in for axi_wdata[1]; and at SS it
-# lists axi_awaddr[3]'s path into count_clear_q[2] but not its worst, into error_clear_q[0]
-# (8.7 ps apart), so axi_awaddr[2], whose worst it lists there, stands in at SS.
-B2_COMPARED_PORTS = $(subst axi_awaddr[3]:hold,axi_awaddr[3]:hold@TT+FF axi_awaddr[2]:hold@SS,\
-    $(subst axi_wdata[1]:hold,axi_wvalid:hold,$(COMPARED_PORTS)))
+# Sign-off lists a port's hold only among its worst paths. On the base it lists
+# axi_awaddr[3]'s path into error_clear_q[1] at SS but not its worst, into
+# count_clear_q[3], so axi_awaddr[4], whose worst it lists there, stands in at SS.
+B2_COMPARED_PORTS = $(subst axi_awaddr[3]:hold,axi_awaddr[3]:hold@TT+FF axi_awaddr[4]:hold@SS,$(COMPARED_PORTS))
 
 .PHONY: b2-clock-insertion
 b2-clock-insertion: b2-layout

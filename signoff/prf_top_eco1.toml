@@ -275,8 +275,8 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # Removed: the gates and repair buffers of the old replay count, which drive nothing once
 # the three count registers take the new cone (build/eco1/pnr/5_patch.log). Added to the
 # clock tree: the new flop that holds the refusal of cycle R+1, on a leaf of the top's tree.
-except = ["_06996_", "_06997_", "_06998_", "_06999_", "_07000_", "_07001_", "_07002_", "_07003_",
-          "rebuffer6498", "rebuffer6499", "rebuffer6824", "rebuffer6825",
+except = ["_07102_", "_07103_", "_07104_", "_07105_", "_07106_", "_07107_", "_07108_", "_07109_",
+          "rebuffer6480", "rebuffer6808", "rebuffer6809", "rebuffer6887",
           "u_status.refuse_q$_SDFF_PP0_"]
 reason = "the ECO removes the old replay count's dead gates and adds the refusal flop on the top's clock tree"
 
