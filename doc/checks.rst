@@ -251,29 +251,27 @@ The patched bench's own bad inputs are in the run record ECO 1 (``make eco1-tb-b
 Results
 -------
 
-The figures below come from ``make own-checks-eco1``, the same checks on the slice of
-release 1.1 and the top with ECO 1, whose RTL checks read the patched RTL and whose fault
-bench is the patched one with the nine mutant patches applied to the patched copy (run
-record ECO 1, and again in the run record Release 1.2). Every check passed. The release's
-own top, checked by ``make own-checks`` at commit 8c114ad (run record Release 1.0), gave the
-same figures but for the chains (15 of 729 flops) and the shift simulation (10,935 cells).
+The figures below come from ``make own-checks-eco1`` on release 3.0's 850 MHz views: the
+slice and the top with ECO 1, whose RTL checks read the patched RTL and whose fault bench is
+the patched one with the nine mutant patches applied to the patched copy (run records Tie
+order and Release 3.0). Every check passed.
 
 ====================  ========  ============================================================
 Check                 Result    Figures
 ====================  ========  ============================================================
 X, RTL and netlists   pass      both AXI phases, 134 and 136 cycle checks each
 chains, slice         pass      chains of 729, 729, 729 and 203 flops, no synchronizers
-chains, top           pass      14 chains of 729 and one of 730, spread 0.1%, 5 ring flops
-                                unscanned
-shift simulation      pass      15 chains, 10,936 cells, load, two-pulse and one-pulse
+chains, top           pass      12 chains of 729, two of 734 and one of 735, spread 0.8%,
+                                5 ring flops unscanned
+shift simulation      pass      15 chains, 10,951 cells, load, two-pulse and one-pulse
                                 capture with every cell known, unload
 BIST, netlists        pass      clean run without fail, all 34 stuck bits found
-hold buffers          pass      slice 4.28%, top 3.48% of cell area
-SLVT                  pass      slice 0.09%, top 0.02% of cells
-shift edges           pass      at least 1.89 ns apart
+hold buffers          pass      slice 4.28%, top 3.46% of cell area
+SLVT                  pass      slice 0.02%, top 0.10% of cells
+shift edges           pass      at least 1.92 ns apart
 IR drop in shift      pass      slice 0.20% VDD, 0.23% VSS, top 0.86% and 0.99%
-flat timing           pass      func: setup 195.2 ps at SS, hold 10.5 ps at FF; capture:
-                                setup 48.2 ps, hold 10.5 ps; shift: setup 76.6 ps, hold
+flat timing           pass      func: setup 231.6 ps at SS, hold 14.7 ps at FF; capture:
+                                setup 43.4 ps, hold 14.7 ps; shift: setup 94.3 ps, hold
                                 14.7 ps
 fault bench           pass      patched bench, 13,727 cycles, 583 AXI transfers; 9 of 9
                                 mutant patches caught on the patched copy
@@ -580,3 +578,13 @@ undecided proof fails.
 (``s2-power-breakdown`` and ``b3-power-breakdown`` for the new bases) report power by group
 and by unit (run record Power 1), and ``make power-breakdown-case`` must see them fail on an
 activity file of the wrong scope, a truncated one and one with half the nets missing.
+
+**Release 3.0.** On the bases laid out again with the tie order, ``make own-checks-b2``
+passed every check: flat setup at SS 102.6, 21.9 and 131.2 ps and flat hold at FF 7.4 and
+7.8 ps, hold buffers 2.62% and SLVT 0% of the top, the slices 0.3 ps ahead of the top's
+mean at SS and FF, and hold by class within 0.81 ps. ``make own-checks-b3`` passed every
+check but the top's own power, 13.547 mW against 13.431 mW (run record Tie order): flat
+setup at SS 61.2, 43.2 and 114.3 ps, flat hold at FF 6.6 and 7.7 ps, hold buffers 3.18% and
+SLVT 0% of the top, and hold by class within 1.81 ps. The hand-off comparison of ECO 1's
+views fails at SS on ``scan_out[3]`` (6.9 ps) and ``mask_opnd_data1[7]`` (5.1 ps), against
+5 ps; the second base's views read within 4.2 ps.

@@ -130,8 +130,10 @@ The scheduler issues up to six read requests per cycle, each a tag and a 4-bit r
 age, and reads ``replay`` two cycles later. A replayed request must be issued again, since
 the register file keeps no state for it. The ages carry the fairness: a request issued again
 must carry a larger age than on its previous issue, up to 15, and a request issued for the
-first time must carry less than 15. Equal ages go to the lower request index, so a scheduler
-that lets many requests reach 15 together favours its low slots.
+first time must carry less than 15. Equal ages go by a tie order of the six request slots,
+which puts the slots granted in a cycle behind the others, so a request that is issued again
+in the same slot is granted after at most 17 replays by arbitration, at most 2 of them at
+age 15 (interface specification, Requests and replay).
 
 The tag and valid of a write-back come one cycle before its data (cycle W-1), and the data
 follows on the same bus in W. This lead is part of the interface: without it the dependent
@@ -468,7 +470,9 @@ release 2.2's 1.0 GHz grade (ECO 2)           0x5052_4602  REFUSED
 ============================================  ===========  ======================
 
 Software must read ID before it trusts bit 3, since release 1.2 and the older grades read
-revision 0x01 and bit 3 as 0 whatever was refused. The ports, pins, outline, bump map, LEF
+revision 0x01 and bit 3 as 0 whatever was refused. Release 3.0 keeps these IDs: its 850 MHz
+top reads 0x5052_4601 and its grade bases 0x5052_4602, so the ID does not tell a top with
+the tie order (Scheduler above) from an earlier one of the same grade. The ports, pins, outline, bump map, LEF
 abstracts and scan chains of the grade are unchanged by the ECO: its LEF equals release
 1.2's (``make eco2-lef-compare``), and its chain definitions equal release 2.1's
 (``handoff/1ghz/``). The grade's Liberty models, SDC, SPEF and netlists are written from the
@@ -480,7 +484,7 @@ The grade's second top base
 
 Release 2.3's 1.0 GHz grade is a new top base, ``prf_top_1ghz_base2``, with release 2.2's
 function (ECO 1 and ECO 2, ID 0x5052_4602 with REFUSED) laid out afresh around release
-2.1's slice, which is unchanged. Its clock tree gives the slices' registers the top's mean
+2.1's slice, which is unchanged. Release 3.0 lays it out again with the tie order. Its clock tree gives the slices' registers the top's mean
 clock arrival, so flat timing and the top's own timing read the port budgets from one
 instant, and its hold repair needs less margin (Physical design derivations, The top's
 clock tree across the levels). Its outline, pins, bump map and LEF abstract are release
@@ -492,40 +496,36 @@ Which views a chip takes:
 ================================  ===========  ============================  =====================
 Release and grade                 ID           Views (``make`` target)       Chain definitions
 ================================  ===========  ============================  =====================
-release 1.2, 850 MHz              0x5052_4601  ``handoff-eco1``              ``eco/handoff/``
-release 2.1, 1.0 GHz grade        0x5052_4601  ``g1-handoff``                ``handoff/1ghz/``
-release 2.2, 1.0 GHz grade        0x5052_4602  ``handoff-eco2``              ``handoff/1ghz/``
-(ECO 2 on release 2.1)
-release 2.3, 1.0 GHz grade        0x5052_4602  ``handoff-b2``                ``handoff/base2/``
+release 3.0, 850 MHz              0x5052_4601  ``handoff-eco1``              ``eco/handoff/``
+release 3.0, 1.0 GHz grade        0x5052_4602  ``handoff-b2``                ``handoff/base2/``
 (second base)
 ================================  ===========  ============================  =====================
 
-A die built from release 2.1's grade takes ECO 2's views (release 2.2), and a new die
-takes release 2.3's. The two 1.0 GHz tops of ID 0x5052_4602 behave the same at the ports
-and registers, but their chains differ, so a tester must load the chain definition of the
-base that the die was built from. The slice's chain definition is the same in all three
-grades.
+A new die takes release 3.0's views. A die built from an earlier release keeps its own views
+and chain definitions, which that release's commit builds (README, Status), and its arbiter
+breaks equal ages by the request index. The slice's chain definition is the same in every
+1.0 GHz grade with release 2.1's slice.
 
 **Clock insertion.** ``make b2-clock-insertion`` measured the second base's final layout
-from the ``clk`` pin, in ps (run record Clock alignment 2). The mean is each sink's arrival
+from the ``clk`` pin, in ps (run record Release 3.0). The mean is each sink's arrival
 midway between early and late, averaged over the group.
 
 ====================  ======  ================================  ================================
 Sinks                 Count   SS, min to max (mean)             FF, min to max (mean)
 ====================  ======  ================================  ================================
-top registers         1,341   293.4 to 350.2 (322.1)            179.2 to 214.2 (196.2)
-AXI gate's registers  54      294.5 to 344.2 (319.2)            179.1 to 208.1 (193.5)
-ring counter          5       320.4 to 365.0 (342.7)            192.9 to 218.7 (205.8)
-top SRAMs             4       327.8 to 378.7 (353.2)            197.6 to 227.5 (212.5)
-u_slice0 registers    2,424   294.0 to 363.2 (325.5)            179.4 to 223.9 (198.5)
-u_slice1 registers    2,424   284.3 to 351.4 (314.7)            175.3 to 219.3 (194.1)
-u_slice2 registers    2,424   293.5 to 364.0 (325.7)            176.8 to 221.7 (196.0)
-u_slice3 registers    2,424   289.7 to 357.4 (320.5)            176.5 to 220.7 (195.4)
-slice SRAMs           64      306.7 to 377.1 (343.4)            188.1 to 230.8 (209.8)
+top registers         1,356   306.8 to 370.5 (338.3)            186.0 to 223.3 (204.4)
+AXI gate's registers  54      315.0 to 366.3 (340.8)            190.5 to 220.5 (205.6)
+ring counter          5       322.3 to 368.0 (345.2)            193.4 to 219.7 (206.6)
+top SRAMs             4       328.7 to 396.5 (362.2)            198.7 to 234.6 (216.4)
+u_slice0 registers    2,424   308.7 to 379.8 (341.2)            184.2 to 229.4 (203.6)
+u_slice1 registers    2,424   302.9 to 375.2 (335.9)            185.0 to 231.4 (205.0)
+u_slice2 registers    2,424   308.6 to 378.6 (340.5)            185.1 to 229.9 (204.3)
+u_slice3 registers    2,424   302.9 to 372.9 (334.8)            184.1 to 229.4 (203.6)
+slice SRAMs           64      325.3 to 392.9 (359.9)            196.9 to 238.2 (217.9)
 ====================  ======  ================================  ================================
 
-The top's core clock registers (top registers and ring counter, 1,346) have their mean at
-322.2 ps at SS and 196.3 ps at FF, and the slices' 9,696 registers at 321.6 and 196.0 ps.
+The top's core clock registers (top registers and ring counter, 1,361) have their mean at
+338.4 ps at SS and 204.4 ps at FF, and the slices' 9,696 registers at 338.1 and 204.1 ps.
 On release 2.1's grade the slices' mean was 34.4 ps ahead at SS and 16.2 ps ahead at FF.
 A chip that balances to the block's insertion can take the top's mean as the block's
 register mean at either corner.
@@ -541,23 +541,12 @@ abstracts of both levels are release 1.2's (``make b3-lef-compare``). Both level
 are their own: the slice has one more flop (the pointer), so its partial chain holds 208
 flops against 207, and a tester must load this base's chain definitions.
 
-Release 2.4 carries both bases with three goals open: the slice's power and leakage, and
-the block's power, which follows the slice's (``signoff/pending``). Their sign-off fails
-on those goals alone, so their views are built and read back (``make handoff-b3``, Liberty
-within 4.2 ps of sign-off) but not handed off, and a die that needs signed-off views takes
-release 2.3's base until the goals close (run record Release 2.4).
-
-================================  ===========  ============================  ============================
-Release and grade                 ID           Views (``make`` target)       Chain definitions
-================================  ===========  ============================  ============================
-release 1.2, 850 MHz              0x5052_4601  ``handoff-eco1``              ``eco/handoff/``
-release 2.1, 1.0 GHz grade        0x5052_4601  ``g1-handoff``                ``handoff/1ghz/``
-release 2.2, 1.0 GHz grade        0x5052_4602  ``handoff-eco2``              ``handoff/1ghz/``
-release 2.3, 1.0 GHz grade        0x5052_4602  ``handoff-b2``                ``handoff/base2/``
-release 2.4, 1.0 GHz grade        0x5052_4602  ``handoff-b3``                ``handoff/base3/`` (top and
-(third top base on the second                                                slice), ``handoff/sbase2/``
-slice base)
-================================  ===========  ============================  ============================
+Release 3.0 carries both bases, laid out again with the tie order, with five goals open: the
+slice's power and leakage, the block's power, which follows the slice's, and the top's setup
+at SS in func and capture (``signoff/pending``). Their sign-off fails on those goals alone,
+so their views are built and read back (``make handoff-b3``) but not handed off, and a die
+that needs signed-off views takes the second base until the goals close (run record Release
+3.0).
 
 **Power.** At the workload (TT, full issue and write-back with random data), from the
 recording runs of sign-off, each slice at its own run:
@@ -568,30 +557,33 @@ Release and grade                      slice       block       run record
 release 2.1 and 2.2, 1.0 GHz grade     23.74 mW    108.3 mW    Speed grade 3
 release 2.3                            23.74 mW    108.38 mW   Clock alignment 3
 third top base, second slice base      23.10 mW    105.80 mW   Power 5
+release 3.0, second base               23.74 mW    108.35 mW   Tie order
+release 3.0, third top base            23.10 mW    105.95 mW   Tie order
 =====================================  ==========  ==========  =============================
 
 In shift the new bases drop 0.198% (VDD) and 0.232% (VSS) in the slice and 0.86% and 0.99%
 in the top (``make own-checks-b3``), as release 2.3 did.
 
 **Clock insertion.** ``make b3-clock-insertion`` measured the base's final layout from the
-``clk`` pin, in ps. The mean is each sink's arrival midway between early and late, averaged
+``clk`` pin, in ps (run record Release 3.0). The mean is each sink's arrival midway between early and late, averaged
 over the group.
 
 ====================  ======  ================================  ================================
 Sinks                 Count   SS, min to max (mean)             FF, min to max (mean)
 ====================  ======  ================================  ================================
-top registers         1,341   312.6 to 373.0 (342.2)            189.6 to 225.1 (207.3)
-AXI gate's registers  54      319.5 to 371.7 (345.7)            193.2 to 223.9 (208.6)
-ring counter          5       330.8 to 377.5 (354.1)            199.2 to 226.1 (212.6)
-top SRAMs             4       345.5 to 401.9 (373.7)            208.5 to 239.1 (223.7)
-u_slice0 registers    2,425   311.1 to 388.5 (344.5)            188.6 to 241.5 (207.7)
-u_slice1 registers    2,425   306.0 to 381.8 (338.6)            187.6 to 240.3 (206.7)
-u_slice2 registers    2,425   313.7 to 390.7 (346.9)            188.3 to 240.8 (207.3)
-u_slice3 registers    2,425   304.1 to 380.4 (337.0)            187.0 to 240.0 (206.3)
-slice SRAMs           64      271.4 to 339.2 (304.0)            168.5 to 210.3 (188.7)
+top registers         1,356   370.6 to 437.9 (404.3)            220.9 to 260.4 (240.1)
+AXI gate's registers  54      374.3 to 433.0 (403.6)            222.5 to 257.0 (239.8)
+ring counter          5       384.1 to 436.6 (410.4)            226.3 to 256.1 (241.2)
+top SRAMs             4       403.8 to 465.8 (434.8)            238.0 to 273.5 (255.7)
+u_slice0 registers    2,425   369.1 to 453.2 (405.9)            218.6 to 274.9 (239.5)
+u_slice1 registers    2,425   364.2 to 448.8 (401.2)            219.1 to 276.3 (240.5)
+u_slice2 registers    2,425   371.7 to 455.5 (408.3)            218.3 to 274.2 (239.0)
+u_slice3 registers    2,425   368.9 to 453.3 (405.8)            219.2 to 275.9 (240.3)
+slice SRAMs           64      331.5 to 404.0 (367.5)            199.7 to 245.2 (221.5)
 ====================  ======  ================================  ================================
 
-The top's core clock registers have their mean at 342.2 ps at SS and 207.3 ps at FF, and
-the slices' 9,700 registers at 341.7 and 207.0 ps (run record Power 5). The slice's SRAMs are now clocked about
-40 ps at SS and 18 ps at FF ahead of its registers (Physical design derivations, The
+The top's core clock registers have their mean at 404.4 ps at SS and 240.1 ps at FF, and
+the slices' 9,700 registers at 405.3 and 239.8 ps; the tree of this layout is about 62 ps
+longer at SS than release 2.4's (342.2 ps). The slice's SRAMs are clocked about 38 ps at SS
+and 18 ps at FF ahead of its registers (Physical design derivations, The
 grade's second slice base), where release 2.3's slice clocked them after its registers.

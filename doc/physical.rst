@@ -1110,3 +1110,10 @@ goal, more than the 2.6 ps by which the flow's extraction read the worst input p
 than sign-off's. The twins share footprint and pins, so no wire changes. In the tree stage
 the same swap at 115 ps had slowed the very input paths (run record Power 4), since the
 routed repair then added hold buffers to them on top.
+
+Laid out again with the arbiter's tie order (release 3.0), the base keeps these steps, but
+its tree came out about 62 ps longer at SS (register mean 404.4 against 342.2 ps) and its
+own power grew to 13.55 mW. The worst setup at SS is now inside the top, from the
+arbiter's age registers to the read ports' address registers, whose leaf is 57 ps earlier:
+78.2 ps against the goal of 105.3 ps. The flow's own worst setup at SS read 61 ps, above
+its repair target, and no step of it aims at the goal (run record Tie order).

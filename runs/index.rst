@@ -530,6 +530,38 @@ Area is the standard-cell area, or the die for the shape trials.
      - 0
      - 0 (sign-off deck 0)
      - SIGNOFF PASS at seven with the release bars, the two new bases FAIL on their pending goals only, in 129 minutes; every DEF equal to its record or recording run
+   * - tie-001 850 MHz top and ECO 1
+     - GDS, recording sign-off of prf_top and prf_top_eco1, own checks, views
+     - 86.4 (capture)
+     - 0
+     - 15.3
+     - 0
+     - 0 (sign-off deck 0)
+     - SIGNOFF PASS at both; same ECO cone, 16 cells added, 12 removed; ECO 1's views miss 5 ps at scan_out[3] (6.9)
+   * - tie-001 second top base
+     - GDS, recording sign-off, own checks, views
+     - 107.9 (func, capture)
+     - 0
+     - 4.8
+     - 0
+     - 0 (sign-off deck 0)
+     - SIGNOFF PASS, every goal met; views within 4.2 ps
+   * - tie-001 third top base
+     - GDS, recording sign-off, own checks
+     - 78.2 (func, capture)
+     - 0
+     - 4.7
+     - 0
+     - 1 (sign-off deck, V0.M1.AUX.3)
+     - SIGNOFF FAIL: pending goals, setup at SS against 105.3 ps, one DRC marker; top's own power 13.55 mW over 13.43
+   * - release-010 release 3.0
+     - GDS of the 850 MHz slice and top, ECO 1, the grade's slice and first top and the three bases, release sign-off of seven, three sets of hand-off views, own checks
+     - 64.8 (1.0 GHz slice, capture)
+     - 0
+     - 4.7 (third top base)
+     - 0
+     - 0 (sign-off deck 0; third base 1)
+     - SIGNOFF PASS at five with the release bars, the second slice base and third base FAIL on their pending items only, in 119 minutes; every DEF equal to the record; handoff-eco1 and the third base's top power check fail
 
 Records:
 
@@ -577,3 +609,5 @@ Records:
 - power-004-top: Power 4: the third top base and the two bases against release 2.3
 - power-005-top-recovery: Power 5: LVT cells and hold buffers recovered on the routed third top base
 - release-009-v2-4: Release 2.4
+- tie-001-order: Tie order: equal ages no longer go to the lower slot
+- release-010-v3-0: Release 3.0
