@@ -108,7 +108,8 @@ out about 62 ps longer at SS than release 2.4's (register mean 404.4 against 342
 the top's own power rose to 13.55 mW against the 13.43 mW that its own check allows, while
 leakage met its goal (2.98 against 3.31 uW). The flow's own reading of setup at SS was
 61.2 ps, above its repair target, so nothing repaired the path. Sign-off also finds one DRC
-marker (V0.M1.AUX.3 at 113.84, 306.04 um) in the windows that the deck drew. These stand in
+marker (V0.M1.AUX.3 at 113.84, 306.04 um) in the windows that the deck drew, where the
+router dropped two VIA12 36 nm apart on one M1 pin of net ``_01777_``. These stand in
 ``signoff/pending`` beside the slice's power goals; no repair of this base was tried.
 
 What was not done
