@@ -33,15 +33,20 @@ File                               Contents, and how it is made
                                    on M9, M1 to M7 blocked over the whole die, M8 and M9 blocked by
                                    the supply straps outside the pins.
 ``prf_top_slow.lib``,              Timing models at SS, TT and FF in the functional mode, written
-``prf_top_typical.lib``,           by the router's timer from the final layout with its parasitics,
-``prf_top_fast.lib``               one corner a session, from the constraints without their
-                                   driving cells. The slices enter by their own views.
+``prf_top_typical.lib``,           by the router's timer from the final layout with the hand-off's
+``prf_top_fast.lib``               parasitics below, one corner a session, from the constraints
+                                   without their driving cells. The slices enter by their own
+                                   views.
 ``prf_top.v``, ``prf_slice.v``     Final netlists of both levels without fill and well taps.
                                    ``prf_top`` holds ``prf_slice`` four times.
-``prf_top_slow.spef``,             Parasitics of each level, extracted from its final database at
-``prf_top_fast.spef``,             each corner. The kit's extraction rules hold one model, so the
-``prf_slice_slow.spef``,           two corners' files of a level are the same.
-``prf_slice_fast.spef``
+``prf_top_slow.spef``,             Parasitics of each level, extracted by OpenROAD from its final
+``prf_top_fast.spef``,             DEF at each corner with the kit's rules and the platform's via
+``prf_slice_slow.spef``,           resistances. The rules hold one model, so the two corners'
+``prf_slice_fast.spef``            files of a level are the same. The router's own extraction read
+                                   a median 9% more capacitance on the top's nets than sign-off's
+                                   and put the Liberty models up to 7 ps late at SS; from this
+                                   one they read within 2 ps of sign-off (run record Hand-off
+                                   extraction).
 ``prf_top_func.sdc``,              Constraints of each mode as the timer holds them on the final
 ``prf_top_capture.sdc``,           layout. They source nothing. Every port budget is a plain delay
 ``prf_top_shift.sdc``              on a named clock, counted from the clock pin of one register of

@@ -58,11 +58,14 @@ $(HANDOFF)/prf_top.lef: $(TOP_DB) $(TOP_FLOW) flow/handoff_lef.tcl
 	$(call handoff_session,flow/handoff_lef.tcl,$(HANDOFF_WORK)/lef.log,DB=$(TOP_DB) OUT=$@)
 	grep -E '^(abstract|obstructions)' $(HANDOFF_WORK)/lef.log
 
-# Timing models in the functional mode, one corner a session
-$(HANDOFF)/prf_top_%.lib: $(TOP_DB) $(HANDOFF_TOP_FINAL)/prf_top.def $(TOP_STAGE) flow/handoff_timing.tcl
+# Timing models in the functional mode, one corner a session, on the hand-off's own
+# parasitics. The kit's rules hold one model, so the slow corner's extraction serves
+# every corner; the hand-off constraints and the reference registers read it too.
+HANDOFF_TIMING_SPEF := $(HANDOFF)/prf_top_slow.spef
+$(HANDOFF)/prf_top_%.lib: $(TOP_DB) $(HANDOFF_TIMING_SPEF) $(TOP_STAGE) flow/handoff_timing.tcl
 	mkdir -p $(HANDOFF_WORK)
 	$(call handoff_session,flow/handoff_timing.tcl,$(HANDOFF_WORK)/lib_$*.log,\
-	  DB=$(TOP_DB) SPEF=$(HANDOFF_TOP_FINAL)/prf_top.spef SDC=$(HANDOFF_SDC) CORNER=$* OUT=$@)
+	  DB=$(TOP_DB) SPEF=$(HANDOFF_TIMING_SPEF) SDC=$(HANDOFF_SDC) CORNER=$* OUT=$@)
 
 $(HANDOFF)/prf_top.v: $(TOP_DB) flow/handoff_netlist.tcl
 	mkdir -p $(HANDOFF_WORK)
@@ -72,21 +75,25 @@ $(HANDOFF)/prf_slice.v: $(SLICE_DB) flow/handoff_netlist.tcl
 	mkdir -p $(HANDOFF_WORK)
 	$(call handoff_session,flow/handoff_netlist.tcl,$(HANDOFF_WORK)/netlist_slice.log,DB=$(SLICE_DB) OUT=$@)
 
-# Parasitics: the flow extracts each level once, so each corner is extracted here
-$(HANDOFF)/prf_top_%.spef: $(TOP_DB) flow/handoff_parasitics.tcl
-	mkdir -p $(HANDOFF_WORK)
-	$(call handoff_session,flow/handoff_parasitics.tcl,$(HANDOFF_WORK)/spef_top_$*.log,\
-	  DB=$(TOP_DB) CORNER=$* MODEL_INDEX=0 OUT=$@)
+# Parasitics of each corner, extracted by OpenROAD from each level's final DEF (the
+# router's own extraction reads more capacitance than sign-off's: flow/handoff_parasitics.tcl)
+# $(call extraction,DEF,macro LEFs,corner,log,out)
+extraction = PLATFORM_DIR=$(KIT_DIR) MACRO_LEFS="$(strip $(2))" DEF=$(strip $(1)) CORNER=$(strip $(3)) MODEL_INDEX=0 \
+    OUT=$(strip $(5)) openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff_parasitics.tcl \
+    > $(strip $(4)) 2>&1 || { tail -20 $(strip $(4)); exit 1; }
 
-$(HANDOFF)/prf_slice_%.spef: $(SLICE_DB) flow/handoff_parasitics.tcl
+$(HANDOFF)/prf_top_%.spef: $(HANDOFF_TOP_FINAL)/prf_top.def $(SLICE_VIEWS)/prf_slice.lef flow/handoff_parasitics.tcl
 	mkdir -p $(HANDOFF_WORK)
-	$(call handoff_session,flow/handoff_parasitics.tcl,$(HANDOFF_WORK)/spef_slice_$*.log,\
-	  DB=$(SLICE_DB) CORNER=$* MODEL_INDEX=0 OUT=$@)
+	$(call extraction,$<,$(SRAM_LEF_SLICE) $(SRAM_LEF_TOP) $(SLICE_VIEWS)/prf_slice.lef,$*,$(HANDOFF_WORK)/spef_top_$*.log,$@)
 
-$(HANDOFF)/prf_top_%.sdc: $(TOP_DB) $(HANDOFF_TOP_FINAL)/prf_top.def $(TOP_STAGE) flow/handoff_sdc.tcl
+$(HANDOFF)/prf_slice_%.spef: $(SLICE_FINAL)/prf_slice.def flow/handoff_parasitics.tcl
+	mkdir -p $(HANDOFF_WORK)
+	$(call extraction,$<,$(SRAM_LEF_SLICE),$*,$(HANDOFF_WORK)/spef_slice_$*.log,$@)
+
+$(HANDOFF)/prf_top_%.sdc: $(TOP_DB) $(HANDOFF_TIMING_SPEF) $(TOP_STAGE) flow/handoff_sdc.tcl
 	mkdir -p $(HANDOFF_WORK)
 	$(call handoff_session,flow/handoff_sdc.tcl,$(HANDOFF_WORK)/sdc_$*.log,\
-	  DB=$(TOP_DB) SPEF=$(HANDOFF_TOP_FINAL)/prf_top.spef SDC=$(HANDOFF_CONSTRAINTS)/$*.sdc OUT=$@)
+	  DB=$(TOP_DB) SPEF=$(HANDOFF_TIMING_SPEF) SDC=$(HANDOFF_CONSTRAINTS)/$*.sdc OUT=$@)
 
 $(HANDOFF)/prf_top.chains: $(HANDOFF_TOP_FINAL)/prf_top.chains
 	mkdir -p $(HANDOFF)
@@ -131,7 +138,7 @@ check_timing = PLATFORM_DIR=$(KIT_DIR) CORNER=$(strip $(1)) SRAM_LEFS="$(HANDOFF
 
 # $(call reference,corner,sign-off facts or empty,result stem,runner,name,pattern)
 reference = $(handoff_settings) PLATFORM_DIR=$(KIT_DIR) RESULTS_DIR=$(HANDOFF_WORK) SLICE_VIEWS=$(SLICE_VIEWS) DB=$(TOP_DB) \
-    SPEF=$(HANDOFF_TOP_FINAL)/prf_top.spef SDC=$(HANDOFF_SDC) CORNER=$(strip $(1)) SIGNOFF_FACTS=$(strip $(2)) CLOCKS="core_clk axi_clk" \
+    SPEF=$(HANDOFF_TIMING_SPEF) SDC=$(HANDOFF_SDC) CORNER=$(strip $(1)) SIGNOFF_FACTS=$(strip $(2)) CLOCKS="core_clk axi_clk" \
     MAX_GAP_PS=5 RESULT=$(strip $(3)).result \
     $(strip $(4)) "$(strip $(5))" $(HANDOFF_TIMEOUT) $(strip $(3)).log $(strip $(3)).result '$(strip $(6))' \
     $(PNR) -threads $(HANDOFF_THREADS) -exit scripts/handoff_reference.tcl

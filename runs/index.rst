@@ -562,6 +562,14 @@ Area is the standard-cell area, or the die for the shape trials.
      - 0
      - 0 (sign-off deck 0; third base 1)
      - SIGNOFF PASS at five with the release bars, the second slice base and third base FAIL on their pending items only, in 119 minutes; every DEF equal to the record; handoff-eco1 and the third base's top power check fail
+   * - handoff-002 hand-off extraction
+     - hand-off views of ECO 1's top and the second base, from OpenROAD's extraction
+     -
+     -
+     -
+     -
+     -
+     - Liberty within 1.8 ps of sign-off on ECO 1's top (6.9 before) and 0.8 ps on the second base (4.2)
 
 Records:
 
@@ -611,3 +619,4 @@ Records:
 - release-009-v2-4: Release 2.4
 - tie-001-order: Tie order: equal ages no longer go to the lower slot
 - release-010-v3-0: Release 3.0
+- handoff-002-extraction: Hand-off extraction
