@@ -588,3 +588,13 @@ setup at SS 61.2, 43.2 and 114.3 ps, flat hold at FF 6.6 and 7.7 ps, hold buffer
 SLVT 0% of the top, and hold by class within 1.81 ps. The hand-off comparison of ECO 1's
 views fails at SS on ``scan_out[3]`` (6.9 ps) and ``mask_opnd_data1[7]`` (5.1 ps), against
 5 ps; the second base's views read within 4.2 ps.
+
+**Release 3.1.** With the hand-off SPEF from OpenROAD's extractor, ECO 1's views read within
+1.8 ps of sign-off and the second base's within 0.8 ps (run record Hand-off extraction). On
+the repaired third base ``make own-checks-b3`` passed every check but flat timing, whose
+hold at FF reads 4.7 ps in func and capture from ``wb_data0[188]`` into slice 1 against
+the 5 ps floor (run record Third base repair): flat setup at SS 97.6, 43.2 and 113.5 ps,
+flat hold in shift 7.4 ps, hold buffers 3.34% and SLVT 0% of the top, the slices within
+0.9 ps of the top's mean at FF and 3.9 ps at SS, hold by class passing, and the top's own
+power 13.373 mW against 13.431 mW. Its views read within 0.9 ps of sign-off; ``make
+handoff-b3`` still fails, as it must, on sign-off's OPEN verdict.

@@ -1111,9 +1111,25 @@ than sign-off's. The twins share footprint and pins, so no wire changes. In the 
 the same swap at 115 ps had slowed the very input paths (run record Power 4), since the
 routed repair then added hold buffers to them on top.
 
-Laid out again with the arbiter's tie order (release 3.0), the base keeps these steps, but
+Laid out again with the arbiter's tie order (release 3.0), the base kept these steps, but
 its tree came out about 62 ps longer at SS (register mean 404.4 against 342.2 ps) and its
-own power grew to 13.55 mW. The worst setup at SS is now inside the top, from the
-arbiter's age registers to the read ports' address registers, whose leaf is 57 ps earlier:
+own power grew to 13.55 mW. The worst setup at SS moved inside the top, from the arbiter's
+age and tag registers to the read ports' address registers, whose leaf is 57 ps earlier:
 78.2 ps against the goal of 105.3 ps. The flow's own worst setup at SS read 61 ps, above
-its repair target, and no step of it aims at the goal (run record Tie order).
+the release's repair target of 10 ps (run record Tie order).
+
+So the base's repairs after the tree and on the global routes aim at 100 ps of setup at SS
+(``SETUP_MARGIN``), by sizes and buffers that keep each cell's Vt (``-skip_vt_swap`` in
+``SETUP_REPAIR_OPTIONS``, which no other top sets): the flow's extraction reads these paths
+about 11 ps worse than sign-off's, so 100 ps in the flow stands for about 111 ps at
+sign-off. The larger cells cost 0.12 mW, so on the extracted wires, after the LVT swap,
+cells take smaller sizes of the same Vt wherever 100 ps of setup at SS stays
+(``ROUTED_POWER_RECOVERY_SETUP_PS``; about 1,000 cells). Sign-off then reads 111.3 ps at SS
+in func and capture, hold at FF 3.6 ps, 2.9 uW of leakage and 13.37 mW of the top's own
+power. A smaller tree bias shortened the tree by 30 to 37 ps at SS but saved about 0.01 mW
+and moved the arbiter's paths either way with the placement, so the bias stays (run record
+Third base repair). Flat timing of this layout reads hold at FF 4.7 ps at one result input
+into slice 1 (``wb_data0[188]``), under the 5 ps floor: the recovery of hold buffers took
+its buffer out, and counts only the buffer's own delay, under half of what the removal
+takes there. Keeping a buffer on such inputs broke the shift mode's setup at SS instead
+(104 ps against 108.7), so the miss stays listed.

@@ -139,6 +139,9 @@ set SLICE_CLOCK_DELAY_CELL BUFx2_ASAP7_75t_R
 set SLICE_CLOCK_DELAY_STEP 20
 set SLICE_CLOCK_DELAY_MAX 6
 set SETUP_MARGIN 10
+# Options that a configuration adds to the setup repairs after the tree and on the
+# global routes (none here)
+set SETUP_REPAIR_OPTIONS {}
 
 # Hold is repaired to 17 ps after the tree and to 15 ps on the routed design.
 # Flat timing of the whole hierarchy must keep 5 ps at FF, and it reads the top's

@@ -21,3 +21,17 @@ set HOLD_RECOVERY_SETUP_PS 115
 set HOLD_RECOVERY_ALLOWANCE_PS 3
 set HOLD_RECOVERY_CELLS {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R
   BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+
+# Setup repair after the tree and on the global routes to 100 ps at SS, by sizes and buffers
+# within each cell's Vt. The tie order's compare runs from the arbiter's age and tag
+# registers to the read ports' address registers, which sign-off read at 78.2 ps against the
+# goal's 105.3 ps with the release's 10 ps; the flow's extraction reads them about 11 ps
+# worse than sign-off's (66.9 against 78.2 ps). The repair changes no cell's Vt, for the
+# leakage goal (its new cells brought 40 LVT cells more than release 3.0's layout had).
+# On the routed top, cells then take smaller sizes of the same Vt where 100 ps of setup at
+# SS stay, which took the top's own power at the workload from 13.68 to 13.37 mW (run record
+# Third base repair).
+set SETUP_MARGIN 100
+set SETUP_REPAIR_OPTIONS {-skip_vt_swap}
+set ROUTED_POWER_RECOVERY_SETUP_PS 100
+

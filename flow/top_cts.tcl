@@ -143,7 +143,7 @@ if {[llength [info procs recover_vt]]} {
 }
 
 # Setup at SS, then hold at FF
-repair_timing -setup -setup_margin $SETUP_MARGIN
+repair_timing -setup -setup_margin $SETUP_MARGIN {*}$SETUP_REPAIR_OPTIONS
 repair_timing -hold -hold_margin $HOLD_MARGIN
 detailed_placement
 check_placement

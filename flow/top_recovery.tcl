@@ -5,12 +5,19 @@
 # LVT cells that the repairs left take their RVT twins where the extracted wires leave
 # ROUTED_LVT_SLACK_PS of setup at SS through them (flow/vt_recovery.tcl). The twins share
 # footprint and pins, so the wires stay.
+# A configuration that sets ROUTED_POWER_RECOVERY_SETUP_PS then gives cells smaller sizes of
+# the same Vt where setup at SS keeps that much slack; the hold repair that follows routes
+# the resized cells with its own.
 proc recover_routed_lvt {stage} {
   if {$stage ne $::HOLD_RECOVERY_FUNC_STAGE} {
     return
   }
   recover_lvt $::ROUTED_LVT_SLACK_PS
   report_worst_slack -max -digits 1
+  if {[info exists ::ROUTED_POWER_RECOVERY_SETUP_PS]} {
+    repair_timing -recover_power 100 -setup_margin $::ROUTED_POWER_RECOVERY_SETUP_PS -skip_vt_swap
+    report_worst_slack -max -digits 1
+  }
 }
 
 # The functional stage's routed register ends under HOLD_RECOVERY_SETUP_PS of setup at SS,

@@ -18,7 +18,7 @@ report_worst_slack -min -digits 1
 # Repair on the global routes, after the slices' clocks are evened out again
 global_route -start_incremental
 balance_slice_clocks global_routing
-repair_timing -setup -setup_margin $SETUP_MARGIN
+repair_timing -setup -setup_margin $SETUP_MARGIN {*}$SETUP_REPAIR_OPTIONS
 repair_timing -hold -hold_margin $HOLD_MARGIN_ROUTE
 detailed_placement
 global_route -end_incremental

@@ -570,6 +570,14 @@ Area is the standard-cell area, or the die for the shape trials.
      -
      -
      - Liberty within 1.8 ps of sign-off on ECO 1's top (6.9 before) and 0.8 ps on the second base (4.2)
+   * - tie-002 third top base repaired
+     - GDS, recording sign-off, own checks, views
+     - 111.3 (func, capture)
+     - 0
+     - 3.6
+     - 0
+     - 0 (sign-off deck 0)
+     - SIGNOFF OPEN on the pending power goals only; top's own power 13.37 mW; flat hold 4.7 ps under its 5 ps floor
 
 Records:
 
@@ -620,3 +628,4 @@ Records:
 - tie-001-order: Tie order: equal ages no longer go to the lower slot
 - release-010-v3-0: Release 3.0
 - handoff-002-extraction: Hand-off extraction
+- tie-002-third-base: Third base repair

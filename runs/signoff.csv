@@ -113,18 +113,18 @@ prf_top_1ghz_base3,bench_read_latency_cycles,6
 prf_top_1ghz_base3,bench_workload_end_ns,3183.4
 prf_top_1ghz_base3,bench_workload_start_ns,183.4
 prf_top_1ghz_base3,bench_writebacks_per_cycle,2
-prf_top_1ghz_base3,cell_area_um2,1561.62
+prf_top_1ghz_base3,cell_area_um2,1499.09
 prf_top_1ghz_base3,core_area_um2,43079.8
 prf_top_1ghz_base3,die_area_um2,45059
 prf_top_1ghz_base3,excepted_endpoints,0
 prf_top_1ghz_base3,exceptions,5
-prf_top_1ghz_base3,hold_slack_ns,0.004705
+prf_top_1ghz_base3,hold_slack_ns,0.003558
 prf_top_1ghz_base3,period_ns,1
-prf_top_1ghz_base3,power_mw,105.954
-prf_top_1ghz_base3,setup_slack_ns,0.078213
+prf_top_1ghz_base3,power_mw,105.779
+prf_top_1ghz_base3,setup_slack_ns,0.111256
 prf_top_1ghz_base3,synth_cells,5421
 prf_top_1ghz_base3,timed_endpoints,24069
-prf_top_1ghz_base3,wire_length_um,124843
+prf_top_1ghz_base3,wire_length_um,125608
 prf_top_1ghz_eco2,bench_bypass_latency_cycles,3
 prf_top_1ghz_eco2,bench_operands_per_cycle,6
 prf_top_1ghz_eco2,bench_read_latency_cycles,6
