@@ -578,6 +578,14 @@ Area is the standard-cell area, or the die for the shape trials.
      - 0
      - 0 (sign-off deck 0)
      - SIGNOFF OPEN on the pending power goals only; top's own power 13.37 mW; flat hold 4.7 ps under its 5 ps floor
+   * - release-011 release 3.1
+     - release sign-off of seven from a clean clone, three sets of hand-off views, own checks
+     - 64.8 (1.0 GHz slice, capture)
+     - 0
+     - 3.6 (third top base)
+     - 0
+     - 0 (sign-off deck 0)
+     - SIGNOFF PASS at five with the release bars, the second slice base and third base FAIL on their pending items only, in 113 minutes; every DEF equal to the record; views within 1.8 ps; the third base's flat hold fails its own check
 
 Records:
 
@@ -629,3 +637,4 @@ Records:
 - release-010-v3-0: Release 3.0
 - handoff-002-extraction: Hand-off extraction
 - tie-002-third-base: Third base repair
+- release-011-v3-1: Release 3.1
