@@ -135,10 +135,16 @@ The scheduler issues up to six read requests per cycle, each a tag and a 4-bit r
 age, and reads ``replay`` two cycles later. A replayed request must be issued again, since
 the register file keeps no state for it. The ages carry the fairness: a request issued again
 must carry a larger age than on its previous issue, up to 15, and a request issued for the
-first time must carry less than 15. Equal ages go by a tie order of the six request slots,
-which puts the slots granted in a cycle behind the others, so a request that is issued again
-in the same slot is granted after at most 17 replays by arbitration, at most 2 of them at
-age 15 (interface specification, Requests and replay).
+first time must carry less than 15. Equal ages go by each bank's tie order of the six request
+slots, which puts the slots granted at age 15 behind the others.
+
+A request that is issued again in the same slot until it is granted gets its grant after at
+most 17 replays by arbitration, at most 2 of them at age 15, provided that from its first
+issue at 15 to its grant no other request of its bank is issued at 15 in that slot
+(interface specification, Requests and replay). The slot need not stay idle meanwhile. It
+can carry new requests, requests of the other bank and replayed requests of its bank below
+15 in the cycles between the issues. Only a second replayed request of the same bank that
+has also reached 15 must wait for the first one's grant before it goes into that slot again.
 
 The tag and valid of a write-back come one cycle before its data (cycle W-1), and the data
 follows on the same bus in W. This lead is part of the interface: without it the dependent

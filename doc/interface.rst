@@ -156,10 +156,11 @@ Requests and replay
 A request i is taken in cycle R when ``req_valid[i]`` and ``ready`` are both high in R. It is
 granted or replayed by the grant rule: a group of equal tags takes the age and tie position
 of its oldest member, each bank grants its two oldest groups, and every member of a granted
-group is granted. Between equal ages the tie order decides. It is an order of the six request
-slots, 0 to 5 after a core reset, and at the end of every cycle R+1 without a refusal the
-slots granted in it move behind all the others, keeping their order among themselves.
-``replay[i]`` in R+2 is 1 exactly when
+group is granted. Between equal ages the bank's tie order decides. Each bank keeps its own
+order of the six request slots, 0 to 5 after a core reset. At the end of every cycle R+1
+without a refusal, every slot that was granted a request of the bank at age 15 in that cycle
+moves behind all the others in the bank's order, and such slots keep their order among
+themselves. Grants below 15 and grants in the other bank leave the order as it is. ``replay[i]`` in R+2 is 1 exactly when
 request i was taken in R and not granted, and 0 for a request not valid in R. A request
 issued while ``ready`` is low is ignored, and ``replay`` two cycles later carries no meaning
 for it.
@@ -168,11 +169,17 @@ Every request taken in R is refused (replayed) when BIST is busy or FORCE_REPLAY
 in its cycle R+1. A replayed request must be issued again by the scheduler, and the register
 file keeps no state for it. Progress rests on the ages: a request issued again must carry a
 larger age than before, or 15, and a request issued for the first time must carry less
-than 15. Under this rule a request that is issued again in the same slot until it is granted
-gets its grant after at most 17 replays by arbitration, at most 2 of them at age 15, and
-replays in cycles with a refusal are not counted. A request at
-15 that loses has two slots ahead of it in the tie order, and both are granted and move
-behind it, while no slot passes a slot that is not granted.
+than 15.
+
+A request that is issued again in the same slot until it is granted gets its grant after at
+most 17 replays by arbitration, at most 2 of them at age 15, on one condition: from its first
+issue at 15 to its grant, no other request of its bank is issued at age 15 in its slot.
+Replays in cycles with a refusal are not counted. Between its issues the slot may carry any
+other request of the other bank, and any request of its own bank below 15. A request at 15
+that loses has two slots ahead of it in its bank's order, both granted at 15, and both move
+behind it. Its own slot moves in that order only by a grant at 15 in the bank, which the
+condition leaves to the request itself, so the slots ahead of it fall by two at each loss
+from at most five.
 
 Operands
 --------
@@ -203,7 +210,9 @@ Case                                                   Outcome
 Equal tags among the requests of one cycle             one group; all granted or all replayed; each
                                                        gets the operand
 Equal ages of different groups                         the group whose oldest member comes first
-                                                       in the tie order is older
+                                                       in the bank's tie order is older; the order
+                                                       moves only on grants at age 15 (Requests
+                                                       and replay)
 More than two tags in one bank                         the two oldest groups granted, the rest
                                                        replayed; CNT_CONFLICT counts the cycle once
 Six requests, at most two tags per bank                all granted

@@ -25,7 +25,8 @@ Level                          Copies    Units
                                          fakeregfile_128x64) with its own bypass, AXI4-Lite
                                          slave and registers, counters, BIST sequencer and
                                          mask BIST engine, reset sequencing, stagger clock
-                                         gates, ring counter and AXI clock gate
+                                         gates, ring counter, AXI clock gate and the
+                                         tie orders' clock gate
 ``prf_slice``                  4         north-edge registers, write-back stages, bank
 (``u_slice0`` north to                   write muxes, 8 x fakeregfile_64x64, read data
 ``u_slice3`` south)                      registers, crossbar, operand registers, BIST engine
@@ -105,38 +106,46 @@ Grant and replay
 ----------------
 
 A group is the set of valid requests of one cycle that carry the same tag. Age is 4 bits
-and a larger value is older. Equal ages go by the tie order, an order of the six request
-slots that the core reset sets to 0, 1, 2, 3, 4, 5. A group takes the age and the tie
-position of its oldest member, so no two groups tie. Each bank grants its two oldest groups,
-and every member of a granted group is granted. Every other valid request gets ``replay`` in R+2. The older
-granted group of a bank reads copy 0 (read port 2b), the other copy 1 (port 2b+1). Six
+and a larger value is older. Equal ages go by the bank's tie order. Each bank keeps an
+order of the six request slots, which the core reset sets to 0, 1, 2, 3, 4, 5. A group
+takes the age and the tie position of its oldest member, so no two groups tie. Each bank
+grants its two oldest groups, and every member of a granted group is granted. Every other
+valid request gets ``replay`` in R+2. The older granted group of a bank reads copy 0 (read port 2b), the other copy 1 (port 2b+1). Six
 operands are granted in a cycle when, after grouping, no bank holds more than two distinct
 tags.
 
-For example, with the tie order as the reset leaves it, requests 0 (tag A, age 9), 1 (C, 5),
-3 (B, 8) and 4 (C, 8) in one bank form groups A (9, slot 0), B (8, slot 3) and C (8, slot 4).
+For example, with the tie orders as the reset leaves them, requests 0 (tag A, age 9), 1 (C,
+5), 3 (B, 8) and 4 (C, 8) in one bank form groups A (9, slot 0), B (8, slot 3) and C (8, slot 4).
 A and B are granted and requests 1 and 4 are replayed. Had a group taken its first member in
 the tie order, C would rank as slot 1 and request 3 would be replayed instead.
 
-At the end of every cycle R+1 without a refusal, the slots granted in it move behind all the
-others. The granted slots keep their order among themselves, and so do the others. A cycle
-with a refusal or without a grant leaves the order as it is. This bounds the replays. A
-request at age 15 that loses has two slots ahead of it, the oldest members of the two
-granted groups, and both move behind it, while no slot can pass a slot that is not granted.
-It therefore loses at most twice at 15. Since the scheduler raises the age at every reissue
+At the end of every cycle R+1 without a refusal, the slots that were granted a request of a
+bank at age 15 move behind all the others in that bank's order. They keep their order among
+themselves, and so do the others. Grants below 15, grants in the other bank and cycles with
+a refusal leave an order as it is. This bounds the replays. A request at age 15 that loses
+has two slots ahead of it in its bank's order, the oldest members of the two granted groups,
+both granted at 15, and both move behind it. Its own slot moves only by a grant at 15 in the
+bank, so as long as no other request of the bank comes into that slot at 15 while it waits
+there, it loses at most twice at 15. Since the scheduler raises the age at every reissue
 below 15, a request that is issued again in the same slot until it is granted gets its grant
-after at most 17 replays by arbitration, at most 2 of them at age 15. Replays in cycles with a refusal are not counted. Under the fixed index order that
-the tie order starts from, a slot behind two others that keep bringing requests at 15 into
-its bank would lose forever.
+after at most 17 replays by arbitration, at most 2 of them at age 15. Replays in cycles with
+a refusal are not counted.
+
+Other requests may use the slot between a replayed request's issues, as a scheduler that
+issues in every cycle does: it learns of a replay only in R+2 and has sent requests into the
+slot in R+1 and R+2. Those of the other bank, and those of the same bank below 15, leave the
+waiting request's place alone.
 
 The register file keeps no state for a replayed request, and the scheduler must issue it
 again. While BIST is busy or CONFIG.FORCE_REPLAY is set, every valid request is refused in
 its cycle R+1 and replayed. The arbiter never builds the groups. It compares requests
 pairwise: request j outranks request i's group when it is in the same bank and older than
 every member of that group, and i is refused when requests of two other tags outrank it.
-This gives the same order as the group rule. The tie order is held as 15 bits, one for each
-pair of slots, and of each pair the slot granted alone goes behind. The protocol model ranks the groups by their
-oldest members and checks its grants against the rule written per tag. It does not model
+This gives the same order as the group rule. Each tie order is held as 15 bits, one for each
+pair of slots, and of each pair the slot granted alone at 15 in the bank goes behind. Only a
+request at age 15 can move an order, so the 30 bits sit behind a clock gate of their own that
+opens in reset and in the cycles R+1 that hold a valid request at 15. The
+protocol model ranks the groups by their oldest members and checks its grants against the rule written per tag. It does not model
 the arbiter's matrices, which the testbench checks against its reference model.
 
 Two write-backs to one bank in one cycle (tag cycle W-1) are a protocol error. Bus 0 is
@@ -286,7 +295,8 @@ The AXI domain is a clock gate after the top's stagger gate. Its enable is the i
 rising edge of its 425 MHz AXI clock. Our ``axi_clk`` therefore has the phase of the AXI
 master's clock by construction, with no divider state of our own that a reset could put out
 of phase. Its test enable is ``scan_en``, so it shifts with the top group and runs divided
-in capture. Paths between ``core_clk`` and ``axi_clk`` are synchronous and fully timed, with
+in capture. The arbiter's tie orders have a gate of the same kind after the top's stagger
+gate (Grant and replay), with ``scan_en`` as its test enable. Paths between ``core_clk`` and ``axi_clk`` are synchronous and fully timed, with
 no synchronizer. Core-domain effects of an AXI write are sampled only in the first core
 cycle after an AXI edge, so each write acts exactly once.
 
@@ -692,9 +702,9 @@ decided in R+1 and a write-back's fate in W-1, as in the RTL.
 
 **Testbench cases from the models.** Each counterexample becomes a case of the testbench run
 ``test=protocol`` (tags as 7-bit values, bank = tag[0]), and ``model_bist_edges`` a part of
-``test=bist``. A case whose replays depend on the tie order first grants one request alone in
-each slot, slot 0 first, in the six cycles before its cycle 0, which leaves the order at 0 to 5
-whatever the cases before it did. Each was seen to fail on the design fault it aims at, in a
+``test=bist``. A case whose replays depend on a bank's tie order first grants one request of
+that bank alone at age 15 in each slot, slot 0 first, in the six cycles before its cycle 0,
+which leaves that order at 0 to 5 whatever the cases before it did. Each was seen to fail on the design fault it aims at, in a
 scratch copy of the RTL:
 
 ============================  ==================================================  ===========================
@@ -703,8 +713,12 @@ Case                          Stimulus                                          
 ``model_top_age_tie``         requests 1, 3 and 5 in one cycle, tags 2, 4, 6,     request 5 replayed
                               all age 15
 ``model_second_tie``          cycle 0: requests 0 to 3 with tags 3, 1, 5, 5, age  requests 2 and 3 replayed
-                              0; cycle 3: tags 1, 3, 5, 5, age 1                  in cycle 2, request 1 in
+                              15; cycle 3: tags 1, 3, 5, 5, age 15                in cycle 2, request 1 in
                                                                                   cycle 5
+``model_second_tie_below_``   the same at ages 0 and 1, with a request of bank 0  requests 2 and 3 replayed
+``top``                       at 15 in cycle 0                                    in cycles 2 and 5
+``model_tie_other_bank_``     cycle 0: two requests of bank 1 at 15 in slots 0    requests 2 and 3 replayed
+``grant``                     and 1; cycle 3: six tags of bank 0 at 15            in cycle 5
 ``model_three_groups``        requests 0 (tag 3, age 0), 1 (3, 1), 2 (5, 0),      request 3 replayed
                               3 (1, 0)
 ``model_copy_order``          requests 0 (tag 3, age 0), 1 (5, 1), 2 (3, 0),      all granted; port 2 of each
@@ -741,9 +755,10 @@ Run                    What it checks
 ``random`` (seeds 1,   requests over small pools of tags with bank conflicts, equal tags and ages,
 2)                     write-back conflicts, FORCE_REPLAY toggled, AXI reads and writes, then
                        requests held in their slots until granted, issued again older or at 15
-``directed``           the scheduler's reissue loop at age 15 from the reset's tie order, reads of
-                       one tag around its write-backs at every offset, ties of the grant rule in
-                       set tie orders and after a refused cycle, write-back conflicts in both banks
+``directed``           the scheduler's reissue loops at age 15 from the reset's tie orders, with and
+                       without other requests in the waiting slots, reads of one tag around its
+                       write-backs at every offset, ties of the grant rule in set tie orders, below
+                       15, across banks and after a refused cycle, write-back conflicts in both banks
 ``reset`` (seeds 1,    core and AXI resets at both AXI phases and their minimum lengths, in
 2)                     mid-traffic and in every cycle of a transfer
 ``axi``                register map, access rules, write effects against events at their edges,
@@ -756,18 +771,29 @@ Run                    What it checks
 ``capture_mask``       mask operands in capture mode, case by case and under random traffic
 =====================  ==========================================================================
 
-**Replay bound.** The reference model keeps the tie order and moves it after every cycle R+1
-without a refusal. Where the testbench leaves the refusal open, a replay of every valid
-request counts as one, since arbitration always grants some request. In every run the model
-counts, per slot, the replays by arbitration at age 15 since the slot's last grant, and a
-third fails the run. The run ``directed`` begins with the scheduler's loop: six requests of
-bank 0 (tags 0 to 10) issued every third cycle for 48 rounds, a replayed request issued
-again at age 15 and a granted slot given a new request at age 0, and every request must be
-granted within 17 replays, at most 2 of them at 15. The loop repeats every three rounds,
-granting requests 0 and 1, then 2 and 3, then 4 and 5. The run ``random`` ends with 800
-cycles of requests held in their slots under the same bound. On the RTL with the index tie
-the loop fails with requests 4 and 5 never granted, and every run but ``workload`` fails on
-the model's replays.
+**Replay bound.** The reference model keeps both tie orders and moves them after every
+cycle R+1 without a refusal. Where the testbench leaves the refusal open, a replay of every
+valid request counts as one, since arbitration always grants some request. The pins do not
+tell one request from another, so in every run the model counts the replays by arbitration
+at age 15 per slot and bank since that slot's last grant at 15 in the bank, and a third fails
+the run. Under the bound's condition these are the replays of the one request that waits
+there. The run ``directed`` plays the scheduler's loops for 48 rounds each and requires every
+request to be granted within 17 replays, at most 2 of them at 15:
+
+- six requests of bank 0 (tags 0 to 10) every third cycle, a replayed request issued again
+  at 15 and a granted slot given a new request at age 0;
+- five requests of bank 0 in slots 0 to 3 and 5 in cycle 3k and a new request alone in slot
+  5 in 3k+1, of bank 1 (tag 1) and, in a second loop, of bank 0 (tag 12);
+- the same in bank 1, with a new request of bank 0 (tag 20, age 3) in slot 0 in 3k+2;
+- every slot used by bank 0 in 3k (new requests at 0) and by bank 1 in 3k+1 (new requests
+  at 13), a replayed request issued again at 15, one age step older, or either by a fixed
+  draw.
+
+The run ``random`` ends with 800 cycles of requests held in their slots until granted. On
+the mended RTL no request of these loops is replayed more than six times or more than twice
+at 15. On the RTL with one order moved by every grant, request 5 (tag 10) of the
+second loop is replayed in every round, the drawn loop replays tag 5 four times at 15, and
+every run but ``workload`` fails on the model's count.
 
 **Return from a scan shift.** The run ``capture`` shifts for 3 and then 7 whole rounds in
 mid-traffic, changing the scan inputs once a round after slice 3's pulse, and ends each

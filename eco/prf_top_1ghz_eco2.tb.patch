@@ -64,7 +64,7 @@
        regs = '0;
        n_replay_checks = 0;
        n_mask_replay_checks = 0;
-@@ -462,6 +494,61 @@
+@@ -477,6 +509,61 @@
        return c >= busy_from && c < busy_until;
      endfunction
  
@@ -126,7 +126,7 @@
      // Requests of cycle R are refused by the state in R+1
      function replay_mode_e replay_mode_for(longint r);
        if (replay_either)
-@@ -505,6 +592,11 @@
+@@ -520,6 +607,11 @@
        busy_until = NEVER;
        end_after = NEVER;
        done_before = 1'b0;
@@ -138,7 +138,7 @@
      endfunction
  
      // A counter loaded from outside: it holds the value from the end of cycle c on
-@@ -545,7 +637,7 @@
+@@ -560,7 +652,7 @@
      function void bist_ended(longint lo, longint hi, bit [31:0] result = 32'h2);
        busy_until = hi;
        end_after = lo;
@@ -147,7 +147,7 @@
        foreach (vreg[t]) begin
          vreg[t] = '0;
          vknown[t] = 1'b1;
-@@ -639,6 +731,20 @@
+@@ -654,6 +746,20 @@
        ring[k].age = s.req_age;
        ring[k].mvalid = s.mask_req_valid;
        ring[k].mtag = s.mask_req_tag;
@@ -168,7 +168,7 @@
        if (bank_conflict(s.req_valid, s.req_tag))
          add_effect(n + 2, ADD_COUNT, C_CONFLICT, 1);
  
-@@ -777,6 +883,9 @@
+@@ -792,6 +898,9 @@
                            n, o.mask_replay, n - 2, ring[r].mvalid, ring[r].mode.name()));
          ring[r].mreplay_seen = ok;
          ring[r].mreplay = $isunknown(o.mask_replay) ? '1 : o.mask_replay;
@@ -178,7 +178,7 @@
        end
  
        d = int'((n - 6) & 15);
-@@ -896,6 +1005,10 @@
+@@ -911,6 +1020,10 @@
            if (strb[0] && data[0] && !(busy_from != NEVER && busy_until == NEVER)) begin
              done_before = busy_from != NEVER;
              result_before = bist_result;
@@ -189,7 +189,7 @@
              busy_from = h + 2;
              busy_until = NEVER;
              end_after = NEVER;
-@@ -962,7 +1075,16 @@
+@@ -977,7 +1090,16 @@
          A_CNT_WB_CONFLICT: value = held.count[C_WB_CONFLICT];
          A_CNT_WB_DROP: value = held.count[C_WB_DROP];
          A_BIST_STATUS: begin
@@ -276,7 +276,7 @@
      if (model.n_test_mode_opnd_checks != 0)
        $display("CHECKS test_mode operands from the memory bypass %0d", model.n_test_mode_opnd_checks);
      if (model.n_test_mode_mask_checks.sum() != 0)
-@@ -1409,6 +1441,9 @@
+@@ -1628,6 +1660,9 @@
      idle(10);
      read_expect(A_CNT_WB_CONFLICT, 32'd4, "CNT_WB_CONFLICT after a bank 1 conflict");
      check_counters("after the directed cases");
@@ -286,7 +286,7 @@
      finish_test(300, 0, 12);
    endtask
  
-@@ -1904,7 +1939,8 @@
+@@ -2123,7 +2158,8 @@
          end
          else begin
            not_busy = axi.result[id].accept_cycle;
@@ -296,7 +296,7 @@
            model.bist_ended(last_busy, not_busy);
          end
        end
-@@ -1929,7 +1965,7 @@
+@@ -2148,7 +2184,7 @@
                      served_from, served_from + 1, last_busy, not_busy));
      sweep_check_replay(0, served_from - 1, "F", served_from + 1, "end of BUSY");
      expect_replay_count(sweep_losers_in(served_from, NEVER), "CNT_REPLAY after the end of BUSY");
@@ -305,7 +305,7 @@
      $display("CHECKS replay_count: START at %0d, BUSY read 1 in cycle %0d and 0 in cycle %0d after %0d polls, requests served from R = %0d",
               start, last_busy, not_busy, polls, served_from);
  
-@@ -1953,6 +1989,483 @@
+@@ -2172,6 +2208,483 @@
      finish_test(1000, 500, 300);
    endtask
  
@@ -789,7 +789,7 @@
    // Register map and AXI4-Lite protocol
    task automatic test_axi();
      bit [11:0] unmapped [7];
-@@ -2180,8 +2693,10 @@
+@@ -2399,8 +2912,10 @@
          run(gap);
      end
      check(!status[0], "BIST did not finish");
@@ -801,7 +801,7 @@
      $display("BIST finished after %0d polls, cycle %0d", polls, cycle);
    endtask
  
-@@ -2248,7 +2763,7 @@
+@@ -2467,7 +2982,7 @@
      check(obs.opnd[3] === old_value, "request of cycle H lost the value of its register");
      check(obs.mask_opnd[0] === mask_value, "mask request of cycle H missed the write-back tagged in H+1");
  
@@ -810,7 +810,7 @@
      read_expect(A_CNT_WB_DROP, 32'd2, "CNT_WB_DROP after write-backs tagged in H+1 and H+2");
      read_expect(A_ERROR, 32'h2, "ERROR.WB_DROPPED after a drop in H+2");
      read_expect(A_CNT_REPLAY, 32'd0, "CNT_REPLAY after a refused request, which is not counted");
-@@ -2279,9 +2794,9 @@
+@@ -2498,9 +3013,9 @@
      check(model.regs.count[C_WB_DROP] - dropped_before > 50, "bench dropped too few write-backs during BIST");
      check(model.n_opnd_checks > granted_before, "no granted read around START");
      read_expect(A_STATUS, 32'h3, "STATUS during BIST");
@@ -822,7 +822,7 @@
      read_expect(A_STATUS, 32'h5, "STATUS after BIST");
      read_expect(A_ERROR, 32'h2 | (model.regs.error & 32'h1), "ERROR.WB_DROPPED after BIST");
      check_counters("after BIST");
-@@ -2289,7 +2804,7 @@
+@@ -2508,7 +3023,7 @@
  
      // START while busy was ignored: nothing runs now
      for (int k = 0; k < 4; k++)
@@ -831,7 +831,7 @@
      write_expect(A_ERROR, 32'h2, 4'h1, "clear ERROR.WB_DROPPED");
      read_expect(A_ERROR, 32'h0 | (model.regs.error & 32'h1), "ERROR after clearing WB_DROPPED");
  
-@@ -2785,7 +3300,7 @@
+@@ -3004,7 +3519,7 @@
      end
      idle(8);
      read_expect(A_CNT_REPLAY, 32'hFFFF_FFFE, "CNT_REPLAY near its top after requests refused by BIST");
@@ -840,7 +840,7 @@
      check_counters("after the counter loads");
  
      // The slice faults' unit bits were polled while BUSY was high, before and after H+655
-@@ -2879,7 +3394,7 @@
+@@ -3098,7 +3613,7 @@
      check(model.n_test_mode_mask_checks[MASK_TM_BIST_PENDING] == 6,
            $sformatf("%0d mask operands judged with BIST pending in R+4, expected 6",
                      model.n_test_mode_mask_checks[MASK_TM_BIST_PENDING]));
@@ -849,7 +849,7 @@
      test_mode_next = 1'b1;
      run(4);
  
-@@ -3091,6 +3606,7 @@
+@@ -3310,6 +3825,7 @@
        "capture_mask": test_capture_mask();
        "faults": test_faults();
        "replay_count": test_replay_count();

@@ -1,6 +1,6 @@
 --- a/tb/prf_ref_model.sv
 +++ b/tb/prf_ref_model.sv
-@@ -164,6 +164,8 @@
+@@ -171,6 +171,8 @@
      int unsigned   n_test_mode_mask_checks [4];
      int unsigned   n_test_mode_mask_errors [4];
      int unsigned   n_replays;
@@ -9,7 +9,7 @@
      int unsigned   n_wb_written;
      int unsigned   n_errors;
  
-@@ -226,6 +228,8 @@
+@@ -236,6 +238,8 @@
          n_test_mode_mask_errors[k] = 0;
        end
        n_replays = 0;
@@ -18,7 +18,7 @@
        n_wb_written = 0;
        n_errors = 0;
      endfunction
-@@ -624,6 +628,29 @@
+@@ -710,6 +714,29 @@
        history[n & 63] = regs;
      endfunction
  
@@ -48,7 +48,7 @@
      // Outputs of core cycle n: replay of n-2 and operands of n-6
      function void check(longint n, prf_obs_t o);
        int r;
-@@ -631,6 +658,7 @@
+@@ -717,6 +744,7 @@
        bit [NREQ-1:0] normal;
        bit [NREQ-1:0] all;
        bit ok;
@@ -56,7 +56,7 @@
  
        r = int'((n - 2) & 15);
        if (ring[r].live && ring[r].accepted && ring[r].cycle == n - 2) begin
-@@ -656,8 +684,9 @@
+@@ -744,8 +772,9 @@
          ring[r].replay_seen = ok;
          ring[r].replay = $isunknown(o.replay) ? '1 : o.replay;
          n_replays += $countones(ring[r].replay & ring[r].valid);
@@ -116,7 +116,7 @@
    endtask
  
    task automatic write_expect(bit [11:0] addr, bit [31:0] data, bit [3:0] strb, string what,
-@@ -1360,6 +1377,373 @@
+@@ -1788,6 +1805,373 @@
      finish_test(1500, 200, 40);
    endtask
  
@@ -490,7 +490,7 @@
    // Register map and AXI4-Lite protocol
    task automatic test_axi();
      bit [11:0] unmapped [7];
-@@ -1558,6 +1942,9 @@
+@@ -1986,6 +2370,9 @@
      axi.stall_percent = 0;
      read_expect(A_STATUS, 32'h1, "STATUS at the end");
      check_counters("at the end of the AXI test");
@@ -500,7 +500,7 @@
      finish_test(20, 20, 120);
    endtask
  
-@@ -1655,7 +2042,7 @@
+@@ -2083,7 +2470,7 @@
      wait_bist();
      read_expect(A_CNT_WB_DROP, 32'd2, "CNT_WB_DROP after write-backs tagged in H+1 and H+2");
      read_expect(A_ERROR, 32'h2, "ERROR.WB_DROPPED after a drop in H+2");
@@ -509,7 +509,7 @@
      read_all_registers();
    endtask
  
-@@ -2119,6 +2506,38 @@
+@@ -2547,6 +2934,38 @@
      idle(8);
      read_expect(A_CNT_REPLAY, 32'hFFFF_FFFF, "CNT_REPLAY saturated by four replays from FFFFFFFD");
  
@@ -548,7 +548,7 @@
      load_counter(C_WB_CONFLICT, 32'h0FFF_FFFF);
      put_wb(0, 10, rng.vec());
      put_wb(1, 12, rng.vec());
-@@ -2148,6 +2567,15 @@
+@@ -2576,6 +2995,15 @@
      step();
      idle(8);
      read_expect(A_CNT_WB_DROP, 32'hFFFF_FFFF, "CNT_WB_DROP saturated by three drops from FFFFFFFE");
@@ -564,7 +564,7 @@
      wait_bist();
      check_counters("after the counter loads");
  
-@@ -2446,6 +2874,7 @@
+@@ -2881,6 +3309,7 @@
        "capture": test_capture();
        "capture_mask": test_capture_mask();
        "faults": test_faults();

@@ -167,6 +167,7 @@ module prf_top
   prf_top_arbiter u_arbiter (
     .clk           (top_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .ready         (core_ready),
     .refuse        (refuse),
     .req_valid     (req_valid),

@@ -1,17 +1,17 @@
 // Request register and read arbiter.
 // Requests registered at the end of R are arbitrated in R+1: each bank grants its two oldest
 // groups of equal tags, a group ranking by its oldest member, and every other valid request
-// is replayed. Equal ages go by the tie order, an order of the six request slots that starts
-// as the index order; every slot granted in a cycle without a refusal moves behind every slot
-// that was not, keeping its order among the granted ones. For depth the groups are never built. Request j
-// outranks i's group when j is older than every member of it, and i is refused when two other
-// tags of its bank hold such a request, so every matrix is pairwise and built in parallel.
-// The older granted group of a bank reads copy 0 and the other copy 1.
+// is replayed. Equal ages go by the bank's tie order of the six slots, in which a slot granted
+// at age 15 moves behind the others. For depth the groups are never built: request j outranks
+// i's group when j is older than every member of it, and i is refused when two other tags of
+// its bank hold such a request, so every matrix is pairwise and built in parallel. The older
+// granted group of a bank reads copy 0 and the other copy 1.
 module prf_top_arbiter
   import prf_pkg::*;
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic                          ready,
   input  logic                          refuse,
   input  logic [NUM_REQ-1:0]            req_valid,
@@ -33,10 +33,13 @@ module prf_top_arbiter
   logic [NUM_REQ-1:0][NUM_REQ-1:0]   same_bank;
   logic [NUM_REQ-1:0][NUM_REQ-1:0]   ahead;
   logic [NUM_REQ-1:0][NUM_REQ-1:0]   older;
-  logic [NUM_REQ-1:0]                served;
-  // Tie order: bit P(j,i) = j*(2*NUM_REQ-j-1)/2 + i-j-1 of each pair j < i is high while j goes
-  // before i
-  logic [NUM_REQ*(NUM_REQ-1)/2-1:0]  tie_q;
+  logic [1:0][NUM_REQ-1:0]           served;
+  // Tie order of each bank: bit P(j,i) = j*(2*NUM_REQ-j-1)/2 + i-j-1 of each pair j < i is high
+  // while j goes before i
+  logic [1:0][NUM_REQ*(NUM_REQ-1)/2-1:0] tie_q;
+  logic [NUM_REQ-1:0]                top_age;
+  logic                              tie_en;
+  logic                              tie_clk;
   logic [NUM_REQ-1:0][NUM_REQ-1:0]   outranks;
   logic [NUM_REQ-1:0]                oldest;
   logic [NUM_REQ-1:0]                behind_one;
@@ -73,10 +76,11 @@ module prf_top_arbiter
       for (int i = 0; i < NUM_REQ; i++) begin
         same_tag[j][i] = valid_q[j] & valid_q[i] & (tag_q[j] == tag_q[i]);
         same_bank[j][i] = valid_q[j] & valid_q[i] & (tag_q[j][0] == tag_q[i][0]);
+        // Only pairs of one bank are ever compared, so the higher slot's bank picks the order
         if (j < i) begin
-          ahead[j][i] = tie_q[j * (2 * NUM_REQ - j - 1) / 2 + i - j - 1];
+          ahead[j][i] = tie_q[tag_q[i][0]][j * (2 * NUM_REQ - j - 1) / 2 + i - j - 1];
         end else if (j > i) begin
-          ahead[j][i] = ~tie_q[i * (2 * NUM_REQ - i - 1) / 2 + j - i - 1];
+          ahead[j][i] = ~tie_q[tag_q[j][0]][i * (2 * NUM_REQ - i - 1) / 2 + j - i - 1];
         end else begin
           ahead[j][i] = 1'b0;
         end
@@ -122,18 +126,45 @@ module prf_top_arbiter
     end
   end
 
-  // Tie order, moved at the end of R+1: of each pair, the slot granted alone goes behind.
+  // Tie orders, moved at the end of R+1: of each pair, the slot granted alone at age 15 in the
+  // bank goes behind. Grants below 15 and in the other bank move nothing, so the requests that
+  // a scheduler sends into a slot between a replayed request's issues leave its place alone.
   // A cycle with a refusal grants nothing.
-  assign served = grant & {NUM_REQ{~refuse}};
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      for (int i = 0; i < NUM_REQ; i++) begin
+        served[b][i] = grant[i] & ~refuse & top_age[i] & (tag_q[i][0] == 1'(b));
+      end
+    end
+  end
 
-  always_ff @(posedge clk) begin
+  // Only a request at age 15 can move an order, so the orders' clock runs in the cycles that
+  // hold one, and in reset
+  always_comb begin
+    for (int i = 0; i < NUM_REQ; i++) begin
+      top_age[i] = valid_q[i] & (&age_q[i]);
+    end
+  end
+
+  assign tie_en = ~rst_n | (|top_age);
+
+  prf_clock_gate u_tie_gate (
+    .clk     (clk),
+    .en      (tie_en),
+    .test_en (scan_en),
+    .gclk    (tie_clk)
+  );
+
+  always_ff @(posedge tie_clk) begin
     if (!rst_n) begin
       tie_q <= '1;
     end else begin
-      for (int j = 0; j < NUM_REQ; j++) begin
-        for (int i = j + 1; i < NUM_REQ; i++) begin
-          if (served[j] != served[i]) begin
-            tie_q[j * (2 * NUM_REQ - j - 1) / 2 + i - j - 1] <= served[i];
+      for (int b = 0; b < 2; b++) begin
+        for (int j = 0; j < NUM_REQ; j++) begin
+          for (int i = j + 1; i < NUM_REQ; i++) begin
+            if (served[b][j] != served[b][i]) begin
+              tie_q[b][j * (2 * NUM_REQ - j - 1) / 2 + i - j - 1] <= served[b][i];
+            end
           end
         end
       end

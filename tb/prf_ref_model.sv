@@ -91,10 +91,10 @@ package prf_ref_pkg;
 
     prf_slot_t     ring [16];
 
-    // Tie order of the request slots, front first, and the arbitration replays at age 15 of
-    // each slot since its last grant
-    int            tie_order [NREQ];
-    int            top_age_replays [NREQ];
+    // Tie order of each bank, front first, and the arbitration replays at age 15 of each
+    // bank's requests in each slot since that slot's last grant at 15 in the bank
+    int            tie_order [2][NREQ];
+    int            top_age_replays [2][NREQ];
     int unsigned   n_top_age_replays;
     int            most_top_age_replays;
 
@@ -249,27 +249,31 @@ package prf_ref_pkg;
     // Grant rule
     //
     // A group is the set of valid requests with one tag. It takes the age and
-    // the slot of its oldest member, equal ages going by the tie order. Each bank
-    // grants its two best groups: older first, then earlier in the tie order.
+    // the slot of its oldest member, equal ages going by its bank's tie order.
+    // Each bank grants its two best groups: older first, then earlier in the
+    // bank's tie order.
     static function bit [NREQ-1:0] grant(bit [NREQ-1:0] valid,
                                           bit [NREQ-1:0][6:0] tag,
                                           bit [NREQ-1:0][3:0] age,
-                                          int order [NREQ]);
+                                          int order [2][NREQ]);
       int eldest [NREQ];
-      int place [NREQ];
+      int place [2][NREQ];
       bit [NREQ-1:0] granted;
       bit [NREQ-1:0] is_eldest;
 
-      foreach (order[p])
-        place[order[p]] = p;
+      for (int b = 0; b < 2; b++)
+        foreach (order[b][p])
+          place[b][order[b][p]] = p;
       granted = '0;
       is_eldest = '0;
       for (int i = 0; i < NREQ; i++) begin
+        int b;
+        b = int'(tag[i][0]);
         eldest[i] = i;
         if (valid[i]) begin
           for (int j = 0; j < NREQ; j++) begin
             if (valid[j] && tag[j] == tag[i]) begin
-              if (age[j] > age[eldest[i]] || (age[j] == age[eldest[i]] && place[j] < place[eldest[i]]))
+              if (age[j] > age[eldest[i]] || (age[j] == age[eldest[i]] && place[b][j] < place[b][eldest[i]]))
                 eldest[i] = j;
             end
           end
@@ -280,13 +284,15 @@ package prf_ref_pkg;
       for (int i = 0; i < NREQ; i++) begin
         int better;
         int l;
+        int b;
         if (!valid[i])
           continue;
         l = eldest[i];
+        b = int'(tag[l][0]);
         better = 0;
         for (int m = 0; m < NREQ; m++) begin
           if (is_eldest[m] && m != l && tag[m][0] == tag[l][0]) begin
-            if (age[m] > age[l] || (age[m] == age[l] && place[m] < place[l]))
+            if (age[m] > age[l] || (age[m] == age[l] && place[b][m] < place[b][l]))
               better++;
           end
         end
@@ -296,23 +302,26 @@ package prf_ref_pkg;
     endfunction
 
     function void reset_tie_order();
-      foreach (tie_order[p]) begin
-        tie_order[p] = p;
-        top_age_replays[p] = 0;
+      for (int b = 0; b < 2; b++) begin
+        foreach (tie_order[b][p]) begin
+          tie_order[b][p] = p;
+          top_age_replays[b][p] = 0;
+        end
       end
     endfunction
 
     // Arbitration of the requests in ring entry k, whose replay was seen. In a cycle R+1
-    // without a refusal the slots granted go behind the others, both keeping their order.
-    // Where the refusal is left open, a replay of every valid request means one, because
-    // arbitration always grants some request.
+    // without a refusal the slots granted a request of a bank at age 15 go behind the others
+    // in that bank's order, both keeping their order. Where the refusal is left open, a replay
+    // of every valid request means one, because arbitration always grants some request.
     //
-    // A slot replayed by arbitration at age 15 had two granted slots ahead of it, and no slot
-    // passes one that is not granted, so this happens at most twice between its grants.
+    // A request of bank b replayed by arbitration at age 15 had two slots ahead of it in b's
+    // order, both granted at 15, and a slot goes back in that order only by its own grant at
+    // 15 in b. The pins can't tell one request from another, so the replays at 15 are counted
+    // per slot and bank from that slot's last grant at 15 in the bank. Under the bound's
+    // condition these are the replays of the one request waiting there.
     function void arbitrated(int k, logic [NREQ-1:0] seen);
       bit [NREQ-1:0] replayed;
-      bit [NREQ-1:0] served;
-      int order [$];
 
       replayed = $isunknown(seen) ? '1 : seen;
       if (ring[k].valid == '0 || ring[k].mode == REPLAY_ALL)
@@ -320,34 +329,40 @@ package prf_ref_pkg;
       if (ring[k].mode == REPLAY_EITHER && (replayed & ring[k].valid) == ring[k].valid)
         return;
 
-      served = ring[k].valid & ring[k].granted;
-      foreach (tie_order[p])
-        if (!served[tie_order[p]])
-          order.push_back(tie_order[p]);
-      foreach (tie_order[p])
-        if (served[tie_order[p]])
-          order.push_back(tie_order[p]);
-      foreach (tie_order[p])
-        tie_order[p] = order[p];
+      for (int b = 0; b < 2; b++) begin
+        bit [NREQ-1:0] served;
+        int order [$];
+        for (int i = 0; i < NREQ; i++)
+          served[i] = ring[k].valid[i] && ring[k].granted[i] && ring[k].age[i] == 4'd15 && ring[k].tag[i][0] == b[0];
+        foreach (tie_order[b][p])
+          if (!served[tie_order[b][p]])
+            order.push_back(tie_order[b][p]);
+        foreach (tie_order[b][p])
+          if (served[tie_order[b][p]])
+            order.push_back(tie_order[b][p]);
+        foreach (tie_order[b][p])
+          tie_order[b][p] = order[p];
+      end
 
       for (int i = 0; i < NREQ; i++) begin
-        if (!ring[k].valid[i])
+        int b;
+        if (!ring[k].valid[i] || ring[k].age[i] != 4'd15)
           continue;
+        b = int'(ring[k].tag[i][0]);
         if (!replayed[i]) begin
-          top_age_replays[i] = 0;
+          top_age_replays[b][i] = 0;
+          continue;
         end
-        else if (ring[k].age[i] == 4'd15) begin
-          top_age_replays[i]++;
-          n_top_age_replays++;
-          if (top_age_replays[i] > most_top_age_replays)
-            most_top_age_replays = top_age_replays[i];
-          if (top_age_replays[i] > 2) begin
-            string msg;
-            msg = $sformatf("request %0d of cycle %0d replayed by arbitration at age 15 %0d times since its slot was last granted, at most 2 allowed",
-                            i, ring[k].cycle, top_age_replays[i]);
-            error(msg);
-            $error("%s", msg);
-          end
+        top_age_replays[b][i]++;
+        n_top_age_replays++;
+        if (top_age_replays[b][i] > most_top_age_replays)
+          most_top_age_replays = top_age_replays[b][i];
+        if (top_age_replays[b][i] > 2) begin
+          string msg;
+          msg = $sformatf("request %0d of cycle %0d (tag %0d, bank %0d) replayed by arbitration at age 15 %0d times since slot %0d was last granted at 15 in bank %0d, at most 2 allowed",
+                          i, ring[k].cycle, ring[k].tag[i], b, top_age_replays[b][i], i, b);
+          error(msg);
+          $error("%s", msg);
         end
       end
     endfunction

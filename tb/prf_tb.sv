@@ -914,7 +914,7 @@ module prf_tb;
                model.n_test_mode_mask_checks[MASK_TM_BYPASS], model.n_test_mode_mask_errors[MASK_TM_BYPASS],
                model.n_test_mode_mask_checks[MASK_TM_BIST_PENDING], model.n_test_mode_mask_errors[MASK_TM_BIST_PENDING]);
     if (model.n_top_age_replays != 0)
-      $display("CHECKS arbitration replays at age 15 %0d, at most %0d for one slot between its grants",
+      $display("CHECKS arbitration replays at age 15 %0d, at most %0d for one slot and bank between its grants at 15",
                model.n_top_age_replays, model.most_top_age_replays);
     if (total_errors() != 0)
       $display("BENCH FAIL %s: %0d errors", test_name, total_errors());
@@ -933,10 +933,11 @@ module prf_tb;
           $sformatf("%s: replay %b, expected %b", what, obs.replay, expected));
   endtask
 
-  // One request granted alone in each slot in turn leaves the tie order as given
-  task automatic set_tie_order(int order [NREQ]);
+  // One request of the bank granted alone at age 15 in each slot in turn leaves that bank's
+  // tie order as given
+  task automatic set_tie_order(int bank, int order [NREQ]);
     foreach (order[p]) begin
-      put_req(order[p], 7'd100, 0);
+      put_req(order[p], 100 + bank, 15);
       step();
     end
   endtask
@@ -995,6 +996,184 @@ module prf_tb;
     end
     $display("CHECKS top_age_reissue: %0d rounds, %0d requests granted, at most %0d replays of one request",
              rounds, granted, most);
+  endtask
+
+  // Scheduler streams in rounds of three cycles. A stream is one slot in one cycle of the
+  // round with a tag of its own: it issues a new request at its own age, reads the replay two
+  // cycles later and issues a replayed request again in its next round. After the last round
+  // only the waiting requests go out again, until they are granted. Every request must be
+  // granted after at most 17 replays by arbitration, at most 2 of them at age 15.
+  typedef struct {
+    int slot;
+    int phase;
+    int tag;
+    int age;
+  } stream_t;
+
+  // Age of a replayed request when issued again
+  typedef enum int {
+    REISSUE_TOP,
+    REISSUE_STEP,
+    REISSUE_DRAWN
+  } reissue_e;
+
+  localparam int DRAIN_ROUNDS = 20;
+
+  task automatic reissue_rounds(string name, stream_t streams [$], int rounds, reissue_e mode);
+    int n;
+    bit waiting [];
+    bit over [];
+    bit [3:0] age [];
+    longint issued [];
+    longint first_issue [];
+    int replays [];
+    int top_replays [];
+    int granted;
+    int most;
+    int most_top;
+    int round;
+    int phase;
+    bit busy;
+    bit coin;
+    prf_rng draw;
+
+    // A fixed draw, so that the ages don't depend on the run's seed. In the two-phase
+    // sequence under one tie order for both banks, moved by every grant, it gets tag 5
+    // replayed five times, four of them at 15.
+    draw = new(64'd256);
+    n = streams.size();
+    waiting = new[n];
+    over = new[n];
+    age = new[n];
+    issued = new[n];
+    first_issue = new[n];
+    replays = new[n];
+    top_replays = new[n];
+    for (int k = 0; k < n; k++) begin
+      waiting[k] = 1'b0;
+      over[k] = 1'b0;
+      issued[k] = -1;
+    end
+    granted = 0;
+    most = 0;
+    most_top = 0;
+
+    read_expect(A_CONFIG, 32'h1, $sformatf("CONFIG before %s", name));
+    read_expect(A_STATUS, 32'h1, $sformatf("STATUS before %s", name));
+    round = 0;
+    phase = 0;
+    busy = 1'b1;
+    while (busy) begin
+      for (int k = 0; k < n; k++) begin
+        if (streams[k].phase != phase)
+          continue;
+        if (!waiting[k]) begin
+          if (round >= rounds)
+            continue;
+          age[k] = 4'(streams[k].age);
+          replays[k] = 0;
+          top_replays[k] = 0;
+          over[k] = 1'b0;
+          first_issue[k] = cycle + 1;
+        end
+        put_req(streams[k].slot, streams[k].tag, age[k]);
+        issued[k] = cycle + 1;
+      end
+      step();
+
+      for (int k = 0; k < n; k++) begin
+        int slot;
+        if (issued[k] != cycle - 2)
+          continue;
+        issued[k] = -1;
+        slot = streams[k].slot;
+        tb_checks++;
+        if (obs.replay[slot] === 1'b0) begin
+          waiting[k] = 1'b0;
+          granted++;
+          continue;
+        end
+        replays[k]++;
+        if (age[k] == 4'd15)
+          top_replays[k]++;
+        waiting[k] = 1'b1;
+        if (replays[k] > most)
+          most = replays[k];
+        if (top_replays[k] > most_top)
+          most_top = top_replays[k];
+        if (!over[k] && (replays[k] > 17 || top_replays[k] > 2)) begin
+          string msg;
+          over[k] = 1'b1;
+          msg = $sformatf("%s: request in slot %0d (tag %0d) issued in cycle %0d is not granted after %0d replays, %0d of them at age 15 (at most 17 and 2)",
+                          name, slot, streams[k].tag, first_issue[k], replays[k], top_replays[k]);
+          fail(msg);
+          $error("%s", msg);
+        end
+        coin = draw.chance(50);
+        case (mode)
+          REISSUE_TOP: age[k] = 4'd15;
+          REISSUE_STEP: age[k] = age[k] == 4'd15 ? 4'd15 : age[k] + 4'd1;
+          default: age[k] = coin || age[k] == 4'd15 ? 4'd15 : age[k] + 4'd1;
+        endcase
+      end
+
+      phase++;
+      if (phase == 3) begin
+        phase = 0;
+        round++;
+      end
+      busy = round < rounds;
+      for (int k = 0; k < n; k++)
+        busy = busy || waiting[k] || issued[k] >= 0;
+      if (round >= rounds + DRAIN_ROUNDS)
+        busy = 1'b0;
+    end
+    for (int k = 0; k < n; k++)
+      check(!waiting[k] && issued[k] < 0,
+            $sformatf("%s: request in slot %0d (tag %0d) issued in cycle %0d still not granted %0d rounds after the last",
+                      name, streams[k].slot, streams[k].tag, first_issue[k], DRAIN_ROUNDS));
+    $display("CHECKS %s: %0d rounds, %0d requests granted, at most %0d replays of one request, %0d at age 15",
+             name, rounds, granted, most, most_top);
+  endtask
+
+  // Five tags of bank 0 in cycle 3k, slot 4 idle, and a new request in slot 5 in 3k+1, of
+  // bank 1 or of bank 0 (tag 12), whose grants at age 0 must leave bank 0's order alone
+  task automatic tie_sequence_shared_slot(int rounds, int other_tag);
+    stream_t streams [$];
+    int slots [5];
+    slots = '{0, 1, 2, 3, 5};
+    foreach (slots[k])
+      streams.push_back(stream_t'{slots[k], 0, 2 * slots[k], 0});
+    streams.push_back(stream_t'{5, 1, other_tag, 0});
+    reissue_rounds($sformatf("tie_sequence_1 (bank 0, slot 5 shared with tag %0d)", other_tag), streams, rounds, REISSUE_TOP);
+  endtask
+
+  // The same in bank 1 on slots 1 to 4 and 0, with a new request of bank 0 at age 3 in slot 0
+  // in 3k+2
+  task automatic tie_sequence_other_bank(int rounds);
+    stream_t streams [$];
+    int slots [5];
+    slots = '{1, 2, 3, 4, 0};
+    foreach (slots[k])
+      streams.push_back(stream_t'{slots[k], 0, 2 * k + 1, 0});
+    streams.push_back(stream_t'{0, 2, 20, 3});
+    reissue_rounds("tie_sequence_2 (bank 1, slot 0 shared)", streams, rounds, REISSUE_TOP);
+  endtask
+
+  // Every slot in both banks: bank 0 in 3k from age 0, bank 1 in 3k+1 from age 13
+  task automatic tie_sequence_two_phases(int rounds, reissue_e mode);
+    stream_t streams [$];
+    string again;
+    for (int i = 0; i < NREQ; i++)
+      streams.push_back(stream_t'{i, 0, 2 * i, 0});
+    for (int i = 0; i < NREQ; i++)
+      streams.push_back(stream_t'{i, 1, 2 * i + 1, 13});
+    case (mode)
+      REISSUE_TOP: again = "again at 15";
+      REISSUE_STEP: again = "again one age older";
+      default: again = "again at 15 or one age older, drawn";
+    endcase
+    reissue_rounds({"tie_sequence_3 (both banks, ", again, ")"}, streams, rounds, mode);
   endtask
 
   // Reads of one tag in every cycle around a run of write-backs to it
@@ -1234,8 +1413,28 @@ module prf_tb;
     power_up();
     init_registers();
 
-    // From the reset's tie order, before any other request
+    // From the reset's tie orders, before any other request
     top_age_reissue(48);
+
+    // The tie sequences, each from the reset's orders
+    core_reset_shortest();
+    init_registers();
+    tie_sequence_shared_slot(48, 1);
+    core_reset_shortest();
+    init_registers();
+    tie_sequence_shared_slot(48, 12);
+    core_reset_shortest();
+    init_registers();
+    tie_sequence_other_bank(48);
+    core_reset_shortest();
+    init_registers();
+    tie_sequence_two_phases(48, REISSUE_TOP);
+    core_reset_shortest();
+    init_registers();
+    tie_sequence_two_phases(48, REISSUE_STEP);
+    core_reset_shortest();
+    init_registers();
+    tie_sequence_two_phases(48, REISSUE_DRAWN);
 
     // Back-to-back writes of one tag, read at every offset
     write_offsets(7'd10, 0);
@@ -1257,80 +1456,100 @@ module prf_tb;
     put_req(5, 7'd36, 9);
     issue_expect_replay(6'b001100, "groups A(3,9) B(8,8) C(1,9)");
 
-    // Equal ages go by the tie order, and the slots granted move behind the others
-    set_tie_order('{0, 1, 2, 3, 4, 5});
-    for (int i = 0; i < NREQ; i++)
-      put_req(i, 2 * i + 40, 7);
-    issue_expect_replay(6'b111100, "six tags of bank 0, equal ages");
-    for (int i = 0; i < NREQ; i++)
-      put_req(i, 2 * i + 40, 7);
-    issue_expect_replay(6'b110011, "six tags of bank 0, equal ages, tie order 2 3 4 5 0 1");
-    for (int i = 0; i < NREQ; i++)
-      put_req(i, 2 * i + 40, 7);
-    issue_expect_replay(6'b001111, "six tags of bank 0, equal ages, tie order 4 5 0 1 2 3");
+    // Equal ages go by the bank's tie order, which grants below 15 leave alone
+    set_tie_order(0, '{0, 1, 2, 3, 4, 5});
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < NREQ; i++)
+        put_req(i, 2 * i + 40, 7);
+      issue_expect_replay(6'b111100, $sformatf("six tags of bank 0, equal ages below 15, round %0d", round));
+    end
 
-    // At the top age requests 4 and 5 are replayed twice, the bound, before their grant
+    // At the top age the slots granted move behind the others, so requests 4 and 5 are
+    // replayed twice, the bound, before their grant
     for (int round = 0; round < 3; round++) begin
       for (int i = 0; i < NREQ; i++)
         put_req(i, 2 * i + 40, 15);
       issue_expect_replay(round == 0 ? 6'b111100 : round == 1 ? 6'b110011 : 6'b001111,
                           $sformatf("six tags of bank 0 at age 15, round %0d", round));
     end
+
+    // Each bank keeps its own order: three tags per bank at 15
+    set_tie_order(0, '{0, 1, 2, 3, 4, 5});
+    set_tie_order(1, '{0, 1, 2, 3, 4, 5});
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < NREQ; i++)
+        put_req(i, i + 60, 15);
+      issue_expect_replay(round == 0 ? 6'b110000 : round == 1 ? 6'b001100 : 6'b000011,
+                          $sformatf("three tags per bank at age 15, round %0d", round));
+    end
+
+    // Grants at 15 in bank 1 leave bank 0's order alone, and so do grants below 15 in bank 0.
+    // The arbiter clocks its orders only in cycles that hold a request at 15, so slot 5 brings
+    // one of bank 1 beside the grants at 14.
+    set_tie_order(0, '{0, 1, 2, 3, 4, 5});
+    put_req(0, 7'd61, 15);
+    put_req(1, 7'd63, 15);
+    issue_expect_replay(6'b000000, "slots 0 and 1 at age 15 in bank 1");
     for (int i = 0; i < NREQ; i++)
-      put_req(i, i + 60, 7);
-    issue_expect_replay(6'b110000, "three tags per bank, equal ages");
+      put_req(i, 2 * i + 40, 15);
+    issue_expect_replay(6'b111100, "six tags of bank 0 at age 15 after grants of slots 0 and 1 in bank 1");
+    put_req(2, 7'd44, 14);
+    put_req(3, 7'd46, 14);
+    put_req(5, 7'd61, 15);
+    issue_expect_replay(6'b000000, "slots 2 and 3 at age 14 in bank 0, slot 5 at 15 in bank 1");
     for (int i = 0; i < NREQ; i++)
-      put_req(i, i + 60, 7);
-    issue_expect_replay(6'b001100, "three tags per bank, equal ages, tie order 4 5 0 1 2 3");
+      put_req(i, 2 * i + 40, 15);
+    issue_expect_replay(6'b110011, "six tags of bank 0 at age 15 after grants of slots 2 and 3 at age 14");
     for (int i = 0; i < NREQ; i++)
       put_req(i, 2 * i + 41, 14 - i / 2);
     issue_expect_replay(6'b111100, "six tags of bank 1, ages in pairs");
 
     // Group tie: requests 0 (A, 9), 1 (C, 5), 3 (B, 8), 4 (C, 8) in one bank. C ranks by
     // request 4, which goes after request 3 in the index order and before it reversed.
-    set_tie_order('{0, 1, 2, 3, 4, 5});
+    set_tie_order(0, '{0, 1, 2, 3, 4, 5});
     put_req(0, 7'd50, 9);
     put_req(1, 7'd54, 5);
     put_req(3, 7'd52, 8);
     put_req(4, 7'd54, 8);
     issue_expect_replay(6'b010010, "group tie in bank 0");
-    set_tie_order('{5, 4, 3, 2, 1, 0});
+    set_tie_order(0, '{5, 4, 3, 2, 1, 0});
     put_req(0, 7'd50, 9);
     put_req(1, 7'd54, 5);
     put_req(3, 7'd52, 8);
     put_req(4, 7'd54, 8);
     issue_expect_replay(6'b001000, "group tie in bank 0, tie order 5 4 3 2 1 0");
-    set_tie_order('{0, 1, 2, 3, 4, 5});
+    set_tie_order(1, '{0, 1, 2, 3, 4, 5});
+    set_tie_order(0, '{5, 4, 3, 2, 1, 0});
     put_req(0, 7'd51, 9);
     put_req(1, 7'd55, 5);
     put_req(2, 7'd50, 0);
     put_req(3, 7'd53, 8);
     put_req(4, 7'd55, 8);
     put_req(5, 7'd52, 0);
-    issue_expect_replay(6'b010010, "group tie in bank 1, bank 0 with two tags");
-    set_tie_order('{0, 1, 2, 3, 4, 5});
+    issue_expect_replay(6'b010010, "group tie in bank 1, bank 0 with two tags and reversed order");
+    set_tie_order(0, '{0, 1, 2, 3, 4, 5});
     put_req(0, 7'd50, 8);
     put_req(1, 7'd54, 8);
     put_req(3, 7'd52, 8);
     put_req(4, 7'd54, 8);
     issue_expect_replay(6'b001000, "group tie with all ages equal");
-    set_tie_order('{5, 4, 3, 2, 1, 0});
+    set_tie_order(0, '{5, 4, 3, 2, 1, 0});
     put_req(0, 7'd50, 8);
     put_req(1, 7'd54, 8);
     put_req(3, 7'd52, 8);
     put_req(4, 7'd54, 8);
     issue_expect_replay(6'b000001, "group tie with all ages equal, tie order 5 4 3 2 1 0");
 
-    // A refused cycle leaves the tie order as it is
-    set_tie_order('{0, 1, 2, 3, 4, 5});
+    // A refused cycle leaves the tie order as it is, even at 15
+    set_tie_order(0, '{0, 1, 2, 3, 4, 5});
     set_force_replay(1'b1);
     for (int i = 0; i < NREQ; i++)
-      put_req(i, 2 * i + 40, 7);
-    issue_expect_replay(6'b111111, "six tags of bank 0 refused by FORCE_REPLAY");
+      put_req(i, 2 * i + 40, 15);
+    issue_expect_replay(6'b111111, "six tags of bank 0 at age 15 refused by FORCE_REPLAY");
     set_force_replay(1'b0);
     for (int i = 0; i < NREQ; i++)
-      put_req(i, 2 * i + 40, 7);
-    issue_expect_replay(6'b111100, "six tags of bank 0 after a refused cycle");
+      put_req(i, 2 * i + 40, 15);
+    issue_expect_replay(6'b111100, "six tags of bank 0 at age 15 after a refused cycle");
 
     // Invalid requests never replay, whatever their tag
     put_req(0, 7'd2, 1);
