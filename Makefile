@@ -178,7 +178,7 @@ signoff:
 	exit $$status
 
 # Every final DEF against the checksums of the release record
-RELEASE_DEFS := runs/release-3.1-defs.sha256
+RELEASE_DEFS := runs/release-3.2-defs.sha256
 .PHONY: check-release-defs check-release-defs-case
 check-release-defs:
 	sha256sum --check --strict $(RELEASE_DEFS)

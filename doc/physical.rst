@@ -1111,25 +1111,29 @@ than sign-off's. The twins share footprint and pins, so no wire changes. In the 
 the same swap at 115 ps had slowed the very input paths (run record Power 4), since the
 routed repair then added hold buffers to them on top.
 
-Laid out again with the arbiter's tie order (release 3.0), the base kept these steps, but
-its tree came out about 62 ps longer at SS (register mean 404.4 against 342.2 ps) and its
-own power grew to 13.55 mW. The worst setup at SS moved inside the top, from the arbiter's
-age and tag registers to the read ports' address registers, whose leaf is 57 ps earlier:
-78.2 ps against the goal of 105.3 ps. The flow's own worst setup at SS read 61 ps, above
-the release's repair target of 10 ps (run record Tie order).
+With the arbiter's tie orders the worst setup at SS moved inside the top, from the
+arbiter's age and tag registers to the read ports' address registers, which sit on an
+earlier leaf (run record Tie order). So the base's repairs after the tree and on the global
+routes aim at 100 ps of setup at SS (``SETUP_MARGIN``), by sizes and buffers that keep each
+cell's Vt (``-skip_vt_swap`` in ``SETUP_REPAIR_OPTIONS``, which no other top sets). The
+flow's extraction reads these paths about 11 ps worse than sign-off's, so 100 ps in the flow
+stands for about 111 ps at sign-off. On the extracted wires, after the LVT swap, cells take
+smaller sizes of the same Vt wherever 100 ps of setup at SS stays
+(``ROUTED_POWER_RECOVERY_SETUP_PS``), which gives back the larger cells' power. The input
+paths, though, read within about 1 ps of sign-off's, and that recovery can leave them at
+102 ps, under the goal. A last setup repair on the extracted wires (``ROUTED_SETUP_REPAIR_PS``)
+takes every path to 114 ps where sizes and buffers can. Raising the earlier repairs'
+margin to 112 ps instead cost 0.28 mW of the top's own power (run record Tie orders per
+bank).
 
-So the base's repairs after the tree and on the global routes aim at 100 ps of setup at SS
-(``SETUP_MARGIN``), by sizes and buffers that keep each cell's Vt (``-skip_vt_swap`` in
-``SETUP_REPAIR_OPTIONS``, which no other top sets): the flow's extraction reads these paths
-about 11 ps worse than sign-off's, so 100 ps in the flow stands for about 111 ps at
-sign-off. The larger cells cost 0.12 mW, so on the extracted wires, after the LVT swap,
-cells take smaller sizes of the same Vt wherever 100 ps of setup at SS stays
-(``ROUTED_POWER_RECOVERY_SETUP_PS``; about 1,000 cells). Sign-off then reads 111.3 ps at SS
-in func and capture, hold at FF 3.6 ps, 2.9 uW of leakage and 13.37 mW of the top's own
-power. A smaller tree bias shortened the tree by 30 to 37 ps at SS but saved about 0.01 mW
-and moved the arbiter's paths either way with the placement, so the bias stays (run record
-Third base repair). Flat timing of this layout reads hold at FF 4.7 ps at one result input
-into slice 1 (``wb_data0[188]``), under the 5 ps floor: the recovery of hold buffers took
-its buffer out, and counts only the buffer's own delay, under half of what the removal
-takes there. Keeping a buffer on such inputs broke the shift mode's setup at SS instead
-(104 ps against 108.7), so the miss stays listed.
+In shift the slices' result inputs are timed from the test clock's far edge to the
+slice's shift clock, and their goal is 108.7 ps at SS. A routed functional hold repair at
+such an input takes the smallest buffer, about 45 ps of hold at FF where a few ps were
+missing, which costs about 60 ps of that setup. So the shift stage sizes the port and hold
+buffers of each result input under 115 ps of setup at SS in shift
+(``SHIFT_RECOVERY_SETUP_PS``). It times the hold that each size takes in its own session,
+since the arrivals at FF are the same in both modes, and keeps the functional hold that the
+functional stage wrote above the repair's margin and 3 ps. It takes the first size that
+reaches 115 ps. The recovery of hold buffers on the functional short ends still counts a
+buffer's own delay, which at the slices' result inputs is under half of what a removal
+takes there, so flat timing is the check on it.

@@ -275,14 +275,14 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # Removed: the gates and repair buffers of the old replay count, which drive nothing once
 # the three count registers take the new cone (build/eco1/pnr/5_patch.log). Added to the
 # clock tree: the new flop that holds the refusal of cycle R+1, on a leaf of the top's tree.
-except = ["_07102_", "_07103_", "_07104_", "_07105_", "_07106_", "_07107_", "_07108_", "_07109_",
-          "rebuffer6480", "rebuffer6808", "rebuffer6809", "rebuffer6887",
+except = ["_07384_", "_07385_", "_07386_", "_07387_", "_07388_", "_07389_", "_07390_", "_07391_",
+          "rebuffer6446", "rebuffer6794", "rebuffer6795", "rebuffer6871",
           "u_status.refuse_q$_SDFF_PP0_"]
 reason = "the ECO removes the old replay count's dead gates and adds the refusal flop on the top's clock tree"
 
 # Targets of the ECO, set from the synthesized patch before its first run
 # (build/eco1/pnr/eco1_cone.txt): the cones of the three changed registers
-# and the new one take 15 gates and one flop, and at most the 23 cells of the
+# and the new one take 15 gates and one flop, and at most the 21 cells of the
 # old cones can die. No cell of the release moves or changes size.
 [[goal]]
 figure = "cells_added"
@@ -290,7 +290,7 @@ max = 16
 
 [[goal]]
 figure = "cells_removed"
-max = 23
+max = 21
 
 [[goal]]
 figure = "cells_moved"
