@@ -602,8 +602,11 @@ both models with Rumur (Debian package ``rumur``), compiled with ``-O2 -mcx16``,
 run has five minutes. The testbench is self-checking against a reference model written from
 this specification, and one of its runs is the sustained workload.
 
-**Protocol model** (``murphi/prf_protocol.m``). Four request slots, two banks of three rows,
-ages 0 to 2, the tie order of the four slots, and a BIST sequencer. Each slot belongs to one operation of the scheduler. A
+**Protocol model** (``murphi/prf_protocol.m``). Three request slots, two banks of three rows,
+ages 0 and 1, the two banks' tie orders, and a BIST sequencer. Each slot belongs to one
+operation of the scheduler, and between a replayed request's issues other scheduler traffic
+may put one request a cycle, of any tag and age, into its slot, except a request of its bank
+at the top age once it waits there at the top age (the bound's condition). A
 free operation may issue a request with any tag and an age below the top age. A replay
 arrives at R+2, and the operation issues the request again in the next cycle, one age step
 older. A reply that the scheduler does not expect, or a valid request that gets no reply at
@@ -612,10 +615,9 @@ equal tags get equal answers, each bank grants at most two groups and exactly
 min(2, groups) when not refusing, a granted group is older than every replayed group of its
 bank (the rule written per tag, apart from the ranking that makes the grants), the older
 granted group reads copy 0, nothing is granted while BIST is busy, and no
-request is replayed by arbitration more than three times, replays in refusal cycles not
-counted. It leaves out write-backs, the
-mask path, FORCE_REPLAY (which refuses through the same path as BIST), ``ready`` and resets,
-and slots 4 and 5.
+request of an operation is replayed by arbitration more than twice, replays in refusal
+cycles not counted. It leaves out write-backs, the mask path, FORCE_REPLAY (which refuses
+through the same path as BIST), ``ready`` and resets, and slots 3 to 5.
 
 **Pipeline model** (``murphi/prf_pipeline.m``). Two banks of two rows, both write-back buses,
 two operand lanes, data of one bit, and every register of the read and write pipelines cycle
@@ -679,16 +681,21 @@ against a bound, and it failed on the fixed index tie of the first grant rule. D
 the refused requests of all slots age alike and reach the top age, and after it the tie goes
 against the highest slot again. A short BIST after each such grant replays that slot every
 time, and refusal by FORCE_REPLAY does the same. This led to the tie order (Grant and
-replay). The protocol model now holds the tie order of its four slots and counts every
-replay by arbitration across refusals, since a refusal neither moves the order nor lowers an
-age. At the model's size the bound is three: once at each of ages 0 and 1, and once at the
-top age 2, where at most three slots are ahead of a request and each loss sends two of them
-behind it. The model passes with it, and its copy with the fixed index tie fails once the
-scheduler is kept to one bank at a time (with both banks that copy ran past five minutes
-without a verdict). No request was replayed by arbitration more than once, and bounds of two
-and one pass as well. A new request in the model has age 0 or 1, so it never outranks a
-request that has already lost once, and after such a loss only one other slot can still be
-older. The pipeline model found no fault in the plan. It fixed the drain before the march at
+replay). The protocol model now holds both banks' tie orders and counts every replay by
+arbitration of an operation's own requests across refusals, since a refusal neither moves an
+order nor lowers an age. At the model's size the bound is two: once at age 0 and once at the
+top age 1, where at most two slots are ahead of a request and a loss sends both behind it.
+The model passes with it (1,395,532 states, 121 s at four threads), and it fails with the
+bound one lower (106,462 states), so the bound is reached. Copies fail as they should: with
+one order moved by every grant, where a request of the other bank granted in the waiting
+slot sends it back (146,102 states); with the condition dropped, where a request of the same
+bank at the top age does (1,027,582 states); and with the fixed index tie (184,772 states).
+The single-order copy passes once the other traffic is taken out, which is why the earlier
+model, with one operation to a slot, did not see it. To finish within the five minutes the
+model has three slots, not four, and one age below the top. With three slots one loss at
+the top age takes the slots ahead from two to none, so the design's path from five to three
+to one is not exercised, and the other traffic is one request a cycle whose own replays are
+not followed. The pipeline model found no fault in the plan. It fixed the drain before the march at
 its minimum (above), and it shows that the SRAM must be written from stage D-2, which holds
 the data of W during W+D-2, and not from stage D-1.
 

@@ -1,13 +1,14 @@
 -- Svir-PRF request, grant and replay between the scheduler and the register file
 
 const
-  NUM_SLOTS    : 4;
+  NUM_SLOTS    : 3;
   NUM_ROWS     : 3;
-  AGE_MAX      : 2;
+  AGE_MAX      : 1;
   DRAIN        : 2;
   -- Arbitration replays a request at most once at each age below the top, and at most
   -- (NUM_SLOTS - 1) / 2 times at the top age, because each of those sends at least two
-  -- slots from ahead of it to behind it.
+  -- slots from ahead of it to behind it in its bank's order, and its own slot stays
+  -- put while no other request of its bank comes into it at the top age.
   REPLAY_BOUND : AGE_MAX + (NUM_SLOTS - 1) / 2;
 
 type
@@ -22,15 +23,19 @@ type
   -- one above the bound, so that the invariant and not a range error reports it
   Count     : 0..REPLAY_BOUND+1;
   Answer    : enum { NONE, GRANT, REPLAY };
-  Phase     : enum { FREE, RESTING, ON_PINS, IN_REQUEST, IN_ANSWER };
+  Phase     : enum { FREE, ON_PINS, IN_REQUEST, IN_ANSWER };
   BistState : enum { IDLE, PENDING, RUNNING };
 
+  -- own: sent by the slot's operation, not by other scheduler traffic
   Request : record
     valid : boolean;
+    own   : boolean;
     tag   : Tag;
     age   : Age;
   end;
 
+  -- age: of the request the register file took last, so a reissue on the
+  -- pins is one step older and a new request on the pins equal
   Operation : record
     phase   : Phase;
     tag     : Tag;
@@ -41,6 +46,7 @@ type
 var
   -- scheduler side
   op       : array [Slot] of Operation;
+  decided  : array [Slot] of boolean;
 
   -- request pins in the current cycle R
   pins     : array [Slot] of Request;
@@ -49,12 +55,13 @@ var
   request  : array [Slot] of Request;
   reply    : array [Slot] of Answer;
 
-  -- tie order: slots ahead of each slot
-  place    : array [Slot] of Place;
+  -- tie order of each bank: slots ahead of each slot
+  place    : array [Bank] of array [Slot] of Place;
 
-  -- BIST sequencer
+  -- BIST sequencer, stepped after the register file at each edge
   bist     : BistState;
   drain    : 0..DRAIN;
+  bist_due : boolean;
 
 
 function BankOf(tag : Tag) : Bank;
@@ -62,9 +69,9 @@ begin
   return tag.bank;
 end;
 
-function Ahead(a : Slot; b : Slot) : boolean;
+function Ahead(b : Bank; x : Slot; y : Slot) : boolean;
 begin
-  return place[a] < place[b];
+  return place[b][x] < place[b][y];
 end;
 
 
@@ -73,7 +80,7 @@ end;
 function LeaderBeats(a : Slot; b : Slot) : boolean;
 begin
   return request[a].age > request[b].age
-         | (request[a].age = request[b].age & Ahead(a, b));
+         | (request[a].age = request[b].age & Ahead(BankOf(request[b].tag), a, b));
 end;
 
 -- oldest member of request i's group
@@ -125,70 +132,26 @@ begin
   return bist != IDLE;
 end;
 
+-- a grant at the top age moves the slot in its request's bank only
+function Moves(b : Bank; k : Slot; var next : array [Slot] of Answer) : boolean;
+begin
+  return next[k] = GRANT & request[k].age = AGE_MAX & BankOf(request[k].tag) = b;
+end;
+
 
 -- Grant rule as the interface states it, written per tag
-
-function TagValid(tag : Tag) : boolean;
-begin
-  return exists j : Slot do request[j].valid & request[j].tag = tag end;
-end;
-
-function TagAge(tag : Tag) : Age;
-var
-  age : Age;
-begin
-  age := 0;
-  for j : Slot do
-    if request[j].valid & request[j].tag = tag & request[j].age > age then
-      age := request[j].age;
-    end;
-  end;
-  return age;
-end;
-
--- first in tie order of the tag's oldest members
-function TagFirst(tag : Tag) : Slot;
-var
-  first : Slot;
-  found : boolean;
-  age   : Age;
-begin
-  found := false;
-  age := TagAge(tag);
-  for j : Slot do
-    if request[j].valid & request[j].tag = tag & request[j].age = age then
-      if !found | Ahead(j, first) then
-        first := j;
-        found := true;
-      end;
-    end;
-  end;
-  return first;
-end;
-
-function TagOlder(a : Tag; b : Tag) : boolean;
-begin
-  return TagAge(a) > TagAge(b)
-         | (TagAge(a) = TagAge(b) & Ahead(TagFirst(a), TagFirst(b)));
-end;
-
-function TagGranted(tag : Tag; var next : array [Slot] of Answer) : boolean;
-begin
-  return exists j : Slot do
-    request[j].valid & request[j].tag = tag & next[j] = GRANT
-  end;
-end;
 
 procedure CheckReplies(var next : array [Slot] of Answer; var rank : array [Slot] of Rank);
 var
   granted  : 0..NUM_ROWS;
   distinct : 0..NUM_ROWS;
   wanted   : 0..NUM_ROWS;
+  row      : Row;
   present  : array [Row] of boolean;
   served   : array [Row] of boolean;
-  t        : Tag;
-  g        : Tag;
-  r        : Tag;
+  age      : array [Row] of Age;
+  first    : array [Row] of Slot;
+  older    : array [Row] of array [Row] of boolean;
 begin
   for i : Slot do
     if request[i].valid then
@@ -202,17 +165,48 @@ begin
   end;
 
   for b : Bank do
+    -- each tag's age and its first oldest member in the bank's order
+    for r : Row do
+      present[r] := false;
+      served[r] := false;
+      undefine age[r];
+      undefine first[r];
+    end;
+    for j : Slot do
+      if request[j].valid & BankOf(request[j].tag) = b then
+        row := request[j].tag.row;
+        if !present[row] then
+          age[row] := request[j].age;
+          first[row] := j;
+        elsif request[j].age > age[row]
+              | (request[j].age = age[row] & Ahead(b, j, first[row])) then
+          age[row] := request[j].age;
+          first[row] := j;
+        end;
+        present[row] := true;
+        if next[j] = GRANT then
+          served[row] := true;
+        end;
+      end;
+    end;
+    for g : Row do
+      for r : Row do
+        if present[g] & present[r] then
+          older[g][r] := age[g] > age[r]
+                         | (age[g] = age[r] & Ahead(b, first[g], first[r]));
+        else
+          undefine older[g][r];
+        end;
+      end;
+    end;
+
     granted := 0;
     distinct := 0;
-    for row : Row do
-      t.bank := b;
-      t.row := row;
-      present[row] := TagValid(t);
-      served[row] := present[row] & TagGranted(t, next);
-      if present[row] then
+    for r : Row do
+      if present[r] then
         distinct := distinct + 1;
       end;
-      if served[row] then
+      if served[r] then
         granted := granted + 1;
       end;
     end;
@@ -233,28 +227,24 @@ begin
       end;
     end;
 
-    for row_g : Row do
-      for row_r : Row do
-        if served[row_g] & present[row_r] & !served[row_r] then
-          g.bank := b;
-          g.row := row_g;
-          r.bank := b;
-          r.row := row_r;
-          assert TagOlder(g, r) "a younger group was granted over an older one";
+    for g : Row do
+      for r : Row do
+        if served[g] & present[r] & !served[r] then
+          assert older[g][r] "a younger group was granted over an older one";
         end;
       end;
     end;
-  end;
 
-  -- the older granted group of a bank reads copy 0
-  for i : Slot do
-    for j : Slot do
-      if next[i] = GRANT & next[j] = GRANT
-         & request[i].tag != request[j].tag
-         & BankOf(request[i].tag) = BankOf(request[j].tag) then
-        assert rank[i] != rank[j] "two groups on one read copy";
-        if TagOlder(request[i].tag, request[j].tag) then
-          assert rank[i] = 0 "older group not on copy 0";
+    -- the older granted group of a bank reads copy 0
+    for i : Slot do
+      for j : Slot do
+        if next[i] = GRANT & next[j] = GRANT
+           & BankOf(request[i].tag) = b & BankOf(request[j].tag) = b
+           & request[i].tag.row != request[j].tag.row then
+          assert rank[i] != rank[j] "two groups on one read copy";
+          if older[request[i].tag.row][request[j].tag.row] then
+            assert rank[i] = 0 "older group not on copy 0";
+          end;
         end;
       end;
     end;
@@ -262,16 +252,31 @@ begin
 end;
 
 
--- Scheduler: each free slot may start a request with any tag and a
--- young age. A replayed request goes out again in the cycle after the
--- replay arrives, one step older.
+-- Scheduler: each slot holds one operation, which may start a request
+-- with any tag and a young age when it is free. A replayed request goes
+-- out again in the cycle after the replay arrives, one step older.
 
--- Free slots decide one at a time in tie order, so a cycle's choices
--- make one chain of states.
+-- Free slots decide one at a time, so a cycle's choices make one chain of
+-- states. The order is the sum of a slot's places, which a swap of the
+-- banks leaves alone, and slots that tie on it may go in either order.
+function Before(j : Slot; k : Slot) : boolean;
+var
+  sum_j : 0..2*(NUM_SLOTS-1);
+  sum_k : 0..2*(NUM_SLOTS-1);
+begin
+  sum_j := 0;
+  sum_k := 0;
+  for b : Bank do
+    sum_j := sum_j + place[b][j];
+    sum_k := sum_k + place[b][k];
+  end;
+  return sum_j < sum_k;
+end;
+
 function NextToDecide(k : Slot) : boolean;
 begin
-  return op[k].phase = FREE
-         & forall j : Slot do op[j].phase != FREE | !Ahead(j, k) end;
+  return !bist_due & !decided[k]
+         & forall j : Slot do decided[j] | !Before(j, k) end;
 end;
 
 ruleset k : Slot; bank : Bank; row : Row; age : NewAge do
@@ -280,6 +285,7 @@ ruleset k : Slot; bank : Bank; row : Row; age : NewAge do
   ==>
   begin
     pins[k].valid := true;
+    pins[k].own := true;
     pins[k].tag.bank := bank;
     pins[k].tag.row := row;
     pins[k].age := age;
@@ -287,6 +293,7 @@ ruleset k : Slot; bank : Bank; row : Row; age : NewAge do
     op[k].tag := pins[k].tag;
     op[k].age := age;
     op[k].replays := 0;
+    decided[k] := true;
   end;
 end;
 
@@ -295,110 +302,167 @@ ruleset k : Slot do
     NextToDecide(k)
   ==>
   begin
-    op[k].phase := RESTING;
+    decided[k] := true;
   end;
 end;
 
 
--- One clock edge, with the BIST start from AXI and the march end as inputs
+-- One clock edge of the register file and the scheduler
 
-ruleset start : boolean; finish : boolean do
-  rule "clock"
-    forall k : Slot do op[k].phase != FREE end
-    & (start -> bist = IDLE)
-    & (finish -> bist = RUNNING)
-  ==>
-  var
-    next_reply   : array [Slot] of Answer;
-    next_pins    : array [Slot] of Request;
-    next_place   : array [Slot] of Place;
-    rank         : array [Slot] of Rank;
-    waiting      : 0..NUM_SLOTS;
-  begin
-    -- answers at the scheduler (R+2)
-    for k : Slot do
-      if reply[k] != NONE then
-        if op[k].phase != IN_ANSWER then
-          error "answer the scheduler does not expect";
-        end;
-      elsif op[k].phase = IN_ANSWER then
-        error "request left without an answer";
+procedure Clock();
+var
+  next_reply   : array [Slot] of Answer;
+  next_pins    : array [Slot] of Request;
+  next_place   : array [Bank] of array [Slot] of Place;
+  rank         : array [Slot] of Rank;
+  moving       : array [Slot] of boolean;
+  staying      : 0..NUM_SLOTS;
+begin
+  -- answers at the scheduler (R+2)
+  for k : Slot do
+    if reply[k] != NONE then
+      if op[k].phase != IN_ANSWER then
+        error "answer the scheduler does not expect";
+      end;
+    elsif op[k].phase = IN_ANSWER then
+      error "request left without an answer";
+    end;
+  end;
+
+  -- grant (R+1)
+  RankGroups(rank);
+  for k : Slot do
+    if !request[k].valid then
+      next_reply[k] := NONE;
+    elsif !Refusing() & rank[k] < 2 then
+      next_reply[k] := GRANT;
+    else
+      next_reply[k] := REPLAY;
+      if request[k].own & !Refusing() then
+        op[k].replays := op[k].replays + 1;
       end;
     end;
+  end;
+  CheckReplies(next_reply, rank);
 
-    -- grant (R+1)
-    RankGroups(rank);
+  -- tie orders: moving slots go behind the others, keeping their order
+  for b : Bank do
+    staying := 0;
     for k : Slot do
-      if !request[k].valid then
-        next_reply[k] := NONE;
-      elsif !Refusing() & rank[k] < 2 then
-        next_reply[k] := GRANT;
-      else
-        next_reply[k] := REPLAY;
-        if !Refusing() then
-          op[k].replays := op[k].replays + 1;
-        end;
-      end;
-    end;
-    CheckReplies(next_reply, rank);
-
-    -- tie order: granted slots go behind the others, keeping their order
-    waiting := 0;
-    for k : Slot do
-      if next_reply[k] != GRANT then
-        waiting := waiting + 1;
+      moving[k] := Moves(b, k, next_reply);
+      if !moving[k] then
+        staying := staying + 1;
       end;
     end;
     for k : Slot do
-      next_place[k] := 0;
+      next_place[b][k] := 0;
       for j : Slot do
-        if Ahead(j, k) & ((next_reply[j] = GRANT) = (next_reply[k] = GRANT)) then
-          next_place[k] := next_place[k] + 1;
+        if moving[j] = moving[k] & Ahead(b, j, k) then
+          next_place[b][k] := next_place[b][k] + 1;
         end;
       end;
-      if next_reply[k] = GRANT then
-        next_place[k] := next_place[k] + waiting;
+      if moving[k] then
+        next_place[b][k] := next_place[b][k] + staying;
       end;
     end;
+  end;
 
-    -- scheduler reaction
-    for k : Slot do
-      next_pins[k].valid := false;
-      undefine next_pins[k].tag;
-      undefine next_pins[k].age;
-      switch op[k].phase
-      case IN_ANSWER:
-        if reply[k] = GRANT then
-          op[k].phase := FREE;
-          undefine op[k].tag;
-          undefine op[k].age;
-          undefine op[k].replays;
-        else
-          if op[k].age < AGE_MAX then
-            op[k].age := op[k].age + 1;
-          end;
-          op[k].phase := ON_PINS;
-          next_pins[k].valid := true;
-          next_pins[k].tag := op[k].tag;
-          next_pins[k].age := op[k].age;
-        end;
-      case IN_REQUEST:
-        op[k].phase := IN_ANSWER;
-      case ON_PINS:
-        op[k].phase := IN_REQUEST;
-      case RESTING:
+  -- scheduler reaction
+  for k : Slot do
+    next_pins[k].valid := false;
+    undefine next_pins[k].own;
+    undefine next_pins[k].tag;
+    undefine next_pins[k].age;
+    switch op[k].phase
+    case IN_ANSWER:
+      if reply[k] = GRANT then
         op[k].phase := FREE;
+        undefine op[k].tag;
+        undefine op[k].age;
+        undefine op[k].replays;
       else
+        op[k].phase := ON_PINS;
+        next_pins[k].valid := true;
+        next_pins[k].own := true;
+        next_pins[k].tag := op[k].tag;
+        next_pins[k].age := op[k].age;
+        if op[k].age < AGE_MAX then
+          next_pins[k].age := op[k].age + 1;
+        end;
       end;
+    case IN_REQUEST:
+      op[k].phase := IN_ANSWER;
+    case ON_PINS:
+      op[k].phase := IN_REQUEST;
+      op[k].age := pins[k].age;
+    else
     end;
+  end;
 
-    -- registers
-    reply := next_reply;
-    place := next_place;
-    request := pins;
-    pins := next_pins;
+  -- registers
+  for k : Slot do
+    if request[k].valid & request[k].own then
+      reply[k] := next_reply[k];
+    else
+      reply[k] := NONE;
+    end;
+    decided[k] := op[k].phase != FREE;
+  end;
+  place := next_place;
+  request := pins;
+  pins := next_pins;
+  bist_due := true;
+end;
 
-    -- BIST: pending drains the read pipeline, then the march runs
+function ClockReady() : boolean;
+begin
+  return !bist_due & forall k : Slot do decided[k] end;
+end;
+
+rule "clock"
+  ClockReady()
+==>
+begin
+  Clock();
+end;
+
+-- R+2 of a replayed request, or its reissue on the pins (new requests are below the top)
+function BetweenIssues(k : Slot) : boolean;
+begin
+  return (op[k].phase = IN_ANSWER & reply[k] = REPLAY)
+         | (op[k].phase = ON_PINS & (pins[k].age != op[k].age | op[k].age = AGE_MAX));
+end;
+
+-- Between a replayed request's issues, other operations of the scheduler may
+-- use its slot, one request per cycle in all. Such a request goes straight
+-- into the request register, since nothing sees its pin cycle, and its
+-- answer is dropped. Once the replayed request was at the top age, no
+-- request of its bank at the top age may come into the slot (the condition
+-- of the bound).
+ruleset k : Slot; bank : Bank; row : Row; age : Age do
+  rule "clock with other traffic"
+    ClockReady() & BetweenIssues(k)
+    & !(op[k].age = AGE_MAX & bank = BankOf(op[k].tag) & age = AGE_MAX)
+  ==>
+  begin
+    request[k].valid := true;
+    request[k].own := false;
+    request[k].tag.bank := bank;
+    request[k].tag.row := row;
+    request[k].age := age;
+    Clock();
+  end;
+end;
+
+-- The same edge for the BIST sequencer, with the start from AXI and the
+-- march end as inputs. Pending drains the read pipeline, then the march runs.
+-- It is a step of its own so that these inputs do not multiply the clock's
+-- choices of other traffic.
+ruleset start : boolean; finish : boolean do
+  rule "BIST edge"
+    bist_due & (start -> bist = IDLE) & (finish -> bist = RUNNING)
+  ==>
+  begin
     switch bist
     case IDLE:
       if start then
@@ -417,6 +481,7 @@ ruleset start : boolean; finish : boolean do
         bist := IDLE;
       end;
     end;
+    bist_due := false;
   end;
 end;
 
@@ -433,27 +498,33 @@ begin
     undefine op[k].tag;
     undefine op[k].age;
     undefine op[k].replays;
+    decided[k] := false;
     pins[k].valid := false;
+    undefine pins[k].own;
     undefine pins[k].tag;
     undefine pins[k].age;
     request[k].valid := false;
+    undefine request[k].own;
     undefine request[k].tag;
     undefine request[k].age;
     reply[k] := NONE;
-    place[k] := position;
+    for b : Bank do
+      place[b][k] := position;
+    end;
     if position < NUM_SLOTS - 1 then
       position := position + 1;
     end;
   end;
   bist := IDLE;
   undefine drain;
+  bist_due := false;
 end;
 
 
-invariant "one request in flight per slot"
+invariant "one request of the operation in flight"
   forall k : Slot do
     (op[k].phase = ON_PINS) = pins[k].valid
-    & (op[k].phase = IN_REQUEST) = request[k].valid
+    & (op[k].phase = IN_REQUEST) = (request[k].valid & request[k].own)
     & (op[k].phase = IN_ANSWER) = (reply[k] != NONE)
   end;
 
