@@ -107,9 +107,10 @@ ECO1_VIEW_VARS = TOP_DB=$(ECO1_PNR)/6_final.odb HANDOFF_TOP_FINAL=$(ECO1_FINAL) 
     CHECK_TOP_LAYOUT=$(ECO1_FINAL)/prf_top.def
 
 # Sign-off lists a port's hold only among its worst paths. On the ECO's top it lists
-# axi_awaddr[3] at every corner only into count_clear_q[2], 12 ps at SS above the port's
-# worst, and axi_awaddr[2] with its worst, so axi_awaddr[2] stands in for axi_awaddr[3].
-ECO1_COMPARED_PORTS = $(subst axi_awaddr[3]:hold,axi_awaddr[2]:hold,$(COMPARED_PORTS))
+# axi_awaddr[3] with its worst at every corner, and axi_wdata[1] with its worst at TT and
+# FF, but at SS only into force_replay_q, 16 ps above the port's worst, so axi_wdata[1]'s
+# hold is compared at TT and FF.
+ECO1_COMPARED_PORTS = $(subst axi_wdata[1]:hold,axi_wdata[1]:hold@TT+FF,$(COMPARED_PORTS))
 
 handoff-eco1: eco1-gds
 	status=0; \
