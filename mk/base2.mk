@@ -29,9 +29,12 @@ b2_means = PLATFORM_DIR=$(KIT_DIR) CORNER=$(1) SLEWS="$$(python3 scripts/tree_vi
 # +9.8 ps at FF). The trim can only delay a slice without a long new wire (taking a late
 # slice's gate up the tree left a 144 um clock wire, whose extraction read 7.6 ps apart in
 # sign-off and the flow, run record Clock alignment 2), so the copies take the slice about
-# one buffer level slower than its mean, and every slice comes out of the tree early.
-B2_TREE_BIAS_SS := 20
-B2_TREE_BIAS_FF := 12
+# one buffer level slower than its mean, and every slice comes out of the tree early. With
+# the tie orders' clock gate in the top one level (20 and 12 ps) left slice 0 6.7 ps late at
+# FF after the tree and 4.7 ps late on the final layout, so the copies now take the slice
+# 12 ps slower again (run record Tie orders per bank).
+B2_TREE_BIAS_SS := 32
+B2_TREE_BIAS_FF := 24
 
 .PHONY: b2-tree-views
 b2-tree-views: $(B2_TREE_VIEWS)/prf_slice_slow.lib
