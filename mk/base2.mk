@@ -31,10 +31,11 @@ b2_means = PLATFORM_DIR=$(KIT_DIR) CORNER=$(1) SLEWS="$$(python3 scripts/tree_vi
 # sign-off and the flow, run record Clock alignment 2), so the copies take the slice about
 # one buffer level slower than its mean, and every slice comes out of the tree early. With
 # the tie orders' clock gate in the top one level (20 and 12 ps) left slice 0 6.7 ps late at
-# FF after the tree and 4.7 ps late on the final layout, so the copies now take the slice
-# 12 ps slower again (run record Tie orders per bank).
-B2_TREE_BIAS_SS := 32
-B2_TREE_BIAS_FF := 24
+# FF after the tree and 4.7 ps late on the final layout, so the copies take the slice 6 ps
+# slower again. Two levels (32 and 24 ps) aligned the slices as well, but that layout's
+# routing left a DRC marker (run record Tie orders per bank).
+B2_TREE_BIAS_SS := 26
+B2_TREE_BIAS_FF := 18
 
 .PHONY: b2-tree-views
 b2-tree-views: $(B2_TREE_VIEWS)/prf_slice_slow.lib
