@@ -99,9 +99,9 @@ b2_handoff_make = $(MAKE) --no-print-directory $(1) $(G1_HANDOFF_VARS) $(B2_VARS
     HANDOFF_COMMITTED=handoff/base2 COMPARED_PORTS="$(B2_COMPARED_PORTS)"
 
 # Sign-off lists a port's hold only among its worst paths. On the base it lists
-# axi_awaddr[3]'s path into error_clear_q[1] at SS but not its worst, into
-# count_clear_q[3], so axi_awaddr[4], whose worst it lists there, stands in at SS.
-B2_COMPARED_PORTS = $(subst axi_awaddr[3]:hold,axi_awaddr[3]:hold@TT+FF axi_awaddr[4]:hold@SS,$(COMPARED_PORTS))
+# axi_awaddr[3] and axi_wdata[1] with their worst at every corner, so the list is the
+# release's.
+B2_COMPARED_PORTS = $(COMPARED_PORTS)
 
 .PHONY: b2-clock-insertion
 b2-clock-insertion: b2-layout
