@@ -251,30 +251,30 @@ The patched bench's own bad inputs are in the run record ECO 1 (``make eco1-tb-b
 Results
 -------
 
-The figures below come from ``make own-checks-eco1`` on release 3.0's 850 MHz views: the
+The figures below come from ``make own-checks-eco1`` on release 3.2's 850 MHz views: the
 slice and the top with ECO 1, whose RTL checks read the patched RTL and whose fault bench is
 the patched one with the nine mutant patches applied to the patched copy (run records Tie
-order and Release 3.0). Every check passed.
+orders per bank and Release 3.2). Every check passed.
 
 ====================  ========  ============================================================
 Check                 Result    Figures
 ====================  ========  ============================================================
-X, RTL and netlists   pass      both AXI phases, 134 and 136 cycle checks each
+X, RTL and netlists   pass      both AXI phases, 136 and 134 cycle checks each
 chains, slice         pass      chains of 729, 729, 729 and 203 flops, no synchronizers
-chains, top           pass      12 chains of 729, two of 734 and one of 735, spread 0.8%,
+chains, top           pass      12 chains of 729, two of 739 and one of 740, spread 1.5%,
                                 5 ring flops unscanned
-shift simulation      pass      15 chains, 10,951 cells, load, two-pulse and one-pulse
+shift simulation      pass      15 chains, 10,966 cells, load, two-pulse and one-pulse
                                 capture with every cell known, unload
 BIST, netlists        pass      clean run without fail, all 34 stuck bits found
-hold buffers          pass      slice 4.28%, top 3.46% of cell area
-SLVT                  pass      slice 0.02%, top 0.10% of cells
-shift edges           pass      at least 1.92 ns apart
+hold buffers          pass      slice 4.28%, top 3.37% of cell area
+SLVT                  pass      slice 0.02%, top 0.22% of cells
+shift edges           pass      at least 1.91 ns apart
 IR drop in shift      pass      slice 0.20% VDD, 0.23% VSS, top 0.86% and 0.99%
-flat timing           pass      func: setup 231.6 ps at SS, hold 14.7 ps at FF; capture:
-                                setup 43.4 ps, hold 14.7 ps; shift: setup 94.3 ps, hold
+flat timing           pass      func: setup 193.4 ps at SS, hold 12.9 ps at FF; capture:
+                                setup 93.4 ps, hold 12.9 ps; shift: setup 46.1 ps, hold
                                 14.7 ps
-fault bench           pass      patched bench, 13,727 cycles, 583 AXI transfers; 9 of 9
-                                mutant patches caught on the patched copy
+fault bench           pass      patched bench; 9 of 9 mutant patches caught on the patched
+                                copy
 floorplan, ECO 1      pass      the floorplan check on the ECO's final DEF: 16 items, pin
                                 sides, SRAMs, slices, channels, broadcast band
 ====================  ========  ============================================================
@@ -598,3 +598,16 @@ flat hold in shift 7.4 ps, hold buffers 3.34% and SLVT 0% of the top, the slices
 0.9 ps of the top's mean at FF and 3.9 ps at SS, hold by class passing, and the top's own
 power 13.373 mW against 13.431 mW. Its views read within 0.9 ps of sign-off; ``make
 handoff-b3`` still fails, as it must, on sign-off's OPEN verdict.
+
+**Release 3.2.** On the bases laid out again with the tie orders per bank (run records Tie
+orders per bank and Release 3.2), ``make own-checks-b2``
+passed every check: flat setup at SS 90.3, 21.9 and 122.0 ps and flat hold at FF 6.6 and
+7.5 ps, hold buffers 2.93% and SLVT 0% of the top, the slices within 1.4 ps of the top's
+mean at FF and 7.5 ps at SS, and hold by class within 1.38 ps; its views read within 2.1
+ps of sign-off. ``make own-checks-b3``
+passed every check: flat setup at SS 97.6, 43.2 and 93.4 ps, flat hold at FF 6.8 ps in func
+and capture and 7.8 ps in shift, hold buffers 2.07% of the slice's and 2.93% of the top's
+cell area, SLVT 0% at both levels, the slices within 0.9 ps of the top's mean at FF and 7.4
+ps at SS, hold by class within 0.38 ps, and the top's own power 13.375 mW against 13.431 mW.
+The third base's views read within 2.0 ps of sign-off, and ``make handoff-b3`` fails, as it
+must, on sign-off's OPEN verdict.

@@ -481,9 +481,9 @@ release 2.2's 1.0 GHz grade (ECO 2)           0x5052_4602  REFUSED
 ============================================  ===========  ======================
 
 Software must read ID before it trusts bit 3, since release 1.2 and the older grades read
-revision 0x01 and bit 3 as 0 whatever was refused. Release 3.0 keeps these IDs: its 850 MHz
+revision 0x01 and bit 3 as 0 whatever was refused. Release 3.2 keeps these IDs: its 850 MHz
 top reads 0x5052_4601 and its grade bases 0x5052_4602, so the ID does not tell a top with
-the tie order (Scheduler above) from an earlier one of the same grade. The ports, pins, outline, bump map, LEF
+the tie orders per bank (Scheduler above) from an earlier one of the same grade. The ports, pins, outline, bump map, LEF
 abstracts and scan chains of the grade are unchanged by the ECO: its LEF equals release
 1.2's (``make eco2-lef-compare``), and its chain definitions equal release 2.1's
 (``handoff/1ghz/``). The grade's Liberty models, SDC, SPEF and netlists are written from the
@@ -495,7 +495,8 @@ The grade's second top base
 
 Release 2.3's 1.0 GHz grade is a new top base, ``prf_top_1ghz_base2``, with release 2.2's
 function (ECO 1 and ECO 2, ID 0x5052_4602 with REFUSED) laid out afresh around release
-2.1's slice, which is unchanged. Release 3.0 lays it out again with the tie order. Its clock tree gives the slices' registers the top's mean
+2.1's slice, which is unchanged. Release 3.2 lays it out again with the tie orders per bank.
+Its clock tree gives the slices' registers the top's mean
 clock arrival, so flat timing and the top's own timing read the port budgets from one
 instant, and its hold repair needs less margin (Physical design derivations, The top's
 clock tree across the levels). Its outline, pins, bump map and LEF abstract are release
@@ -507,37 +508,40 @@ Which views a chip takes:
 ================================  ===========  ============================  =====================
 Release and grade                 ID           Views (``make`` target)       Chain definitions
 ================================  ===========  ============================  =====================
-release 3.0, 850 MHz              0x5052_4601  ``handoff-eco1``              ``eco/handoff/``
-release 3.0, 1.0 GHz grade        0x5052_4602  ``handoff-b2``                ``handoff/base2/``
+release 3.2, 850 MHz              0x5052_4601  ``handoff-eco1``              ``eco/handoff/``
+release 3.2, 1.0 GHz grade        0x5052_4602  ``handoff-b2``                ``handoff/base2/``
 (second base)
 ================================  ===========  ============================  =====================
 
-A new die takes release 3.0's views. A die built from an earlier release keeps its own views
+A new die takes release 3.2's views. A die built from an earlier release keeps its own views
 and chain definitions, which that release's commit builds (README, Status), and its arbiter
-breaks equal ages by the request index. The slice's chain definition is the same in every
+breaks equal ages by the request index (releases up to 2.4) or by one order moved by every
+grant (releases 3.0 and 3.1). The slice's chain definition is the same in every
 1.0 GHz grade with release 2.1's slice.
 
 **Clock insertion.** ``make b2-clock-insertion`` measured the second base's final layout
-from the ``clk`` pin, in ps (run record Release 3.0). The mean is each sink's arrival
+from the ``clk`` pin, in ps (run record Release 3.2). The mean is each sink's arrival
 midway between early and late, averaged over the group.
 
 ====================  ======  ================================  ================================
 Sinks                 Count   SS, min to max (mean)             FF, min to max (mean)
 ====================  ======  ================================  ================================
-top registers         1,356   306.8 to 370.5 (338.3)            186.0 to 223.3 (204.4)
-AXI gate's registers  54      315.0 to 366.3 (340.8)            190.5 to 220.5 (205.6)
-ring counter          5       322.3 to 368.0 (345.2)            193.4 to 219.7 (206.6)
-top SRAMs             4       328.7 to 396.5 (362.2)            198.7 to 234.6 (216.4)
-u_slice0 registers    2,424   308.7 to 379.8 (341.2)            184.2 to 229.4 (203.6)
-u_slice1 registers    2,424   302.9 to 375.2 (335.9)            185.0 to 231.4 (205.0)
-u_slice2 registers    2,424   308.6 to 378.6 (340.5)            185.1 to 229.9 (204.3)
-u_slice3 registers    2,424   302.9 to 372.9 (334.8)            184.1 to 229.4 (203.6)
-slice SRAMs           64      325.3 to 392.9 (359.9)            196.9 to 238.2 (217.9)
+top registers         1,371   299.2 to 362.8 (326.5)            179.8 to 217.1 (196.4)
+AXI gate's registers  54      298.9 to 348.5 (323.8)            180.7 to 209.3 (195.1)
+ring counter          5       321.5 to 365.7 (343.6)            191.5 to 216.8 (204.1)
+top SRAMs             4       359.3 to 416.5 (387.7)            209.5 to 241.9 (225.6)
+u_slice0 registers    2,424   295.6 to 364.0 (326.7)            176.9 to 220.7 (195.6)
+u_slice1 registers    2,424   292.3 to 359.9 (323.0)            176.3 to 220.2 (195.1)
+u_slice2 registers    2,424   293.0 to 362.6 (324.7)            176.8 to 221.1 (195.8)
+u_slice3 registers    2,424   288.4 to 356.1 (319.1)            176.5 to 220.5 (195.3)
+slice SRAMs           64      310.8 to 377.1 (345.2)            189.1 to 227.9 (209.2)
 ====================  ======  ================================  ================================
 
-The top's core clock registers (top registers and ring counter, 1,361) have their mean at
-338.4 ps at SS and 204.4 ps at FF, and the slices' 9,696 registers at 338.1 and 204.1 ps.
-On release 2.1's grade the slices' mean was 34.4 ps ahead at SS and 16.2 ps ahead at FF.
+The top's core clock registers (top registers and ring counter, 1,376) have their mean at
+326.6 ps at SS and 196.5 ps at FF, and each slice's registers lie within 7.5 ps of it at SS
+and 1.4 ps at FF. The tree models take each slice 18 ps (FF) and 26 ps (SS) slower than its
+register mean, so every slice leaves the tree early or on time and the trims delay it to the
+top's mean. On release 2.1's grade the slices' mean was 34.4 ps ahead at SS and 16.2 ps ahead at FF.
 A chip that balances to the block's insertion can take the top's mean as the block's
 register mean at either corner.
 
@@ -552,12 +556,11 @@ abstracts of both levels are release 1.2's (``make b3-lef-compare``). Both level
 are their own: the slice has one more flop (the pointer), so its partial chain holds 208
 flops against 207, and a tester must load this base's chain definitions.
 
-Release 3.0 carries both bases, laid out again with the tie order, with five goals open: the
-slice's power and leakage, the block's power, which follows the slice's, and the top's setup
-at SS in func and capture (``signoff/pending``). Their sign-off fails on those goals alone,
-so their views are built and read back (``make handoff-b3``) but not handed off, and a die
-that needs signed-off views takes the second base until the goals close (run record Release
-3.0).
+Release 3.2 carries both bases, laid out again with the tie orders per bank, open only on
+the goals that ``signoff/pending`` holds: the slice's power and leakage, and the block's
+power, which follows the slice's. Their sign-off fails on those goals alone, so their views
+are built and read back (``make handoff-b3``) but not handed off, and a die that needs
+signed-off views takes the second base until the goals close (run record Release 3.2).
 
 **Power.** At the workload (TT, full issue and write-back with random data), from the
 recording runs of sign-off, each slice at its own run:
@@ -570,31 +573,33 @@ release 2.3                            23.74 mW    108.38 mW   Clock alignment 3
 third top base, second slice base      23.10 mW    105.80 mW   Power 5
 release 3.0, second base               23.74 mW    108.35 mW   Tie order
 release 3.0, third top base            23.10 mW    105.95 mW   Tie order
+release 3.2, second base               23.74 mW    108.35 mW   Release 3.2
+release 3.2, third top base            23.10 mW    105.78 mW   Release 3.2
 =====================================  ==========  ==========  =============================
 
 In shift the new bases drop 0.198% (VDD) and 0.232% (VSS) in the slice and 0.86% and 0.99%
 in the top (``make own-checks-b3``), as release 2.3 did.
 
 **Clock insertion.** ``make b3-clock-insertion`` measured the base's final layout from the
-``clk`` pin, in ps (run record Release 3.0). The mean is each sink's arrival midway between early and late, averaged
-over the group.
+``clk`` pin, in ps (run record Release 3.2). The mean is each sink's arrival midway between
+early and late, averaged over the group.
 
 ====================  ======  ================================  ================================
 Sinks                 Count   SS, min to max (mean)             FF, min to max (mean)
 ====================  ======  ================================  ================================
-top registers         1,356   370.6 to 437.9 (404.3)            220.9 to 260.4 (240.1)
-AXI gate's registers  54      374.3 to 433.0 (403.6)            222.5 to 257.0 (239.8)
-ring counter          5       384.1 to 436.6 (410.4)            226.3 to 256.1 (241.2)
-top SRAMs             4       403.8 to 465.8 (434.8)            238.0 to 273.5 (255.7)
-u_slice0 registers    2,425   369.1 to 453.2 (405.9)            218.6 to 274.9 (239.5)
-u_slice1 registers    2,425   364.2 to 448.8 (401.2)            219.1 to 276.3 (240.5)
-u_slice2 registers    2,425   371.7 to 455.5 (408.3)            218.3 to 274.2 (239.0)
-u_slice3 registers    2,425   368.9 to 453.3 (405.8)            219.2 to 275.9 (240.3)
-slice SRAMs           64      331.5 to 404.0 (367.5)            199.7 to 245.2 (221.5)
+top registers         1,371   310.1 to 382.9 (343.8)            189.6 to 232.0 (209.3)
+AXI gate's registers  54      315.8 to 376.3 (347.1)            193.5 to 228.7 (211.7)
+ring counter          5       316.6 to 363.5 (339.7)            191.5 to 218.3 (204.8)
+top SRAMs             4       348.2 to 403.1 (375.5)            209.4 to 241.5 (225.4)
+u_slice0 registers    2,425   314.1 to 392.1 (347.8)            190.7 to 244.0 (210.0)
+u_slice1 registers    2,425   317.4 to 395.6 (351.2)            189.2 to 242.1 (208.4)
+u_slice2 registers    2,425   315.4 to 392.4 (348.6)            189.8 to 242.4 (208.8)
+u_slice3 registers    2,425   310.0 to 386.3 (342.9)            189.3 to 242.2 (208.5)
+slice SRAMs           64      277.3 to 344.0 (309.8)            170.6 to 212.8 (190.6)
 ====================  ======  ================================  ================================
 
-The top's core clock registers have their mean at 404.4 ps at SS and 240.1 ps at FF, and
-the slices' 9,700 registers at 405.3 and 239.8 ps; the tree of this layout is about 62 ps
-longer at SS than release 2.4's (342.2 ps). The slice's SRAMs are clocked about 38 ps at SS
-and 18 ps at FF ahead of its registers (Physical design derivations, The
-grade's second slice base), where release 2.3's slice clocked them after its registers.
+The top's core clock registers have their mean at 343.8 ps at SS and 209.2 ps at FF, and
+each slice's registers lie within 7.4 ps of it at SS and 0.9 ps at FF. The slice's SRAMs are
+clocked about 38 ps at SS and 18 ps at FF ahead of its registers (Physical design
+derivations, The grade's second slice base), where release 2.3's slice clocked them after
+its registers.

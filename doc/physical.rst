@@ -529,8 +529,11 @@ ps at SS and 91.8 ps at FF at a sharp edge), while its registers' mean late arri
 
 The tree stage of the base reads run-time copies of the slice's models whose clock tree
 tables give the mean late and early arrival of its registers at each input transition,
-measured on the routed slice, plus about one buffer level (20 ps at SS, 12 ps at FF), so
-that every slice comes out of the tree early rather than late (``make b2-tree-views``).
+measured on the routed slice, plus about one and a half buffer levels (26 ps at SS, 18 ps
+at FF), so that every slice comes out of the tree early rather than late (``make
+b2-tree-views``). One level (20 and 12 ps) served until the tie orders' clock gate joined
+the top's tree, after which slice 0 came out 6.7 ps late at FF and stayed 4.7 ps late on the
+final layout (run record Tie orders per bank).
 Every other stage reads the models as released, and the copies are never handed off.
 
 The tree builder still places a sink anywhere within its skew limit and adds buffers in

@@ -586,6 +586,46 @@ Area is the standard-cell area, or the die for the shape trials.
      - 0
      - 0 (sign-off deck 0)
      - SIGNOFF PASS at five with the release bars, the second slice base and third base FAIL on their pending items only, in 113 minutes; every DEF equal to the record; views within 1.8 ps; the third base's flat hold fails its own check
+   * - tie-003 third top base, release 3.1's settings
+     - GDS, sign-off slack and power, flat timing
+     - 102.2 (func, capture); 90.1 (shift)
+     - 0
+     - 5.9
+     - 0
+     -
+     - setup at SS under the goals in func and shift; top's own power 13.434 mW over 13.431
+   * - tie-003 third top base, kept
+     - GDS, recording sign-off, own checks, views
+     - 114.5 (func, capture)
+     - 0
+     - 7.1
+     - 0
+     - 0 (sign-off deck 0)
+     - SIGNOFF OPEN on the pending power goals only; top's own power 13.375 mW; flat hold 6.8 ps; views within 2.0 ps
+   * - tie-003 second top base, tree models two levels slower
+     - GDS, sign-off slack, own clock and flat checks, recording sign-off
+     - 92.3 (func, capture)
+     - 0
+     - 7.0
+     - 0
+     - 1 (sign-off deck, V0.M1.AUX.3)
+     - slices within 0.5 ps of the top at FF; not kept for its DRC marker
+   * - tie-003 second top base, kept
+     - GDS, recording sign-off, own checks, views
+     - 102.8 (func, capture)
+     - 0
+     - 7.2
+     - 0
+     - 0 (sign-off deck 0)
+     - SIGNOFF PASS, every goal met; slices within 1.4 ps of the top at FF
+   * - release-012 release 3.2
+     - recording sign-off of seven from a clean clone, three sets of hand-off views, own checks
+     - 55.2 (850 MHz top, shift)
+     - 0
+     - 7.1 (third top base)
+     - 0
+     - 0 (sign-off deck 0)
+     - SIGNOFF PASS at five, the second slice base and third base OPEN on their pending items only, in 154 minutes; no run with the release bars
 
 Records:
 
@@ -638,3 +678,5 @@ Records:
 - handoff-002-extraction: Hand-off extraction
 - tie-002-third-base: Third base repair
 - release-011-v3-1: Release 3.1
+- tie-003-bank-orders: Tie orders per bank
+- release-012-v3-2: Release 3.2

@@ -59,18 +59,18 @@ prf_top,bench_read_latency_cycles,6
 prf_top,bench_workload_end_ns,3743.6
 prf_top,bench_workload_start_ns,215.6
 prf_top,bench_writebacks_per_cycle,2
-prf_top,cell_area_um2,1505.14
+prf_top,cell_area_um2,1476.53
 prf_top,core_area_um2,43079.8
 prf_top,die_area_um2,45059
 prf_top,excepted_endpoints,0
 prf_top,exceptions,5
-prf_top,hold_slack_ns,0.015357
+prf_top,hold_slack_ns,0.016064
 prf_top,period_ns,1.176
-prf_top,power_mw,92.2021
-prf_top,setup_slack_ns,0.086385
-prf_top,synth_cells,5331
-prf_top,timed_endpoints,23983
-prf_top,wire_length_um,124274
+prf_top,power_mw,92.0536
+prf_top,setup_slack_ns,0.055226
+prf_top,synth_cells,5528
+prf_top,timed_endpoints,24092
+prf_top,wire_length_um,125134
 prf_top_1ghz,bench_bypass_latency_cycles,3
 prf_top_1ghz,bench_operands_per_cycle,6
 prf_top_1ghz,bench_read_latency_cycles,6
@@ -95,36 +95,36 @@ prf_top_1ghz_base2,bench_read_latency_cycles,6
 prf_top_1ghz_base2,bench_workload_end_ns,3183.4
 prf_top_1ghz_base2,bench_workload_start_ns,183.4
 prf_top_1ghz_base2,bench_writebacks_per_cycle,2
-prf_top_1ghz_base2,cell_area_um2,1511.38
+prf_top_1ghz_base2,cell_area_um2,1524.65
 prf_top_1ghz_base2,core_area_um2,43079.8
 prf_top_1ghz_base2,die_area_um2,45059
 prf_top_1ghz_base2,excepted_endpoints,0
 prf_top_1ghz_base2,exceptions,5
-prf_top_1ghz_base2,hold_slack_ns,0.004789
+prf_top_1ghz_base2,hold_slack_ns,0.007167
 prf_top_1ghz_base2,period_ns,1
-prf_top_1ghz_base2,power_mw,108.351
-prf_top_1ghz_base2,setup_slack_ns,0.107931
-prf_top_1ghz_base2,synth_cells,5421
-prf_top_1ghz_base2,timed_endpoints,24069
-prf_top_1ghz_base2,wire_length_um,122645
+prf_top_1ghz_base2,power_mw,108.354
+prf_top_1ghz_base2,setup_slack_ns,0.102816
+prf_top_1ghz_base2,synth_cells,5712
+prf_top_1ghz_base2,timed_endpoints,24178
+prf_top_1ghz_base2,wire_length_um,125692
 prf_top_1ghz_base3,bench_bypass_latency_cycles,3
 prf_top_1ghz_base3,bench_operands_per_cycle,6
 prf_top_1ghz_base3,bench_read_latency_cycles,6
 prf_top_1ghz_base3,bench_workload_end_ns,3183.4
 prf_top_1ghz_base3,bench_workload_start_ns,183.4
 prf_top_1ghz_base3,bench_writebacks_per_cycle,2
-prf_top_1ghz_base3,cell_area_um2,1499.09
+prf_top_1ghz_base3,cell_area_um2,1533.86
 prf_top_1ghz_base3,core_area_um2,43079.8
 prf_top_1ghz_base3,die_area_um2,45059
 prf_top_1ghz_base3,excepted_endpoints,0
 prf_top_1ghz_base3,exceptions,5
-prf_top_1ghz_base3,hold_slack_ns,0.003558
+prf_top_1ghz_base3,hold_slack_ns,0.007053
 prf_top_1ghz_base3,period_ns,1
-prf_top_1ghz_base3,power_mw,105.779
-prf_top_1ghz_base3,setup_slack_ns,0.111256
-prf_top_1ghz_base3,synth_cells,5421
-prf_top_1ghz_base3,timed_endpoints,24069
-prf_top_1ghz_base3,wire_length_um,125608
+prf_top_1ghz_base3,power_mw,105.781
+prf_top_1ghz_base3,setup_slack_ns,0.114549
+prf_top_1ghz_base3,synth_cells,5712
+prf_top_1ghz_base3,timed_endpoints,24178
+prf_top_1ghz_base3,wire_length_um,125751
 prf_top_1ghz_eco2,bench_bypass_latency_cycles,3
 prf_top_1ghz_eco2,bench_operands_per_cycle,6
 prf_top_1ghz_eco2,bench_read_latency_cycles,6
@@ -149,16 +149,16 @@ prf_top_eco1,bench_read_latency_cycles,6
 prf_top_eco1,bench_workload_end_ns,3743.6
 prf_top_eco1,bench_workload_start_ns,215.6
 prf_top_eco1,bench_writebacks_per_cycle,2
-prf_top_eco1,cell_area_um2,1505.82
+prf_top_eco1,cell_area_um2,1477.22
 prf_top_eco1,core_area_um2,43079.8
 prf_top_eco1,die_area_um2,45059
-prf_top_eco1,eco_nets_rerouted,655
+prf_top_eco1,eco_nets_rerouted,700
 prf_top_eco1,excepted_endpoints,0
 prf_top_eco1,exceptions,5
-prf_top_eco1,hold_slack_ns,0.015292
+prf_top_eco1,hold_slack_ns,0.016042
 prf_top_eco1,period_ns,1.176
-prf_top_eco1,power_mw,92.2034
-prf_top_eco1,setup_slack_ns,0.08637
-prf_top_eco1,synth_cells,5313
-prf_top_eco1,timed_endpoints,23990
-prf_top_eco1,wire_length_um,124368
+prf_top_eco1,power_mw,92.0551
+prf_top_eco1,setup_slack_ns,0.055213
+prf_top_eco1,synth_cells,5545
+prf_top_eco1,timed_endpoints,24099
+prf_top_eco1,wire_length_um,125189
