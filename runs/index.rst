@@ -625,7 +625,7 @@ Area is the standard-cell area, or the die for the shape trials.
      - 7.1 (third top base)
      - 0
      - 0 (sign-off deck 0)
-     - SIGNOFF PASS at five, the second slice base and third base OPEN on their pending items only, in 154 minutes; no run with the release bars
+     - SIGNOFF PASS at five, the second slice base and third base OPEN on their pending items only, in 154 minutes; ECO 1's top and the second base PASS with the release bars afterwards
 
 Records:
 

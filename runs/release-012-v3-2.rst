@@ -26,10 +26,18 @@ of 8, with CI and a model run beside it for their first minutes, and ended with 
    SIGNOFF OPEN prf_slice_1ghz_base2 (not signed off): 28 passed; open: goals; not applicable: lock, antenna, levels, faults, record
    SIGNOFF OPEN prf_top_1ghz_base3 (not signed off): 28 passed; open: levels, goals; not applicable: lock, antenna, faults, record
 
-Under the release bars an open item fails and nothing else changes, so the five
-configurations that passed would pass under them too, and the second slice base and the
-third base would fail on their pending items only. No run with the release bars was made
-for this release.
+Under the release bars an open item fails and nothing else changes. After the run, in the
+same clone, ECO 1's top and the second base (laid out again, below) were signed off with the
+release bars, with the clone's runs/signoff.csv as this release commits it:
+
+.. code-block:: text
+
+   SIGNOFF PASS prf_top_eco1: 31 passed; not applicable: lock, antenna, faults
+   SIGNOFF PASS prf_top_1ghz_base2: 31 passed; not applicable: lock, antenna, faults
+
+The 850 MHz top without ECO 1, the three slices and the third base were not run with the
+release bars; the second slice base and the third base would fail under them on their
+pending items.
 
 The second base
 ---------------
@@ -75,4 +83,4 @@ Each record check was skipped, since a recording run writes the figures; the sev
 configurations' figures in runs/signoff.csv equal their reports.
 
 CI (``.ci/run``) passed on a clean clone of 4c73dee with an empty HOME in 746 s, beside
-this run.
+this run, and on a clean clone of bbd18a0 (release 3.2 and its README) in 765 s.

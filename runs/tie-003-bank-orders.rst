@@ -223,7 +223,9 @@ Sign-off, recording runs    Release 3.1 (setup SS, hold    Release 3.2
 
 Both 850 MHz tops and the second base pass; the third base is OPEN on the block's power goal
 (105.78 mW against 105.4, from the slices) and the levels check that follows the slice's open
-goals. The 850 MHz top's worst setup at SS is now in shift, from ``scan_en`` into slice 0
+goals. Sign-off's gate simulation ran all twelve bench runs, ``directed`` with the new
+loops among them, on the synthesized and final netlists of each top and passed. The 850 MHz
+top's worst setup at SS is now in shift, from ``scan_en`` into slice 0
 (55.2 ps; func 200.9 ps, capture 131.0 ps). Mutants at the top stay 27 of 30 and 18 of 20 in
 sign-off's draw. The third base's own checks all pass, flat hold at FF 6.8 ps among them, and
 its tree's register mean at SS is 343.8 ps (release 3.1: 404.4 ps, release 2.4: 342.2 ps).
@@ -243,4 +245,5 @@ What was not done
   buffer's own delay; flat timing passes on this layout (6.8 ps), not by a change to it.
 - The shift sizing of the result inputs resized nothing on the kept layout, so it was seen
   to act only on the first trial's layout.
-- No run with the release bars was made; the recording runs cannot carry them.
+- Only ECO 1's top and the second base were signed off with the release bars (both pass);
+  the recording runs cannot carry them, and the other configurations were not run again.
